@@ -187,7 +187,7 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
    * - R3-13
      - The north edge was given as 27% full, but its 275 pins on M5 fill about 70% of that layer's places.
      - minor
-     - Open in the specification's figures.
+     - The specification gives the edge as about 70% full, with the receive half the fuller.
      - ``make check-floorplan``
    * - R3-14
      - The cell count compares a synthesis figure with an as-placed target and leaves out the receive delay chains.

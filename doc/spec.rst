@@ -471,7 +471,7 @@ Partition pins
 
 The south edge carries 744 pins: ``cclk``, ``core_rst_n``, ``port_id`` (3), the request header (55), the write data (130), the two broadcast channels (2 x 270), ``rs_crd`` (8) and scan (6). They are placed at three tracks a pin or more, 423 on M3 and 321 on M5. The M3 pitch of 36 nm gives 1,926 tracks on 69.3 um, or 642 places. The M5 pitch of 48 nm gives 1,444 tracks, of which about 82% lie between the supply straps, or 394 places. The edge is therefore 72% full.
 
-The north edge carries 275 pins on M5: 140 in the receive group, 134 in the transmit group and ``rst_n``. They fill about 27% of the edge.
+The north edge carries 275 pins on M5: 140 in the receive group, 134 in the transmit group and ``rst_n``. At three tracks a pin they take 275 of the same 394 places, so the edge is about 70% full. The two groups are split at the middle of the edge, and each half must hold its group, which leaves the receive half the fuller one (141 pins with ``rst_n``, of about 197 places).
 
 Die outline
 ^^^^^^^^^^^
