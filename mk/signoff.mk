@@ -1,0 +1,25 @@
+# Every level rebuilt to GDS, the sign-off command on each level with its own output folder, then the
+# project's own checks. It takes hours and runs outside CI.
+SIGNOFF_LEVELS := frq_port gateway_frq
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-build
+
+# The top is built on the partition's final timing views and LEF, so the partition and its views come first.
+signoff-build:
+	$(MAKE) --no-print-directory port-final port-views
+	$(MAKE) --no-print-directory top-final
+
+# The partition is judged before the top, whose levels check reads the partition's report. A level that fails
+# leaves the next one and the own checks to run, and the target fails at the end.
+signoff:
+	@$(MAKE) --no-print-directory signoff-build || { echo "build failed, nothing judged"; exit 1; }
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== signoff $$level"; \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks OWN_PORT_SIGNOFF=$(SIGNOFF_OUT)/frq_port \
+	  OWN_TOP_SIGNOFF=$(SIGNOFF_OUT)/gateway_frq || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
