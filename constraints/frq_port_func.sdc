@@ -37,7 +37,9 @@ set_input_delay -clock rxclk -min 290 [get_ports rx_*]
 if {![info exists ::frq_port_views]} {
   set_output_delay -clock txclk -clock_fall -max -70 [get_ports tx_*]
   set_output_delay -clock txclk -clock_fall -min 70 [get_ports tx_*]
-  # data leaves on the rxclk edge that makes the falling txclk edge, so setup and hold are both checked on that edge
+  # Data leaves on the rxclk edge that makes the falling txclk edge, so setup and hold are both checked on that
+  # edge. The testbench's host model (frq_tb_host) asserts that the transmit pins change only at the falling
+  # txclk edge ("transmit pins change away from the falling txclk edge").
   set_multicycle_path -setup 0 -to [get_ports tx_*]
   set_multicycle_path -hold -1 -to [get_ports tx_*]
 }
@@ -70,14 +72,16 @@ set_false_path -hold -from [get_clocks rxclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks rxclk]
 
 # scan
+# both chains count from their clock's mean arrival, as the core pins do
+set link [at_mean_arrival rxclk]
 set_input_delay {*}$core -max 100 [get_ports scan_in[0]]
 set_input_delay {*}$core -min 0 [get_ports scan_in[0]]
 set_output_delay {*}$core -max 100 [get_ports scan_out[0]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[0]]
-set_input_delay -clock rxclk -max 100 [get_ports scan_in[1]]
-set_input_delay -clock rxclk -min 0 [get_ports scan_in[1]]
-set_output_delay -clock rxclk -max 100 [get_ports scan_out[1]]
-set_output_delay -clock rxclk -min 0 [get_ports scan_out[1]]
+set_input_delay {*}$link -max 100 [get_ports scan_in[1]]
+set_input_delay {*}$link -min 0 [get_ports scan_in[1]]
+set_output_delay {*}$link -max 100 [get_ports scan_out[1]]
+set_output_delay {*}$link -min 0 [get_ports scan_out[1]]
 if {[info exists ::env(FRQ_SCAN_FREE)]} {
   set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]

@@ -23,16 +23,17 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival cclk]
+set link [at_mean_arrival rxclk]
 
 # scan chains
 set_input_delay {*}$core -max 2500 [get_ports scan_in[0]]
 set_input_delay {*}$core -min 0 [get_ports scan_in[0]]
 set_output_delay {*}$core -max 2500 [get_ports scan_out[0]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[0]]
-set_input_delay -clock rxclk -max 2500 [get_ports scan_in[1]]
-set_input_delay -clock rxclk -min 0 [get_ports scan_in[1]]
-set_output_delay -clock rxclk -max 2500 [get_ports scan_out[1]]
-set_output_delay -clock rxclk -min 0 [get_ports scan_out[1]]
+set_input_delay {*}$link -max 2500 [get_ports scan_in[1]]
+set_input_delay {*}$link -min 0 [get_ports scan_in[1]]
+set_output_delay {*}$link -max 2500 [get_ports scan_out[1]]
+set_output_delay {*}$link -min 0 [get_ports scan_out[1]]
 
 # functional ports
 # a tenth of the shift period on each side keeps these ports constrained, and the false paths below leave them untimed
