@@ -49,6 +49,7 @@ package frq_bench_pkg;
     int drop_issues;
     int delay;
     int err_status;
+    int err_status2;
     bit hold;
   } req_t;
 
@@ -60,6 +61,7 @@ package frq_bench_pkg;
     longint due;
     bit hold;
     int status;
+    int status2;
     logic [511:0] data;
   } answer_t;
 
@@ -174,6 +176,7 @@ package frq_bench_pkg;
   int reuse_min = 1000;
   int reuse_max = 0;
   int reissue_late_max = 0;
+  int old_session_beats[PORTS];
 
   // core reset as seen by the models
   bit core_in_reset = 0;
@@ -275,6 +278,7 @@ package frq_bench_pkg;
       req[i].channel = -1;
       req[i].tag = -1;
       req[i].delay = -1;
+      req[i].err_status2 = -1;
       if (shared)
         shared_pending.push_back(id);
       host_q[port].push_back(id);
@@ -504,6 +508,7 @@ package frq_bench_pkg;
       a.kind = A_DUPLICATE;
       a.due = due;
       a.status = req[i].status;
+      a.status2 = req[i].status;
       a.data = req[i].rdata;
       answer_q[req[i].channel].push_back(a);
     endfunction

@@ -330,6 +330,7 @@ module frq_tb_fabric (
     a.kind = A_NORMAL;
     a.hold = req[i].hold;
     a.status = req[i].err_status;
+    a.status2 = req[i].err_status2 < 0 ? req[i].err_status : req[i].err_status2;
     a.due = cycle + (req[i].delay >= 0 ? req[i].delay : $urandom_range(fab_delay_max, fab_delay_min));
     answer_q[c].push_back(a);
   endtask
@@ -399,7 +400,7 @@ module frq_tb_fabric (
     d = '0;
     if (!a.write)
       d[FRS_DATA_LSB +: 256] = a.data[beat * 256 +: 256];
-    d[FRS_STATUS_LSB +: 2] = 2'(a.status);
+    d[FRS_STATUS_LSB +: 2] = 2'(beat == 0 ? a.status : a.status2);
     d[FRS_BEAT_BIT] = 1'(beat);
     d[FRS_TAG_LSB +: TAG_W] = {channel_id, 8'(a.tag)};
     d[FRS_KIND_LSB +: 2] = a.write ? FRS_KIND_WRITE : FRS_KIND_READ;

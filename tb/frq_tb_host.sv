@@ -253,6 +253,8 @@ module frq_tb_host (
                      port, id, status));
     end
     n_completions++;
+    if (req[i].issued && req[i].first_issue < core_reset_cycle && cycle >= core_reset_cycle)
+      old_session_beats[port] += write ? 1 : 5;
     req[i].state = R_DONE;
     req[i].done_cycle = cycle;
     if (!write) begin

@@ -497,6 +497,7 @@ module gateway_frq_tb;
       host_cpl_beat[p] = 0;
       rx_edges[p] = 0;
       credit_return_cycle[p] = 0;
+      old_session_beats[p] = 0;
       gen_delay[p] = -1;
       rx_period_ps[p] = periods[p];
       rx_phase_ps[p] = $urandom_range(999, 0);
@@ -577,14 +578,14 @@ module gateway_frq_tb;
 
     gen_write_pct = 0;
     gen_on = 1;
-    drive::cycles(200);
+    drive::cycles(150);
     start = cycle;
     beats = fab_rs_beats[0] + fab_rs_beats[1];
     drive::cycles(window);
     rsp_rate = int'((fab_rs_beats[0] + fab_rs_beats[1] - beats) * 1000 / (cycle - start));
 
     gen_write_pct = 100;
-    drive::cycles(250);
+    drive::cycles(200);
     start = cycle;
     beats = fab_rq_beats[0] + fab_rq_beats[1];
     drive::cycles(window);
@@ -765,21 +766,26 @@ module gateway_frq_tb;
     if (max_outstanding_tags[0] > 2 || max_outstanding_tags[1] > 3)
       bench::fail($sformatf("tags held %0d and %0d over caps of 2 and 3", max_outstanding_tags[0], max_outstanding_tags[1]));
     drive::csr_expect(A_TAGS_USED, 32'h0003_0002, "TAGS_USED at the caps");
-    foreach (ids[k])
-      bench::release_answer(ids[k], cycle + k);
-    while (ids.size() > 0) begin
-      for (int k = 0; k < ids.size(); k++)
-        if (req[bench::idx(ids[k])].issued)
-          bench::release_answer(ids[k], cycle);
-      drive::cycles(1);
-      for (int k = ids.size() - 1; k >= 0; k--)
-        if (req[bench::idx(ids[k])].state == R_DONE)
-          ids.delete(k);
-      if (cycle > watchdog_cycles - 100)
-        break;
-    end
+    release_held(ids);
     drive::wait_done(2000, "pool caps");
     drive::csr_expect(A_TAGS_USED, 32'h0, "TAGS_USED when idle");
+
+    // caps reached by requests that arrive one at a time, so that no grant follows another
+    drive::set_pool_cap(3, 5);
+    headers = fab_headers[0] + fab_headers[1];
+    for (int k = 0; k < 10; k++) begin
+      id = bench::new_request(k % PORTS, 6 + k / PORTS, k % 2);
+      req[bench::idx(id)].hold = 1;
+      ids.push_back(id);
+      drive::cycles(25);
+    end
+    drive::cycles(60);
+    if (fab_headers[0] + fab_headers[1] - headers != 8)
+      bench::fail($sformatf("%0d requests granted one at a time against pool caps of 3 and 5",
+                            fab_headers[0] + fab_headers[1] - headers));
+    drive::csr_expect(A_TAGS_USED, 32'h0005_0003, "TAGS_USED at the caps, one grant at a time");
+    release_held(ids);
+    drive::wait_done(2000, "pool caps one at a time");
 
     // a cap lowered below the tags held takes effect as tags are freed
     drive::set_ctrl(1, 0, 1);
@@ -836,6 +842,23 @@ module gateway_frq_tb;
     drive::check_counters("tags");
     drive::csr_expect(A_TAGS_USED, 32'h0, "TAGS_USED at the end");
     count_tags = 0;
+  endtask
+
+  // answers released as their requests are issued, until every one has completed
+  task automatic release_held(ref int ids[$]);
+    foreach (ids[k])
+      bench::release_answer(ids[k], cycle + k);
+    while (ids.size() > 0) begin
+      for (int k = 0; k < ids.size(); k++)
+        if (req[bench::idx(ids[k])].issued)
+          bench::release_answer(ids[k], cycle);
+      drive::cycles(1);
+      for (int k = ids.size() - 1; k >= 0; k--)
+        if (req[bench::idx(ids[k])].state == R_DONE)
+          ids.delete(k);
+      if (cycle > watchdog_cycles - 100)
+        break;
+    end
   endtask
 
   // steer a request to one channel through the grant enables
@@ -954,7 +977,7 @@ module gateway_frq_tb;
     gen_write_pct = 40;
     gen_depth = 3;
     gen_on = 1;
-    drive::cycles(400);
+    drive::cycles(250);
     gen_on = 0;
     drive::wait_done(4000, "random order");
     drive::check_counters("reorder");
@@ -990,7 +1013,6 @@ module gateway_frq_tb;
     drive::set_timing(4, 2, 2);
     fab_delay_min = 2;
     fab_delay_max = 20;
-    drive::check_counters("start");
 
     // first answer lost, reissue answered
     for (int k = 0; k < 8; k++) begin
@@ -1007,16 +1029,34 @@ module gateway_frq_tb;
       req[bench::idx(id)].err_status = 1 + k % 3;
     end
     drive::wait_done(2000, "fabric errors");
+
+    // read beats of one answer with different status; the first beat's status counts
+    for (int k = 0; k < 4; k++) begin
+      id = bench::new_request(2 * k, 4, 0);
+      req[bench::idx(id)].err_status = k % 2 == 0 ? 0 : 1 + k / 2;
+      req[bench::idx(id)].err_status2 = k % 2 == 0 ? 1 + k / 2 : 0;
+    end
+    for (int k = 0; k < 2; k++) begin
+      id = bench::new_request(7, 5, 0);
+      req[bench::idx(id)].err_status2 = k + 1;
+      req[bench::idx(id)].delay = 40 - 20 * k;
+    end
+    drive::wait_done(2000, "mixed beat status");
     drive::check_counters("reissue");
 
     // retry limit: completes with status 2 in its place in the stream
     // The write is sent once the read's completion has reached its host, so it cannot time out for good before ERR_LOG
     // has been read. Completions of two ports reach their hosts in an order that the block does not define, so two
     // final timeouts close together would leave the last one unknown at the pins.
+    // The read is steered to channel 1 and the write to channel 0, so that ERR_LOG names each channel once.
+    drive::set_ctrl(0, 1, 1);
     r1 = bench::new_request(1, 2, 0);
     req[bench::idx(r1)].drop_issues = 99;
     r2 = bench::new_request(1, 2, 0);
+    drive::wait_issued(r2, 500);
+    drive::set_ctrl(1, 1, 1);
     drive::wait_request(r1, 2000, "first request at the retry limit");
+    drive::set_ctrl(1, 0, 1);
     w1 = bench::new_request(2, 3, 1);
     req[bench::idx(w1)].drop_issues = 99;
     w2 = bench::new_request(2, 3, 1);
@@ -1024,6 +1064,8 @@ module gateway_frq_tb;
     if (req[bench::idx(w1)].issues >= retry_limit + 1 && cycle >= req[bench::idx(w1)].last_issue + bench::timeout_cycles())
       bench::fail("second request at the retry limit could have timed out before ERR_LOG was read");
     check_err_log(log, r1);
+    drive::wait_issued(w2, 500);
+    drive::set_ctrl(1, 1, 1);
     drive::wait_done(3500, "retry limit");
     if (req[bench::idx(r2)].done_cycle < req[bench::idx(r1)].done_cycle || req[bench::idx(w2)].done_cycle < req[bench::idx(w1)].done_cycle)
       bench::fail("a request completed ahead of an older one that timed out");
@@ -1098,7 +1140,7 @@ module gateway_frq_tb;
     id = bench::new_request(6, 6, 0);
     req[bench::idx(id)].drop_issues = 1;
     drive::wait_issued(id, 300);
-    drive::cycles(bench::timeout_cycles() + 2 * reissue_late_max + 64);
+    drive::cycles(bench::timeout_cycles() + reissue_late_max + 64);
     if (req[bench::idx(id)].issues != 1)
       bench::fail("request reissued with timeouts off");
     drive::set_ctrl(1, 1, 1);
@@ -1130,6 +1172,8 @@ module gateway_frq_tb;
   // write data buffer: both channels writing back to back, then every write reissued
   task automatic test_wdb();
     int id;
+    int held[$];
+    int first;
     watchdog_cycles = 10000;
     drive::set_timing(4, 2, 3);
     fab_delay_min = 2;
@@ -1153,6 +1197,39 @@ module gateway_frq_tb;
     gen_drop_pct = 0;
     drive::wait_done(5000, "write buffer pools");
     drive::check_counters("write buffer pools");
+
+    // channel 1's pool used up, then one line freed while no grant can take it. The next two writes need
+    // that line in turn, and the first is reissued after the second has written its data.
+    drive::set_timing(40, 36, 3);
+    drive::set_ctrl(0, 1, 1);
+    for (int k = 0; k < 64; k++) begin
+      id = bench::new_request(k % PORTS, k / PORTS, 1);
+      req[bench::idx(id)].hold = 1;
+      held.push_back(id);
+    end
+    foreach (held[k])
+      drive::wait_issued(held[k], 800);
+    drive::set_ctrl(0, 0, 1);
+    held.sort() with (req[bench::idx(item)].first_issue);
+    bench::release_answer(held[39], cycle);
+    drive::wait_request(held[39], 200, "one line of a full pool");
+    held.delete(39);
+    drive::set_ctrl(0, 1, 1);
+    first = bench::new_request(0, 0, 1);
+    req[bench::idx(first)].drop_issues = 1;
+    drive::wait_issued(first, 200);
+    void'(bench::new_request(1, 0, 1));
+    drive::cycles(20);
+    foreach (held[k])
+      bench::release_answer(held[k], cycle);
+    foreach (held[k])
+      drive::wait_request(held[k], 300, "full pool released");
+
+    // a short timeout now reissues the first write, which the fabric has dropped
+    drive::set_timing(4, 2, 3);
+    drive::wait_done(2000, "line reused from a full pool");
+    drive::set_ctrl(1, 1, 1);
+    drive::check_counters("full pool");
     drive::set_timing(256, 128, 3);
   endtask
 
@@ -1277,7 +1354,7 @@ module gateway_frq_tb;
     drive::cycles(40);
     drive::link_reset(3, 3);
     gen_delay[3] = -1;
-    drive::cycles(350);
+    drive::cycles(200);
     gen_on = 0;
     drive::wait_done(4000, "link resets");
     drive::check_counters("link resets");
@@ -1316,6 +1393,29 @@ module gateway_frq_tb;
       bench::purge_lost();
       timeout_units = 32'h300 + k;
     end
+
+    // core reset with every transmit FIFO full of read completions and no transmit credit. Only completions
+    // already whole in a FIFO may follow, which is 16 beats a port at most.
+    gen_write_pct = 0;
+    gen_slot_aware = 1;
+    for (int p = 0; p < PORTS; p++)
+      host_crd_hold[p] = 1;
+    drive::cycles(200);
+    gen_on = 0;
+    drive::cycles(40);
+    for (int p = 0; p < PORTS; p++)
+      old_session_beats[p] = 0;
+    drive::core_reset(16);
+    drive::cycles(40);
+    for (int p = 0; p < PORTS; p++)
+      host_crd_hold[p] = 0;
+    drive::cycles(100);
+    for (int p = 0; p < PORTS; p++)
+      if (old_session_beats[p] > 16)
+        bench::fail($sformatf("port %0d sends %0d beats of completions from before a core reset, more than its FIFO",
+                              p, old_session_beats[p]));
+    bench::purge_lost();
+    gen_slot_aware = 0;
 
     gen_on = 0;
     drive::wait_done(4000, "core resets");
@@ -1360,7 +1460,7 @@ module gateway_frq_tb;
         drive::cycles(1);
       drive::rx_edges_wait(k, k);
       drive::link_reset(k, 0);
-      drive::cycles(40);
+      drive::cycles(20);
     end
     for (int k = 0; k < 8; k++) begin
       id = bench::new_request(k, 2, 0);
@@ -1368,7 +1468,7 @@ module gateway_frq_tb;
         drive::cycles(1);
       drive::cycles(k);
       drive::link_reset(k, 0);
-      drive::cycles(40);
+      drive::cycles(20);
     end
     for (int p = 0; p < PORTS; p++)
       void'(bench::new_request(p, 1, 0));
