@@ -15,8 +15,15 @@ OWN_PORT_SIGNOFF ?= build/signoff/frq_port
 OWN_TOP_SIGNOFF ?= build/signoff/gateway_frq
 OWN_DATASHEET ?= doc/port_datasheet.rst
 
-OWN_NETLISTS := PORT_NETLIST=$(OWN_PORT_NETLIST) PORT_SPEF=$(OWN_PORT_SPEF) \
+OWN_PORT_LOGIC := $(OWN_BUILD)/frq_port_logic.v
+OWN_NETLISTS := PORT_NETLIST=$(OWN_PORT_LOGIC) PORT_SPEF=$(OWN_PORT_SPEF) \
   TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF)
+
+# The partition's netlist is read without its fill, taps and end caps, which carry no timing and would
+# otherwise be read eight times over in a flat session.
+$(OWN_PORT_LOGIC): $(OWN_PORT_NETLIST)
+	@mkdir -p $(@D)
+	grep -vE '^\s*(FILLER|TAPCELL|DECAP)\S* \S+ \(\);$$' $< > $@
 
 # Shift mode is measured only for clock-path slew, and only where a level's constraints limit it.
 own_slew_limited = $(shell grep -l -e '-clock_path' constraints/$(1)_*.sdc 2>/dev/null)
@@ -40,10 +47,10 @@ define own_clocks
 	$(FLOW_PYTHON) scripts/timing/clocks.py --level $(1) --dir $(OWN_BUILD)/clocks
 endef
 
-own-clocks-port:
+own-clocks-port: $(OWN_PORT_LOGIC)
 	$(call own_clocks,frq_port)
 
-own-clocks-top:
+own-clocks-top: $(OWN_PORT_LOGIC)
 	$(call own_clocks,gateway_frq)
 
 # per-port data sheet, flat once the top's routed netlist exists, else from the partition alone
@@ -61,7 +68,7 @@ own-ir:
 	$(FLOW_PYTHON) scripts/ir/ir_sum.py --partition $(OWN_PORT_SIGNOFF) --top $(OWN_TOP_SIGNOFF)
 
 # flat timing of the block in both modes at both corners, against the top timed on the partition views
-own-flat:
+own-flat: $(OWN_PORT_LOGIC)
 	@mkdir -p $(OWN_BUILD)/flat
 	@rm -f $(OWN_BUILD)/flat/*.tsv
 	@for mode in func shift; do \
@@ -97,7 +104,7 @@ own-checks:
 # and a negative flat slack.
 OWN_CASES := tests/cases/own_checks
 
-own-checks-bad:
+own-checks-bad: $(OWN_PORT_LOGIC)
 	@mkdir -p $(OWN_BUILD)/bad/clocks
 	@rm -f $(OWN_BUILD)/bad/clocks/*.tsv
 	@for mode in func shift; do \
