@@ -149,10 +149,10 @@ A request is read from the receive FIFO as one unit, only when there is room dow
      - ``rq_valid`` at the partition pins, port stage register with its skid register, placed at that partition's south edge
    * - 5
      - top
-     - grant, tag (last cycle's freed tag if there is one, else the prefetched one), ROB or WDB line from its prefetch, fabric header built, ``fab_rqC_*`` register at the south pins, table write register loaded and live flag set
+     - grant, tag (last cycle's freed tag if there is one, else the prefetched one), ROB or WDB line from its prefetch, fabric header built, ``fab_rqC_*`` register at the south pins, table write register loaded
    * - 6
      - top
-     - header valid at ``fab_rqC_data``, table macros written at the end of the cycle
+     - header valid at ``fab_rqC_data``, table macros written and live flag set at the end of the cycle
 
 Counted from cycle 1 with both end cycles included, as in Gateway-FRQ interface, Requests and tags, the uncontended latency is 6 cycles against the 7 that are allowed. The crossing from the pins to the FIFO read takes 2 to 3 ``cclk`` cycles, inside the 4 that the interface allows for it.
 
@@ -323,6 +323,8 @@ Arbiter
 
 A request is granted on a channel under the conditions of Gateway-FRQ interface, Requests and tags. One round-robin pointer serves both channels, and the channels take turns to pick first. The second channel's first two choices are found in parallel with the first channel's pick, and it takes its second choice only when the first clashes. A port whose write is in its data phase gets no second write until that write's data has been sent. A port's headers are granted in the order in which the partition offers them, so a stream's requests are granted in admission order.
 
+The arbiter starts from registers only. Each port's head is registered as a read or a write that may be granted, and each channel's read and write conditions (grant enable, request credits, no write data phase or reissue holding the channel, a free tag within the cap, and a ROB or WDB line) are registered as well, all computed from the next state of the port stages, the channels and their pools. The pointer is kept as a mask of the ports at or above it. The headers of both choices of each channel, and whether each is a write, are selected while the clash is resolved, and the clash only picks one of them.
+
 Request channels and credits
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -331,9 +333,9 @@ Each channel counts its request credits from 0 to 63, cleared by the core reset.
 Tag managers
 ^^^^^^^^^^^^
 
-Each channel keeps a 256-bit free vector. Registered summaries of its 16-entry groups feed a prefetch of two free tags, so the pick depends only on registers. The group picked in the last cycle sits out one cycle, because its summary lags the vector by a cycle. A tag freed in cycle t bypasses into the allocator in cycle t+1, and an unused bypassed tag returns to the vector a cycle later. The pool cap from ``POOL_CAP`` limits the tags held, so that exhaustion can be reached in test. A cap of 0 lets the channel grant nothing, and a cap above 256 acts as 256. The fabric tag is {channel, bank, row}, and the bank is tag bit 7.
+Each channel keeps a 256-bit free vector. Registered summaries of its 16-entry groups feed a prefetch of two free tags, so the pick depends only on registers. The group picked in the last cycle sits out one cycle, because its summary lags the vector by a cycle. A tag freed in cycle t bypasses into the allocator in cycle t+1, and an unused bypassed tag returns to the vector a cycle later. The pool cap from ``POOL_CAP`` limits the tags held, so that exhaustion can be reached in test. A cap of 0 lets the channel grant nothing, and a cap above 256 acts as 256. The count of tags held is kept in registers together with the count plus one and the count minus one, and each is compared with the cap from registers, so the grant and the free of a cycle only select the outcome for the next cycle. A freed tag is therefore granted in the next cycle also when the channel is at its cap. The fabric tag is {channel, bank, row}, and the bank is tag bit 7.
 
-A live flag is set at grant and cleared when the request's first answer beat is taken. A held flag is set at reissue and at a final timeout. Both are flop vectors, not table fields. A held tag stays allocated until ``RSP_BOUND`` times 16 cycles have passed since its last issue, and the timeout scanner then releases it. The response path frees at most one tag a cycle on each channel, and the scanner releases a held tag only in a cycle in which the response path frees none, so that only one free a cycle needs the bypass.
+A live flag is set at the end of the cycle after the grant, and an answer reaches the response register two cycles later at the earliest. It is cleared when a first answer beat for the tag is in the response register. The flag is cleared without being looked up, because clearing a clear flag changes nothing and a grant of the tag in the same cycle sets it again. A held flag is set at reissue and at a final timeout. Both are flop vectors, not table fields. A held tag stays allocated until ``RSP_BOUND`` times 16 cycles have passed since its last issue, and the timeout scanner then releases it. The response path frees at most one tag a cycle on each channel, and the scanner releases a held tag only in a cycle in which the response path frees none, so that only one free a cycle needs the bypass.
 
 Tag and header table
 ^^^^^^^^^^^^^^^^^^^^
@@ -347,7 +349,7 @@ Response path
 
 A first beat (read beat 0 or a write completion) is accepted only when its tag is live. A read's beat 1 is accepted only in the cycle right after its accepted beat 0. Any other beat, including a beat whose tag belongs to the other channel, is stray and is counted in ``STRAY_COUNT``, one count for each beat. A read completion carries the status of its first beat, and a non-zero status gives zero data. The response credits are 8 after reset, sent in consecutive cycles, and then one for each beat taken, about two cycles after it.
 
-A read frees its tag on its last beat and a write on its completion, unless the request was reissued, in which case the tag is held. The ROB or WDB line is freed with the tag for a write, and for a read when its completion's last beat loads the broadcast register.
+A read frees its tag on its last beat and a write on its completion, unless the request was reissued, in which case the tag is held. The held flag is looked up when the beat enters the lookup register, as it will be after that cycle's scanner action, so the free at the order check starts from a register. The ROB or WDB line is freed with the tag for a write, and for a read when its completion's last beat loads the broadcast register.
 
 Order unit and ROB
 ^^^^^^^^^^^^^^^^^^
@@ -373,7 +375,7 @@ The WDB macro has no write mask, so each channel assembles a whole 256-bit row i
 Timeout scanner and reissue
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each channel's scanner reads table entries on bank read ports that the response path leaves idle. An entry is read, registered, its age compared, and the decision taken in the next cycle from the live and held flags. The scanner takes one action a cycle, and an entry that cannot act yet is read again. An entry that has been written since its read is not acted on, and an entry whose tag has an answer in the response register is read again.
+Each channel's scanner reads table entries on bank read ports that the response path leaves idle. An entry is read and registered, and its age is taken in the next cycle. In the cycle after that the age is compared with ``TIMEOUT`` and ``RSP_BOUND`` and the live and held flags of its tag are looked up, and the decision is taken in the following cycle from these registered results. Between the lookup and the decision only an answer can change the flags of the entry, and the lookup allows for it: a grant of the tag writes the table, which makes the entry stale, and the scanner's own action of that cycle is on a different row. The scanner takes one action a cycle, and an entry that cannot act yet is read again. An entry that has been written since its read is not acted on, and an entry whose tag has an answer in the response register is read again.
 
 An expired request whose retry count is below ``RETRY_LIMIT`` is reissued on the same channel with the same tag, its retry count raised and the ``reissue`` bit set, and for a write its data read again from the WDB. A channel sends one reissue at a time. A reissue waits a cycle if an answer for its tag is in the response register, so that its table write never meets that answer's lookup. After ``RETRY_LIMIT`` reissues, the next timeout completes the request to the host with status 2 in its place in the stream and records it in ``ERR_LOG``. Each channel holds a final timeout in its own error register until the single error event takes it, and times out nothing else meanwhile.
 
@@ -383,6 +385,8 @@ CSRs
 ^^^^
 
 The registers are in ``cclk`` so that the counters see every ``cclk`` event. Counters are 32 bits and stop at 0xFFFF_FFFF. An event in the cycle of a clear is counted after the clear, and a timeout in the cycle of an ``ERR_LOG`` clear stays in the log. A write with every strobe low changes nothing, and an RC register is cleared by a write with any strobe set. ``POOL_CAP`` is stored as written, 9 bits a channel. ``TAGS_USED`` lags the tag counts by one cycle.
+
+The registers sit with the slave at the west end, and ``CTRL``, ``TIMEOUT``, ``RSP_BOUND``, ``RETRY_LIMIT`` and ``POOL_CAP`` are copied to the hub through one register stage, so that no path from the slave ends in the grant or timeout logic. With the registered grant conditions, a write to these registers acts on grants and timeouts from the third cycle after the cycle in which it is written.
 
 The slave waits for both ``axil_awvalid`` and ``axil_wvalid`` before it raises ``axil_awready`` and ``axil_wready``. The response follows 2 ``aclk`` cycles after the handshake, and a waiting read and write are taken in turn.
 

@@ -76,3 +76,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      - 14,903 (south band)
      - gateway_frq_flow
+   * - top-synth-2
+     - ``gateway_frq``
+     - synthesis, timed without placement
+     - +301 (outside the order unit)
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_top_paths

@@ -1,83 +1,145 @@
 module frq_arbiter (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic [7:0]      rq_valid,
-  input  logic [7:0]      rq_write,
-  input  logic [7:0]      wd_busy,
-  input  logic [1:0]      read_ok,
-  input  logic [1:0]      write_ok,
-  output logic [1:0]      grant,
-  output logic [1:0][2:0] grant_port
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0][52:0] rq_head,
+  input  logic [7:0]       rq_valid_next,
+  input  logic [7:0]       rq_write_next,
+  input  logic [7:0]       wd_busy_next,
+  input  logic [1:0]       read_ok,
+  input  logic [1:0]       write_ok,
+  output logic [1:0]       grant,
+  output logic [1:0]       grant_write,
+  output logic [1:0][7:0]  grant_hot,
+  output logic [1:0][2:0]  grant_port,
+  output logic [1:0][51:0] grant_head
 );
 
-  function automatic logic [3:0] round_robin(input logic [7:0] request, input logic [2:0] pointer);
-    logic [3:0] pick;
-    pick = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (request[i]) begin
-        pick = {1'b1, 3'(i)};
-      end
-    end
-    for (int i = 7; i >= 0; i--) begin
-      if (request[i] && 3'(i) >= pointer) begin
-        pick = {1'b1, 3'(i)};
-      end
-    end
-    return pick;
+  // bit i is set when any bit below i is set, as a prefix tree
+  function automatic logic [7:0] any_below(input logic [7:0] bits);
+    logic [7:0] below;
+    below = bits << 1;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    return below;
   endfunction
 
-  logic [2:0] pointer_q;
+  // bit i is set when at least two bits below i are set
+  function automatic logic [7:0] two_below(input logic [7:0] bits);
+    logic [7:0] one;
+    logic [7:0] two;
+    one = bits << 1;
+    two = '0;
+    for (int span = 1; span < 8; span = span * 2) begin
+      two = two | (two << span) | (one & (one << span));
+      one = one | (one << span);
+    end
+    return two;
+  endfunction
+
+  function automatic logic [7:0] lowest(input logic [7:0] bits);
+    return bits & ~any_below(bits);
+  endfunction
+
+  function automatic logic [7:0] second_lowest(input logic [7:0] bits);
+    return bits & any_below(bits) & ~two_below(bits);
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [7:0] hot);
+    logic [2:0] at;
+    at = '0;
+    for (int i = 0; i < 8; i++) begin
+      at = at | ({3{hot[i]}} & 3'(i));
+    end
+    return at;
+  endfunction
+
+  // the header fields below the write bit, which grant_write carries
+  function automatic logic [51:0] select(input logic [7:0] hot, input logic [7:0][52:0] heads);
+    logic [51:0] head;
+    head = '0;
+    for (int i = 0; i < 8; i++) begin
+      head = head | ({52{hot[i]}} & heads[i][51:0]);
+    end
+    return head;
+  endfunction
+
+  // The round-robin pointer is kept as a mask of the ports at or above it. The first choice is the lowest
+  // request in the mask, else the lowest request, and the second choice is the next one in that order.
+  logic [7:0] upper_q;
   logic first_q;
   logic [1:0][7:0] eligible;
-  logic [7:0] lead_request;
-  logic [7:0] follow_request;
-  logic [3:0] pick_first;
-  logic [3:0] follow_one;
-  logic [3:0] follow_two;
-  logic [3:0] pick_second;
+  logic [1:0][7:0] choice_one;
+  logic [1:0][7:0] choice_two;
+  logic [1:0] any;
+  logic [1:0] many;
 
-  // a port with a write in its data phase gets no second write until that one is done
-  for (genvar c = 0; c < 2; c++) begin : g_eligible
-    for (genvar p = 0; p < 8; p++) begin : g_port
-      assign eligible[c][p] = rq_valid[p] && (rq_write[p] ? (write_ok[c] && !wd_busy[p]) : read_ok[c]);
-    end
-  end
-
-  // the channels take turns to pick first. The second channel's first two choices are found in
-  // parallel with the first channel's pick, and it takes its second choice only on a clash.
-  assign lead_request = first_q ? eligible[1] : eligible[0];
-  assign follow_request = first_q ? eligible[0] : eligible[1];
-
-  always_comb begin
-    logic [7:0] rest;
-    pick_first = round_robin(lead_request, pointer_q);
-    follow_one = round_robin(follow_request, pointer_q);
-    rest = follow_request;
-    rest[follow_one[2:0]] = 1'b0;
-    follow_two = round_robin(rest, pointer_q);
-    if (pick_first[3] && follow_one[3] && pick_first[2:0] == follow_one[2:0]) begin
-      pick_second = follow_two;
-    end else begin
-      pick_second = follow_one;
-    end
-  end
-
-  assign grant[0] = first_q ? pick_second[3] : pick_first[3];
-  assign grant_port[0] = first_q ? pick_second[2:0] : pick_first[2:0];
-  assign grant[1] = first_q ? pick_first[3] : pick_second[3];
-  assign grant_port[1] = first_q ? pick_first[2:0] : pick_second[2:0];
+  // Each port's head is registered as a read or a write that may be granted, from the next state of its
+  // port stage. A port with a write in its data phase gets no second write until that one is done.
+  logic [7:0] read_head_q;
+  logic [7:0] write_head_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer_q <= '0;
+      read_head_q <= '0;
+      write_head_q <= '0;
+    end else begin
+      read_head_q <= rq_valid_next & ~rq_write_next;
+      write_head_q <= rq_valid_next & rq_write_next & ~wd_busy_next;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic [7:0] above;
+    logic [7:0] rest;
+    logic above_any;
+    logic above_many;
+
+    assign eligible[c] = (read_head_q & {8{read_ok[c]}}) | (write_head_q & {8{write_ok[c]}});
+    assign any[c] = |eligible[c];
+    assign many[c] = |(eligible[c] & any_below(eligible[c]));
+    assign above = eligible[c] & upper_q;
+    assign rest = eligible[c] & ~upper_q;
+    assign above_any = |above;
+    assign above_many = |(above & any_below(above));
+    assign choice_one[c] = above_any ? lowest(above) : lowest(rest);
+    assign choice_two[c] = above_many ? second_lowest(above) : above_any ? lowest(rest) : second_lowest(rest);
+  end
+
+  // The channels take turns to pick first. The channel that picks second takes its second choice only
+  // when its first choice is the port that the other channel picked.
+  logic clash;
+  logic [1:0] take_two;
+
+  assign clash = |(choice_one[0] & choice_one[1]);
+  assign take_two[0] = first_q && clash;
+  assign take_two[1] = !first_q && clash;
+
+  // a channel grants when it has a request, unless it takes its second choice and has none
+  for (genvar c = 0; c < 2; c++) begin : g_grant
+    assign grant[c] = any[c] && !(take_two[c] && !many[c]);
+    assign grant_write[c] = take_two[c] ? |(choice_two[c] & write_head_q) : |(choice_one[c] & write_head_q);
+    assign grant_hot[c] = take_two[c] ? choice_two[c] : choice_one[c];
+    assign grant_port[c] = encode(grant_hot[c]);
+
+    // Both candidate headers are selected while the clash is resolved. The last step is written as and-or,
+    // so that synthesis does not share one selector behind the late choice.
+    assign grant_head[c] = ({52{take_two[c]}} & select(choice_two[c], rq_head))
+                           | ({52{!take_two[c]}} & select(choice_one[c], rq_head));
+  end
+
+  // the pointer moves past the second channel's grant, else past the first channel's
+  logic [7:0] last_hot;
+
+  assign last_hot = first_q ? (grant[0] ? grant_hot[0] : grant_hot[1]) : (grant[1] ? grant_hot[1] : grant_hot[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_q <= '1;
       first_q <= 1'b0;
     end else begin
-      if (pick_second[3]) begin
-        pointer_q <= pick_second[2:0] + 3'd1;
-      end else if (pick_first[3]) begin
-        pointer_q <= pick_first[2:0] + 3'd1;
-      end
-      if (pick_first[3] || pick_second[3]) begin
+      if (|grant) begin
+        upper_q <= any_below(last_hot) | {8{last_hot[7]}};
         first_q <= !first_q;
       end
     end

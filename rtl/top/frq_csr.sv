@@ -59,10 +59,14 @@ module frq_csr (
 
   localparam logic [31:0] ID_VALUE = 32'h4652_0100;
 
+  // The two events are summed first, so that one adder takes the step, and the stop at the maximum is
+  // decided from the register beside the adder rather than from its carry out.
   function automatic logic [31:0] count_up(input logic [31:0] value, input logic [1:0] events);
-    logic [32:0] sum;
-    sum = {1'b0, value} + {31'd0, events[1]} + {31'd0, events[0]};
-    return sum[32] ? '1 : sum[31:0];
+    logic [1:0] step;
+    logic full;
+    step = {events[1] && events[0], events[1] ^ events[0]};
+    full = &value[31:1] && (step[1] || (step[0] && value[0]));
+    return (value + {30'd0, step}) | {32{full}};
   endfunction
 
   // axi4-lite slave on aclk

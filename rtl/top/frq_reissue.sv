@@ -27,7 +27,7 @@ module frq_reissue (
   input  logic [255:0] rdata,
 
   // request channel
-  output logic         claim,
+  output logic         claim_next,
   output logic         header_req,
   input  logic         header_sent,
   output logic         header_write,
@@ -121,19 +121,17 @@ module frq_reissue (
     endcase
   end
 
-  // the channel is held from the header to the last data beat
-  logic claim_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      claim_q <= 1'b0;
     end else begin
       state_q <= state_next;
-      claim_q <= state_next == READY || state_next == DATA0 || state_next == DATA1 || state_next == ROW1
-                 || state_next == DATA2 || state_next == DATA3;
     end
   end
+
+  // the channel is held from the header to the last data beat, as seen by the next cycle's grant
+  assign claim_next = rst_n && (state_next == READY || state_next == DATA0 || state_next == DATA1
+                                || state_next == ROW1 || state_next == DATA2 || state_next == DATA3);
 
   always_ff @(posedge clk) begin
     if (state_q == IDLE && start) begin
@@ -159,7 +157,6 @@ module frq_reissue (
   assign read_req = state_q == ROW0 || state_q == ROW1;
   assign read_addr = {line_q, state_q == ROW1};
 
-  assign claim = claim_q;
   assign header_req = state_q == READY;
   assign header_write = write_q;
   assign header_addr = addr_q;

@@ -11,13 +11,13 @@ module frq_request_channel #(
   input  logic              fab_crd,
 
   // state for the arbiter
-  output logic              read_credit,
-  output logic              write_credit,
-  output logic              free,
-  output logic [7:0]        port_busy,
+  output logic              read_ready_next,
+  output logic              write_ready_next,
+  output logic [7:0]        port_busy_next,
 
   // new request granted by the arbiter
   input  logic              grant,
+  input  logic [7:0]        grant_hot,
   input  logic [2:0]        grant_port,
   input  logic              grant_write,
   input  logic [45:0]       grant_addr,
@@ -30,7 +30,7 @@ module frq_request_channel #(
   output logic [7:0]        wd_pop,
 
   // reissue
-  input  logic              reissue_claim,
+  input  logic              reissue_claim_next,
   input  logic              reissue_header_req,
   input  logic              reissue_write,
   input  logic [45:0]       reissue_addr,
@@ -51,18 +51,34 @@ module frq_request_channel #(
 
   import frq_pkg::*;
 
-  // credits: a read takes one, a write takes all five of its beats at the header. The flags for the
-  // arbiter are registered, computed for each amount the late grant may take.
+  // Credits: a read takes one, a write takes all five of its beats at the header. Each outcome of the late
+  // grant is prepared from registers, and the grant only selects it through and-or terms.
   logic crd_q;
   logic [5:0] credit_q;
   logic read_credit_q;
   logic write_credit_q;
   logic [6:0] credit_base;
-  logic [2:0] spent;
-  logic [6:0] credit_next;
+  logic [5:0] keep_credit;
+  logic [5:0] less_one;
+  logic [5:0] less_five;
+  logic spend_none;
+  logic spend_one;
+  logic spend_five;
+  logic [5:0] credit_next;
+  logic read_credit_next;
+  logic write_credit_next;
 
   assign credit_base = {1'b0, credit_q} + 7'(crd_q);
-  assign credit_next = credit_base - 7'(spent);
+  assign keep_credit = credit_base[6] ? 6'd63 : credit_base[5:0];
+  assign less_one = 6'(credit_base - 7'd1);
+  assign less_five = 6'(credit_base - 7'd5);
+
+  assign credit_next = ({6{spend_none}} & keep_credit) | ({6{spend_one}} & less_one)
+                       | ({6{spend_five}} & less_five);
+  assign read_credit_next = (spend_none && credit_base >= 7'd1) || (spend_one && credit_base >= 7'd2)
+                            || (spend_five && credit_base >= 7'd6);
+  assign write_credit_next = (spend_none && credit_base >= 7'd5) || (spend_one && credit_base >= 7'd6)
+                             || (spend_five && credit_base >= 7'd10);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,29 +88,15 @@ module frq_request_channel #(
       write_credit_q <= 1'b0;
     end else begin
       crd_q <= fab_crd;
-      credit_q <= credit_next[6] ? 6'd63 : credit_next[5:0];
-      case (spent)
-        3'd1: begin
-          read_credit_q <= credit_base >= 7'd2;
-          write_credit_q <= credit_base >= 7'd6;
-        end
-        3'd5: begin
-          read_credit_q <= credit_base >= 7'd6;
-          write_credit_q <= credit_base >= 7'd10;
-        end
-        default: begin
-          read_credit_q <= credit_base >= 7'd1;
-          write_credit_q <= credit_base >= 7'd5;
-        end
-      endcase
+      credit_q <= credit_next;
+      read_credit_q <= read_credit_next;
+      write_credit_q <= write_credit_next;
     end
   end
 
-  assign read_credit = read_credit_q;
-  assign write_credit = write_credit_q;
-
   // data phase of a new write
   logic active_q;
+  logic active_next;
   logic [2:0] port_q;
   logic [1:0] beat_q;
   logic [7:0] tag_q;
@@ -102,6 +104,7 @@ module frq_request_channel #(
   logic data_send;
 
   assign data_send = active_q && wd_valid[port_q];
+  assign active_next = (grant && grant_write) || (active_q && !(data_send && beat_q == 2'd3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,16 +113,15 @@ module frq_request_channel #(
       beat_q <= '0;
       tag_q <= '0;
       line_q <= '0;
-    end else if (grant && grant_write) begin
-      active_q <= 1'b1;
-      port_q <= grant_port;
-      beat_q <= '0;
-      tag_q <= grant_tag;
-      line_q <= grant_line;
-    end else if (data_send) begin
-      beat_q <= beat_q + 2'd1;
-      if (beat_q == 2'd3) begin
-        active_q <= 1'b0;
+    end else begin
+      active_q <= active_next;
+      if (grant && grant_write) begin
+        port_q <= grant_port;
+        beat_q <= '0;
+        tag_q <= grant_tag;
+        line_q <= grant_line;
+      end else if (data_send) begin
+        beat_q <= beat_q + 2'd1;
       end
     end
   end
@@ -129,34 +131,36 @@ module frq_request_channel #(
     wd_pop[port_q] = data_send;
   end
 
-  // the port whose write data is being sent, one-hot for the arbiter
+  // the port whose write data is being sent, one-hot, as it will be in the next cycle for the arbiter
   logic [7:0] port_busy_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_busy_q <= '0;
-    end else if (grant && grant_write) begin
-      port_busy_q <= 8'd1 << grant_port;
-    end else if (data_send && beat_q == 2'd3) begin
-      port_busy_q <= '0;
+  always_comb begin
+    port_busy_next = port_busy_q;
+    if (!rst_n || (data_send && beat_q == 2'd3)) begin
+      port_busy_next = '0;
+    end
+    if (rst_n && grant && grant_write) begin
+      port_busy_next = grant_hot;
     end
   end
 
-  assign port_busy = port_busy_q;
-  assign free = !active_q && !reissue_claim;
+  always_ff @(posedge clk) begin
+    port_busy_q <= port_busy_next;
+  end
+
+  // what the arbiter may grant in the next cycle: the channel is not held and has the credits
+  assign read_ready_next = rst_n && !active_next && !reissue_claim_next && read_credit_next;
+  assign write_ready_next = rst_n && !active_next && !reissue_claim_next && write_credit_next;
 
   // a reissue header waits while the response register holds an answer for its tag,
   // so that its table write never meets that answer's lookup
   assign reissue_header_sent = reissue_header_req && !active_q
-                               && (reissue_write ? write_credit : read_credit)
+                               && (reissue_write ? write_credit_q : read_credit_q)
                                && !(response_pending && response_tag == reissue_tag);
 
-  always_comb begin
-    spent = '0;
-    if (grant || reissue_header_sent) begin
-      spent = ((grant && grant_write) || (reissue_header_sent && reissue_write)) ? 3'd5 : 3'd1;
-    end
-  end
+  assign spend_five = (grant && grant_write) || (reissue_header_sent && reissue_write);
+  assign spend_one = (grant || reissue_header_sent) && !spend_five;
+  assign spend_none = !(grant || reissue_header_sent);
 
   // fabric request register
   logic send;
@@ -168,29 +172,49 @@ module frq_request_channel #(
   logic [6:0] wdb_line_q;
   logic fab_clk;
 
+  // The beat is an and-or of its four sources in priority order. The selects are early, so the granted
+  // header, which is late, passes a single level.
+  logic [223:0] reissue_data_word;
+  logic [223:0] new_data_word;
+  logic [223:0] reissue_header_word;
+  logic [223:0] new_header_word;
+  logic use_reissue_data;
+  logic use_new_data;
+  logic use_reissue_header;
+  logic use_new_header;
+
   always_comb begin
-    beat = '0;
-    if (reissue_data_valid) begin
-      beat[FRQ_DATA_LSB +: 128] = reissue_data;
-      beat[FRQ_BEAT_LSB +: 2] = reissue_data_beat;
-      beat[FRQ_TAG_LSB +: TAG_W] = {CHANNEL, reissue_tag};
-      beat[FRQ_KIND_LSB +: 2] = FRQ_KIND_DATA;
-    end else if (data_send) begin
-      beat[FRQ_DATA_LSB +: 128] = wd_data[port_q];
-      beat[FRQ_BEAT_LSB +: 2] = beat_q;
-      beat[FRQ_TAG_LSB +: TAG_W] = {CHANNEL, tag_q};
-      beat[FRQ_KIND_LSB +: 2] = FRQ_KIND_DATA;
-    end else if (reissue_header_sent) begin
-      beat[FRQ_ADDR_LSB +: ADDR_W] = reissue_addr;
-      beat[FRQ_TAG_LSB +: TAG_W] = {CHANNEL, reissue_tag};
-      beat[FRQ_REISSUE_BIT] = 1'b1;
-      beat[FRQ_KIND_LSB +: 2] = reissue_write ? FRQ_KIND_WRITE : FRQ_KIND_READ;
-    end else begin
-      beat[FRQ_ADDR_LSB +: ADDR_W] = grant_addr;
-      beat[FRQ_TAG_LSB +: TAG_W] = {CHANNEL, grant_tag};
-      beat[FRQ_KIND_LSB +: 2] = grant_write ? FRQ_KIND_WRITE : FRQ_KIND_READ;
-    end
+    reissue_data_word = '0;
+    reissue_data_word[FRQ_DATA_LSB +: 128] = reissue_data;
+    reissue_data_word[FRQ_BEAT_LSB +: 2] = reissue_data_beat;
+    reissue_data_word[FRQ_TAG_LSB +: TAG_W] = {CHANNEL, reissue_tag};
+    reissue_data_word[FRQ_KIND_LSB +: 2] = FRQ_KIND_DATA;
+
+    new_data_word = '0;
+    new_data_word[FRQ_DATA_LSB +: 128] = wd_data[port_q];
+    new_data_word[FRQ_BEAT_LSB +: 2] = beat_q;
+    new_data_word[FRQ_TAG_LSB +: TAG_W] = {CHANNEL, tag_q};
+    new_data_word[FRQ_KIND_LSB +: 2] = FRQ_KIND_DATA;
+
+    reissue_header_word = '0;
+    reissue_header_word[FRQ_ADDR_LSB +: ADDR_W] = reissue_addr;
+    reissue_header_word[FRQ_TAG_LSB +: TAG_W] = {CHANNEL, reissue_tag};
+    reissue_header_word[FRQ_REISSUE_BIT] = 1'b1;
+    reissue_header_word[FRQ_KIND_LSB +: 2] = reissue_write ? FRQ_KIND_WRITE : FRQ_KIND_READ;
+
+    new_header_word = '0;
+    new_header_word[FRQ_ADDR_LSB +: ADDR_W] = grant_addr;
+    new_header_word[FRQ_TAG_LSB +: TAG_W] = {CHANNEL, grant_tag};
+    new_header_word[FRQ_KIND_LSB +: 2] = grant_write ? FRQ_KIND_WRITE : FRQ_KIND_READ;
   end
+
+  assign use_reissue_data = reissue_data_valid;
+  assign use_new_data = data_send && !reissue_data_valid;
+  assign use_reissue_header = reissue_header_sent && !data_send && !reissue_data_valid;
+  assign use_new_header = !(reissue_header_sent || data_send || reissue_data_valid);
+
+  assign beat = ({224{use_reissue_data}} & reissue_data_word) | ({224{use_new_data}} & new_data_word)
+                | ({224{use_reissue_header}} & reissue_header_word) | ({224{use_new_header}} & new_header_word);
 
   assign send = reissue_data_valid || data_send || reissue_header_sent || grant;
 

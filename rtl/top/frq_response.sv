@@ -14,8 +14,14 @@ module frq_response #(
   input  logic [255:0] live,
   input  logic [255:0] held,
 
+  // scanner action on each bank's entry, which sets or clears a held flag at the end of the cycle
+  input  logic [1:0][6:0] action_row,
+  input  logic [1:0]   action_mark,
+  input  logic [1:0]   action_release,
+
   // first beat taken: clears live and reads the table
   output logic         answer_valid,
+  output logic         answer_clear,
   output logic [7:0]   answer_tag,
   output logic         stray,
   output logic         pending_valid,
@@ -127,7 +133,10 @@ module frq_response #(
     end
   end
 
+  // The live flag of a first beat's tag is cleared without looking it up, since clearing a flag that is
+  // already clear changes nothing, and a grant of that tag in the same cycle sets it again.
   assign answer_valid = first_ok;
+  assign answer_clear = in_valid_q && own_channel && ((kind_read && !in_beat_q) || kind_write);
   assign answer_tag = in_tag_q[7:0];
   assign stray = in_valid_q && !first_ok && !second_ok;
 
@@ -188,7 +197,20 @@ module frq_response #(
     end
   end
 
+  // the held flag of the tag entering the check stage, as it will be after this cycle's scanner action
+  logic held_next;
+  logic check_held_q;
+
+  always_comb begin
+    logic [1:0] hit;
+    for (int b = 0; b < 2; b++) begin
+      hit[b] = lookup_tag_q[7] == 1'(b) && lookup_tag_q[6:0] == action_row[b];
+    end
+    held_next = (held[lookup_tag_q] || |(action_mark & hit)) && !(|(action_release & hit));
+  end
+
   always_ff @(posedge check_clk) begin
+    check_held_q <= held_next;
     check_first_q <= lookup_first_q;
     check_beat_q <= lookup_beat_q;
     check_status_q <= lookup_status_q;
@@ -219,9 +241,9 @@ module frq_response #(
 
   assign done = check_valid_q && (entry_write ? check_first_q : !check_first_q);
   assign free_port_busy = done;
-  assign tag_free_valid = done && !held[check_tag_q];
+  assign tag_free_valid = done && !check_held_q;
   assign tag_free = check_tag_q;
-  assign wdb_free_valid = done && entry_write && !held[check_tag_q];
+  assign wdb_free_valid = done && entry_write && !check_held_q;
   assign wdb_free_line = entry_line;
 
 endmodule

@@ -3,7 +3,7 @@ module frq_rob (
   input  logic         rst_n,
 
   // line pool, a line reserved at grant and freed after its release
-  output logic         alloc_ready,
+  output logic         alloc_ready_next,
   output logic [6:0]   alloc_line,
   input  logic         grant,
   input  logic         free_valid,
@@ -22,7 +22,7 @@ module frq_rob (
   ) u_pool (
     .clk(clk),
     .rst_n(rst_n),
-    .avail(alloc_ready),
+    .avail_next(alloc_ready_next),
     .index(alloc_line),
     .take(grant),
     .free_valid(free_valid),

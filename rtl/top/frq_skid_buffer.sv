@@ -9,7 +9,11 @@ module frq_skid_buffer #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_pop
+  input  logic             out_pop,
+
+  // the output as it will be in the next cycle
+  output logic             out_valid_next,
+  output logic [WIDTH-1:0] out_data_next
 );
 
   logic main_valid_q;
@@ -67,5 +71,7 @@ module frq_skid_buffer #(
   assign in_ready = ready_q;
   assign out_valid = main_valid_q;
   assign out_data = main_q;
+  assign out_valid_next = rst_n && (main_load || (main_valid_q && !out_pop));
+  assign out_data_next = main_load ? (skid_valid_q ? skid_q : in_data) : main_q;
 
 endmodule

@@ -4,7 +4,7 @@ module frq_wdb (
   input  logic              test_en,
 
   // line pools, 64 lines a channel, line bit 6 is the channel
-  output logic [1:0]        alloc_ready,
+  output logic [1:0]        alloc_ready_next,
   output logic [1:0][6:0]   alloc_line,
   input  logic [1:0]        grant,
   input  logic [1:0]        free_valid,
@@ -34,7 +34,7 @@ module frq_wdb (
     ) u_pool (
       .clk(clk),
       .rst_n(rst_n),
-      .avail(alloc_ready[c]),
+      .avail_next(alloc_ready_next[c]),
       .index(index),
       .take(grant[c]),
       .free_valid(free_valid[c]),

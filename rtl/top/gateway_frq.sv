@@ -262,8 +262,10 @@ module gateway_frq (
   assign scan_out[18:16] = '0;
 
   // port stages
-  logic [7:0] head_valid;
   logic [7:0][52:0] head;
+  logic [7:0] head_valid_next;
+  logic [7:0][52:0] head_next;
+  logic [7:0] head_write_next;
   logic [7:0] head_pop;
   logic [7:0] beat_valid;
   logic [7:0][127:0] beat;
@@ -280,10 +282,14 @@ module gateway_frq (
       .in_valid(rq_valid[p]),
       .in_ready(rq_ready[p]),
       .in_data(rq_data[p]),
-      .out_valid(head_valid[p]),
+      .out_valid(),
       .out_data(head[p]),
-      .out_pop(head_pop[p])
+      .out_pop(head_pop[p]),
+      .out_valid_next(head_valid_next[p]),
+      .out_data_next(head_next[p])
     );
+
+    assign head_write_next[p] = head_next[p][RQ_WRITE_BIT];
 
     frq_skid_buffer #(
       .WIDTH(128)
@@ -296,7 +302,9 @@ module gateway_frq (
       .in_data(wd_data[p]),
       .out_valid(beat_valid[p]),
       .out_data(beat[p]),
-      .out_pop(beat_pop[p])
+      .out_pop(beat_pop[p]),
+      .out_valid_next(),
+      .out_data_next()
     );
 
     always_ff @(posedge cclk) begin
@@ -324,32 +332,56 @@ module gateway_frq (
     end
   end
 
-  // registers
+  // registers, with a copy of the settings at the hub
   logic [1:0] grant_en;
   logic timeout_en;
   logic [15:0] timeout;
   logic [15:0] rsp_bound;
   logic [3:0] retry_limit;
   logic [8:0] pool_cap [2];
+  logic [1:0] grant_en_q;
+  logic timeout_en_q;
+  logic [15:0] timeout_q;
+  logic [15:0] rsp_bound_q;
+  logic [3:0] retry_limit_q;
+  logic [8:0] pool_cap_q [2];
+
+  // The registers sit with the slave at the west end. Their values reach the hub a cycle later, so that
+  // no path from the slave ends in the grant or timeout logic.
+  always_ff @(posedge cclk) begin
+    grant_en_q <= grant_en;
+    timeout_en_q <= timeout_en;
+    timeout_q <= timeout;
+    rsp_bound_q <= rsp_bound;
+    retry_limit_q <= retry_limit;
+    pool_cap_q[0] <= pool_cap[0];
+    pool_cap_q[1] <= pool_cap[1];
+  end
 
   // arbiter
-  logic [7:0] head_write;
-  logic [7:0] wd_busy;
+  logic [7:0] wd_busy_next;
   logic [1:0] read_ok;
   logic [1:0] write_ok;
   logic [1:0] grant;
+  logic [1:0] grant_write;
+  logic [1:0][7:0] grant_hot;
   logic [1:0][2:0] grant_port;
+  logic [1:0][51:0] grant_head;
 
   frq_arbiter u_arbiter (
     .clk(cclk),
     .rst_n(rst_n),
-    .rq_valid(head_valid),
-    .rq_write(head_write),
-    .wd_busy(wd_busy),
+    .rq_head(head),
+    .rq_valid_next(head_valid_next),
+    .rq_write_next(head_write_next),
+    .wd_busy_next(wd_busy_next),
     .read_ok(read_ok),
     .write_ok(write_ok),
     .grant(grant),
-    .grant_port(grant_port)
+    .grant_write(grant_write),
+    .grant_hot(grant_hot),
+    .grant_port(grant_port),
+    .grant_head(grant_head)
   );
 
   // per-channel signals shared with the order unit and the WDB
@@ -378,7 +410,7 @@ module gateway_frq (
   logic [1:0][255:0] rob_rdata;
   logic [1:0] rob_free_valid;
   logic [1:0][6:0] rob_free_line;
-  logic [1:0] wdb_ready;
+  logic [1:0] wdb_ready_next;
   logic [1:0][6:0] wdb_line;
   logic [1:0] wdb_take;
   logic [1:0] wdb_free_valid;
@@ -394,7 +426,7 @@ module gateway_frq (
   logic [1:0][7:0] read_addr;
   logic [1:0] read_grant;
   logic [255:0] wdb_rdata;
-  logic [1:0][7:0] port_busy;
+  logic [1:0][7:0] port_busy_next;
   logic [1:0][7:0] wd_pop;
   logic [1:0] reissue_sent;
   logic [1:0] stray;
@@ -410,14 +442,10 @@ module gateway_frq (
   assign fab_rs_data = {fab_rs1_data, fab_rs0_data};
   assign fab_rq_crd = {fab_rq1_crd, fab_rq0_crd};
 
-  for (genvar p = 0; p < 8; p++) begin : g_head_write
-    assign head_write[p] = head[p][RQ_WRITE_BIT];
-  end
-
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      wd_busy[p] = port_busy[0][p] || port_busy[1][p];
-      head_pop[p] = (grant[0] && grant_port[0] == 3'(p)) || (grant[1] && grant_port[1] == 3'(p));
+      wd_busy_next[p] = port_busy_next[0][p] || port_busy_next[1][p];
+      head_pop[p] = grant_hot[0][p] || grant_hot[1][p];
       beat_pop[p] = wd_pop[0][p] || wd_pop[1][p];
     end
   end
@@ -425,27 +453,40 @@ module gateway_frq (
   for (genvar c = 0; c < 2; c++) begin : g_channel
     localparam bit CHANNEL = 1'(c);
 
-    logic [52:0] request;
+    logic [51:0] request;
     logic request_write;
-    logic tag_ready;
+    logic tag_ready_next;
     logic [7:0] tag;
-    logic rob_ready;
+    logic rob_ready_next;
     logic [6:0] rob_line;
-    logic read_credit;
-    logic write_credit;
-    logic free;
+    logic read_ready_next;
+    logic write_ready_next;
     logic [255:0] live;
     logic [255:0] held;
 
-    assign request = head[grant_port[c]];
-    assign request_write = request[RQ_WRITE_BIT];
-    assign read_ok[c] = grant_en[c] && free && read_credit && tag_ready && rob_ready;
-    assign write_ok[c] = grant_en[c] && free && write_credit && tag_ready && wdb_ready[c];
-    assign wdb_take[c] = grant[c] && request_write;
+    assign request = grant_head[c];
+    assign request_write = grant_write[c];
+
+    // grant conditions for the next cycle, registered from the next state of the channel and its pools
+    always_ff @(posedge cclk) begin
+      if (!rst_n) begin
+        read_ok[c] <= 1'b0;
+        write_ok[c] <= 1'b0;
+      end else begin
+        read_ok[c] <= grant_en_q[c] && read_ready_next && tag_ready_next && rob_ready_next;
+        write_ok[c] <= grant_en_q[c] && write_ready_next && tag_ready_next && wdb_ready_next[c];
+      end
+    end
+    assign wdb_take[c] = grant_write[c];
 
     // response path
     logic answer_valid;
+    logic answer_clear;
     logic [7:0] answer_tag;
+    logic [1:0][6:0] action_row;
+    logic [1:0] action_mark;
+    logic [1:0] action_expire;
+    logic [1:0] action_release;
     logic pending_valid;
     logic [7:0] pending_tag;
     logic [2:0] entry_port;
@@ -470,7 +511,11 @@ module gateway_frq (
       .fab_crd(fab_rs_crd[c]),
       .live(live),
       .held(held),
+      .action_row(action_row),
+      .action_mark(action_mark),
+      .action_release(action_release),
       .answer_valid(answer_valid),
+      .answer_clear(answer_clear),
       .answer_tag(answer_tag),
       .stray(stray[c]),
       .pending_valid(pending_valid),
@@ -526,10 +571,10 @@ module gateway_frq (
       .clk(cclk),
       .rst_n(rst_n),
       .now(now_q),
-      .timeout_en(timeout_en),
-      .timeout(timeout),
-      .rsp_bound(rsp_bound),
-      .retry_limit(retry_limit),
+      .timeout_en(timeout_en_q),
+      .timeout(timeout_q),
+      .rsp_bound(rsp_bound_q),
+      .retry_limit(retry_limit_q),
       .scan_req(scan_req),
       .scan_row(scan_row),
       .scan_grant(scan_grant),
@@ -544,6 +589,8 @@ module gateway_frq (
       .wr_active_tag(wr_active_tag),
       .live(live),
       .held(held),
+      .answer_clear(answer_clear),
+      .answer_tag(answer_tag),
       .pending_valid(pending_valid),
       .pending_tag(pending_tag),
       .rsp_free(free_port_busy),
@@ -551,6 +598,7 @@ module gateway_frq (
       .reissue_pending(reissue_pending),
       .reissue_pending_tag(reissue_pending_tag),
       .action_tag(action_tag),
+      .action_row(action_row),
       .reissue_start(reissue_start),
       .reissue_write(reissue_write),
       .reissue_line(reissue_line),
@@ -564,7 +612,10 @@ module gateway_frq (
       .expire_line(expire_line[c]),
       .release_valid(release_valid),
       .release_write(release_write),
-      .release_line(release_line)
+      .release_line(release_line),
+      .action_mark(action_mark),
+      .action_expire(action_expire),
+      .action_release(action_release)
     );
 
     assign expire_tag[c] = action_tag;
@@ -574,7 +625,7 @@ module gateway_frq (
     logic addr_req;
     logic [7:0] addr_tag;
     logic [45:0] addr;
-    logic claim;
+    logic claim_next;
     logic header_req;
     logic header_write;
     logic [45:0] header_addr;
@@ -604,7 +655,7 @@ module gateway_frq (
       .read_addr(read_addr[c]),
       .read_grant(read_grant[c]),
       .rdata(wdb_rdata),
-      .claim(claim),
+      .claim_next(claim_next),
       .header_req(header_req),
       .header_sent(reissue_sent[c]),
       .header_write(header_write),
@@ -619,16 +670,17 @@ module gateway_frq (
     frq_tag_manager u_tags (
       .clk(cclk),
       .rst_n(rst_n),
-      .pool_cap(pool_cap[c]),
-      .alloc_ready(tag_ready),
+      .pool_cap(pool_cap_q[c]),
+      .alloc_ready_next(tag_ready_next),
       .alloc_tag(tag),
       .grant(grant[c]),
-      .answer_valid(answer_valid),
+      .answer_clear(answer_clear),
       .answer_tag(answer_tag),
+      .scan_row(action_row),
       .scan_tag(action_tag),
-      .reissue_valid(reissue_start),
-      .expire_valid(expire_valid[c]),
-      .release_valid(release_valid),
+      .scan_mark(action_mark),
+      .scan_expire(action_expire),
+      .scan_release(action_release),
       .rsp_free_valid(tag_free_valid),
       .rsp_free_tag(tag_free),
       .live(live),
@@ -680,7 +732,7 @@ module gateway_frq (
     frq_rob u_rob (
       .clk(cclk),
       .rst_n(rst_n),
-      .alloc_ready(rob_ready),
+      .alloc_ready_next(rob_ready_next),
       .alloc_line(rob_line),
       .grant(grant[c] && !request_write),
       .free_valid(rob_free_valid[c]),
@@ -702,11 +754,11 @@ module gateway_frq (
       .fab_valid(fab_rq_valid[c]),
       .fab_data(fab_rq_data[c]),
       .fab_crd(fab_rq_crd[c]),
-      .read_credit(read_credit),
-      .write_credit(write_credit),
-      .free(free),
-      .port_busy(port_busy[c]),
+      .read_ready_next(read_ready_next),
+      .write_ready_next(write_ready_next),
+      .port_busy_next(port_busy_next[c]),
       .grant(grant[c]),
+      .grant_hot(grant_hot[c]),
       .grant_port(grant_port[c]),
       .grant_write(request_write),
       .grant_addr(request[RQ_ADDR_LSB +: ADDR_W]),
@@ -715,7 +767,7 @@ module gateway_frq (
       .wd_valid(beat_valid),
       .wd_data(beat),
       .wd_pop(wd_pop[c]),
-      .reissue_claim(claim),
+      .reissue_claim_next(claim_next),
       .reissue_header_req(header_req),
       .reissue_write(header_write),
       .reissue_addr(header_addr),
@@ -782,7 +834,7 @@ module gateway_frq (
     .clk(cclk),
     .rst_n(rst_n),
     .test_en(test_en),
-    .alloc_ready(wdb_ready),
+    .alloc_ready_next(wdb_ready_next),
     .alloc_line(wdb_line),
     .grant(wdb_take),
     .free_valid(wdb_free_valid),
