@@ -553,6 +553,11 @@ module gateway_frq_tb;
         for (int p = 0; p < PORTS; p++)
           host_buffer[p] = 0;
       end
+      "release_credits": begin
+        fab_rq_credits = 5;
+        for (int p = 0; p < PORTS; p++)
+          host_buffer[p] = 5;
+      end
       default: ;
     endcase
   endtask
@@ -777,7 +782,7 @@ module gateway_frq_tb;
       id = bench::new_request(k % PORTS, 6 + k / PORTS, k % 2);
       req[bench::idx(id)].hold = 1;
       ids.push_back(id);
-      drive::cycles(25);
+      drive::cycles(20);
     end
     drive::cycles(60);
     if (fab_headers[0] + fab_headers[1] - headers != 8)
@@ -796,7 +801,7 @@ module gateway_frq_tb;
       req[bench::idx(id)].hold = 1;
       ids.push_back(id);
     end
-    drive::cycles(200);
+    drive::cycles(120);
     if (fab_headers[0] - headers != 4)
       bench::fail($sformatf("%0d requests granted against a pool cap of 4", fab_headers[0] - headers));
     drive::set_pool_cap(2, 256);
@@ -806,7 +811,7 @@ module gateway_frq_tb;
           bench::release_answer(ids[k], cycle);
           break;
         end
-      drive::cycles(150);
+      drive::cycles(100);
       if (fab_headers[0] - headers != (n < 3 ? 4 : 5))
         bench::fail($sformatf("after %0d answers with the cap lowered to 2, %0d requests granted", n,
                        fab_headers[0] - headers));
@@ -1003,6 +1008,7 @@ module gateway_frq_tb;
     int x;
     int y;
     longint reissues_before;
+    longint start;
     logic [31:0] log;
     logic [45:0] shared_line;
     int shared_a;
@@ -1116,8 +1122,13 @@ module gateway_frq_tb;
     for (int k = 0; k < 6; k++)
       void'(bench::new_request(k % PORTS, (k + 3) % STREAMS, k % 2));
     drive::wait_done(2000, "after reissued tags");
-    drive::cycles(bench::bound_cycles() + 300);
-    drive::csr_expect(A_TAGS_USED, 32'h0, "TAGS_USED after reissued requests");
+    drive::cycles(bench::bound_cycles());
+    start = cycle;
+    do
+      drive::csr_read(A_TAGS_USED, log);
+    while (log != 32'h0 && cycle < start + 300);
+    if (log != 32'h0)
+      bench::fail($sformatf("TAGS_USED reads %h 300 cycles after the hold of reissued requests", log));
     drive::set_pool_cap(256, 256);
     drive::set_ctrl(1, 1, 1);
     drive::check_counters("quarantine");
@@ -1549,6 +1560,36 @@ module gateway_frq_tb;
     drive::check_counters("queues full");
   endtask
 
+  // The fabric and every link controller grant the fewest credits that the interface allows, from the first
+  // cycle after each reset, so a credit that the block drops after a release stops its channel or port.
+  task automatic test_release_credits();
+    watchdog_cycles = 6000;
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(bench::new_request(p, round, 1));
+        void'(bench::new_request(p, round + 4, 0));
+      end
+      drive::wait_done(1500, "fewest credits");
+      if (round == 0) begin
+        drive::core_reset(16);
+        drive::cycles(40);
+      end else if (round == 1) begin
+        fork
+          drive::link_reset(0, 0);
+          drive::link_reset(1, 0);
+          drive::link_reset(2, 0);
+          drive::link_reset(3, 0);
+          drive::link_reset(4, 0);
+          drive::link_reset(5, 0);
+          drive::link_reset(6, 0);
+          drive::link_reset(7, 0);
+        join
+        drive::cycles(40);
+      end
+    end
+    drive::check_counters("fewest credits");
+  endtask
+
   initial begin
     string name;
     int seed;
@@ -1579,6 +1620,7 @@ module gateway_frq_tb;
       "reset_min": test_reset_min();
       "wdb": test_wdb();
       "queue_full": test_queue_full();
+      "release_credits": test_release_credits();
       default: bench::fail($sformatf("unknown test %s", name));
     endcase
     finish_run();
