@@ -128,10 +128,18 @@ module frq_arbiter (
                            | ({52{!take_two[c]}} & select(choice_one[c], rq_head));
   end
 
-  // the pointer moves past the second channel's grant, else past the first channel's
-  logic [7:0] last_hot;
+  // The pointer moves past the second channel's grant, else past the first channel's. The mask past each
+  // choice is made while the clash is resolved, and the grants only select one.
+  function automatic logic [7:0] past(input logic [7:0] hot);
+    return any_below(hot) | {8{hot[7]}};
+  endfunction
 
-  assign last_hot = first_q ? (grant[0] ? grant_hot[0] : grant_hot[1]) : (grant[1] ? grant_hot[1] : grant_hot[0]);
+  logic [7:0] past_lead;
+  logic [7:0] past_follow;
+
+  assign past_lead = first_q ? past(choice_one[1]) : past(choice_one[0]);
+  assign past_follow = first_q ? (clash ? past(choice_two[0]) : past(choice_one[0]))
+                               : (clash ? past(choice_two[1]) : past(choice_one[1]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,7 +147,7 @@ module frq_arbiter (
       first_q <= 1'b0;
     end else begin
       if (|grant) begin
-        upper_q <= any_below(last_hot) | {8{last_hot[7]}};
+        upper_q <= (first_q ? grant[0] : grant[1]) ? past_follow : past_lead;
         first_q <= !first_q;
       end
     end
