@@ -69,8 +69,7 @@ if {$level eq "gateway_frq"} {
   read_spef [need_file PORT_SPEF]
 }
 
-# The forwarding clock gate has its enable tied high, and OpenSTA passes no rising edge through such a gate,
-# so txclk would get no latency. Its enable is cut in this session only, as sign-off times the gate.
+# the forwarding clock gate of each txclk pin
 set forwarding_cells {}
 if {!$abstract} {
   foreach port [get_ports -quiet {txclk h*_txclk}] {
@@ -83,9 +82,28 @@ if {!$abstract} {
     if {[llength $gates] != 1} {
       error "[get_full_name $port]: [llength $gates] clock gates in its fanin, expected the forwarding gate alone"
     }
-    set enable [get_pins [get_full_name [lindex $gates 0]]/ENA]
-    disconnect_pin [get_nets -of_objects $enable] $enable
     lappend forwarding_cells [get_full_name $port] [lindex $gates 0]
+  }
+}
+
+# OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1, as the
+# forwarding gate's enable is in every mode and every test enable is in shift mode. Such a pin is cut in this
+# session only, before anything is timed, so that the gate passes its clock as sign-off times it.
+set held_open 0
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach name {ENA SE} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {$pin eq "" || [set net [get_nets -quiet -of_objects $pin]] eq ""} continue
+    set tied 0
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set tied 1
+      }
+    }
+    if {$tied || ($name eq "SE" && $mode eq "shift")} {
+      disconnect_pin $net $pin
+      incr held_open
+    }
   }
 }
 
@@ -104,6 +122,16 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# No clock gate may be left held open at 1.
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach name {ENA SE} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "1"} {
+      error "[get_full_name $pin] is held at 1 and passes no rising edge in OpenSTA"
+    }
+  }
+}
+
 # The top's constraints see each partition as its timing view and leave the crossings inside it to the
 # partition's constraints. Flat, each port's link clock and cclk get the partition's own bounds again: one
 # period, with no hold check, as in the partition's constraints.
@@ -117,4 +145,4 @@ if {$level eq "gateway_frq" && !$abstract} {
     set_false_path -hold -from [get_clocks cclk] -to $link
   }
 }
-puts "loaded $level, $mode at $corner[expr {$abstract ? ", partitions as timing views" : ""}]"
+puts "loaded $level, $mode at $corner[expr {$abstract ? ", partitions as timing views" : ""}], $held_open clock gate enables held at 1 cut"

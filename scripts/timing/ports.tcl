@@ -156,19 +156,19 @@ if {$mode eq "func"} {
 }
 
 # core clock over every sink of the level, memories included
-set core_sinks [sinks [get_clocks cclk]]
+set memory_clock_pins {}
 foreach cell [get_cells -quiet -filter "ref_name =~ fake*" *] {
   foreach pin [get_pins -quiet [get_full_name $cell]/*clk] {
-    lappend core_sinks $pin
+    lappend memory_clock_pins $pin
   }
 }
-tree_figures all cclk $core_sinks
+tree_figures all cclk [concat [sinks [get_clocks cclk]] $memory_clock_pins]
 
 # slew at every pin of every clock tree, where the constraints limit it on clock paths
 if {[llength $clock_slew_limits]} {
   set limit [tcl::mathfunc::min {*}$clock_slew_limits]
-  set sinks_all [all_registers -clock_pins]
-  set tree [concat $sinks_all [get_fanin -to $sinks_all -flat]]
+  set clock_pins [concat [all_registers -clock_pins] $memory_clock_pins]
+  set tree [concat $clock_pins [get_fanin -to $clock_pins -flat]]
   set worst 0.0
   set over 0
   foreach pin $tree {
