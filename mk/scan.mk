@@ -14,13 +14,13 @@ $(PORT_BUILD)/scan.odb: $(PORT_BUILD)/scan.inputs
 
 port-scan: $(PORT_BUILD)/scan.odb
 
-# the top's own chains, and the partitions' chains checked against the top scan ports
-$(TOP_DIR)/scan.inputs: flow-stamp-force | $(TOP_DIR)/place.odb $(PORT_BUILD)/scan.odb
-	$(call content_stamp,$(TOP_DIR)/place.odb $(PORT_CHAINS) $(TOP_SCRIPTS) flow/lib/scan.tcl flow/gateway_frq/scan.tcl,)
+# The top's own chains, and the partitions' chains checked against the top scan ports. The partition's chain
+# report is hashed as it stands, like its views, and is no prerequisite.
+$(TOP_DIR)/scan.inputs: flow-stamp-force | $(TOP_DIR)/place.odb
+	$(call content_stamp,$(TOP_DIR)/place.odb $(PORT_CHAINS) $(TOP_TIMED) flow/lib/scan.tcl flow/gateway_frq/scan.tcl,)
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.inputs
-	$(TOP_ENV) PORT_CHAINS=$(abspath $(PORT_CHAINS)) $(TOP_OPENROAD) flow/gateway_frq/scan.tcl > $(TOP_DIR)/scan.log 2>&1 || \
-	  { rm -f $@; tail -20 $(TOP_DIR)/scan.log; exit 1; }
+	$(call top_stage,scan,PORT_CHAINS=$(abspath $(PORT_CHAINS)))
 
 top-scan: $(TOP_DIR)/scan.odb
 

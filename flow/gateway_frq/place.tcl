@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing.tcl
 
 open_stage pdn
 set block [ord::get_db_block]
@@ -34,6 +35,11 @@ foreach inst $column {
   $inst setPlacementStatus PLACED
 }
 
+# Until the chains are stitched, every flop's scan enable and scan input hang on one tie net of about
+# 28,000 pins, which the trial route below would take for real wiring. One tie cell a tile instead.
+source $flow_dir/lib/ties.tcl
+split_tie_nets 5.4
+
 # repair
 estimate_parasitics -placement
 repair_design
@@ -43,6 +49,7 @@ repair_timing -setup -repair_tns 100 -max_utilization 70
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 write_db $build_dir/place.odb
 source $flow_dir/lib/reports.tcl
 save_layout_image $build_dir/place.png
@@ -50,44 +57,15 @@ save_layout_image $build_dir/place.png
 # congestion estimate
 global_route -verbose -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/congestion.rpt
 
-# report
-estimate_parasitics -placement
+# reports, on the trial route's wires
+estimate_parasitics -global_routing
+report_slack_figures $build_dir/place_slack.txt {slow fast}
+report_area_figures $build_dir/place_area.txt
+report_worst_paths 50 $build_dir/place_worst_paths.txt
 set report [open $build_dir/place.rpt w]
-puts $report [format "setup wns %.1f ps, tns %.1f ps at SS" [sta::worst_slack -max -corner slow] \
-  [sta::total_negative_slack -max -corner slow]]
-
-set band_top [expr {1e9}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "frq_port"} {
-    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
-  }
+foreach file {place_slack place_area} {
+  set handle [open $build_dir/$file.txt]
+  puts $report "$file\n[read $handle]"
+  close $handle
 }
-set die [$block getDieArea]
-set band_area [expr {double([$die xMax] - [$die xMin]) * $band_top}]
-set cell_area 0.0
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    if {[[$inst getBBox] yMax] <= $band_top} {
-      set band_area [expr {$band_area - double([$master getWidth]) * [$master getHeight]}]
-    }
-    continue
-  }
-  if {[$master getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-  lassign [$inst getLocation] x y
-  if {$y < $band_top} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
-puts $report [format "south band utilization %.1f%% (%.0f um2 of cells in %.0f um2 outside the SRAMs)" \
-  [expr {100.0 * $cell_area / $band_area}] [expr {$cell_area / $dbu / $dbu}] [expr {$band_area / $dbu / $dbu}]]
-puts $report [format "slvt %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 close $report

@@ -36,6 +36,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+global_connect
 
 write_db $build_dir/scan.odb
 write_verilog $build_dir/scan.v

@@ -47,12 +47,20 @@ proc read_timing {} {
   }
 }
 
+# Flow-only exceptions follow the SDC. test_mode is held at 0, since left free it opens paths through the
+# reset synchronizers' bypass muxes (about -350 ps into the CSRs) that no mode has. No path from the scan_en
+# port itself is timed, which leaves the shift paths into the scan inputs to hold repair. The transmit
+# outputs are wires from the partitions' pins, and their forwarded clock is judged one corner a session, as
+# sign-off does, so they are left out of repair here.
 proc read_constraints {} {
   global kit_dir sdc_file root
   set here [pwd]
   cd $root
   read_sdc $sdc_file
   cd $here
+  set_case_analysis 0 [get_ports test_mode]
+  set_false_path -from [get_ports scan_en]
+  set_false_path -to [get_ports h*_tx_*]
   source $kit_dir/setRC.tcl
   # the platform gives M8 and M9 no resistance, which stops the flow's own drop analysis (PSM-0021)
   set_layer_rc -layer M8 -resistance 8.4e-3

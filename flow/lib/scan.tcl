@@ -455,7 +455,7 @@ proc scan_port_behind {iterm} {
           lappend loads $load
         }
       }
-      if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         error "scan: [$net getName] does not reach a port through buffers"
       }
       set iterm [[[lindex $loads 0] getInst] findITerm Y]
