@@ -1512,20 +1512,29 @@ module gateway_frq_tb;
         bench::fail($sformatf("RSP_BOUND %0d after an axi reset during its write", data));
       drive::csr_write(A_RSP_BOUND, 32'(64 + k));
     end
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 7; k++) begin
       fork
-        begin
+        if (k < 4) begin
           drive::axi_read(A_ID, data, resp);
-          if (!(resp == 2'b00 && data == 32'h4652_0100) && resp != 2'b10)
+          if (!(resp == 2'b00 && data == 32'h4652_0100) && !(resp == 2'b10 && data == 32'h0))
             bench::fail($sformatf("read across a core reset answered %0d with %h", resp, data));
+        end else begin
+          drive::axi_write(A_RSP_BOUND, 32'(60 + k), 4'hf, resp);
+          if (resp != 2'b00 && resp != 2'b10)
+            bench::fail($sformatf("write across a core reset answered %0d", resp));
         end
         begin
-          drive::aclks(k);
+          drive::aclks(k % 4);
           drive::core_reset(16);
         end
       join
-      drive::cycles(50);
+      drive::cycles(30);
       bench::purge_lost();
+      if (k >= 4) begin
+        drive::csr_read(A_RSP_BOUND, data);
+        if (data != 32'h80 && !(resp == 2'b00 && data == 32'(60 + k)))
+          bench::fail($sformatf("RSP_BOUND %0d after a write answered %0d across a core reset", data, resp));
+      end
     end
     drive::set_timing(256, 128, 3);
     for (int p = 0; p < PORTS; p++)
