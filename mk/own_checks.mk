@@ -1,5 +1,3 @@
-# The project's own checks of targets that the sign-off command does not measure. Each reads what the flow
-# or a sign-off run left in build/ and fails when its input is missing.
 OWN_BUILD ?= build/own_checks
 OWN_STA ?= sta -no_init -threads 2 -exit
 OWN_OPENROAD ?= openroad -threads 2 -no_init -exit

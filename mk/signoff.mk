@@ -1,17 +1,18 @@
-# Every level rebuilt to GDS, the sign-off command on each level with its own output folder, then the
-# project's own checks. It takes hours and runs outside CI.
 SIGNOFF_LEVELS := frq_port gateway_frq
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-build
 
 # The top is built on the partition's final timing views and LEF, so the partition and its views come first.
+# The views are made in a make of their own, which picks the final database as their source only once it exists.
 signoff-build:
-	$(MAKE) --no-print-directory port-final port-views
+	$(MAKE) --no-print-directory port-final
+	$(MAKE) --no-print-directory port-views
 	$(MAKE) --no-print-directory top-final
 
 # The partition is judged before the top, whose levels check reads the partition's report. A level that fails
-# leaves the next one and the own checks to run, and the target fails at the end.
+# leaves the next one and the own checks to run, and the target fails at the end. It takes hours and runs
+# outside CI.
 signoff:
 	@$(MAKE) --no-print-directory signoff-build || { echo "build failed, nothing judged"; exit 1; }
 	@failed=""; \

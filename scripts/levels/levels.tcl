@@ -1,4 +1,3 @@
-# Threshold share, cells as placed, partition utilization and channel widths, from the levels' databases.
 
 set passed 0
 set failed 0
@@ -64,6 +63,8 @@ proc share {part whole} {
   expr {$whole ? 100.0 * $part / $whole : 0.0}
 }
 
+# The specification asks for about 208,000 cells, which is taken as within 10%. The partition's start is held
+# to 58% as the floorplan check holds it.
 set slvt_limit 25.0
 set cells_target 208000
 set cells_tolerance 10.0

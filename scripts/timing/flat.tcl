@@ -1,6 +1,3 @@
-# Setup and hold of the whole block for one mode and corner: flat, with both netlists and every level's
-# parasitics, or with the partitions as their timing views when PORT_VIEW_LIB is set. Rows go to CHECK_OUT,
-# and scripts/timing/flat.py compares the two.
 source [file join [file dirname [info script]] load.tcl]
 
 set rows {}

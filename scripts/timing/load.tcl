@@ -1,4 +1,3 @@
-# Reads one level, or the whole block flat, for one corner and one mode in an OpenSTA session.
 set script_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname [file dirname $script_dir]]
 source $root_dir/flow/lib/asap7.tcl

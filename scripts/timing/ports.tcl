@@ -1,6 +1,3 @@
-# Clock trees, receive spread and window, and transmit skew of one level (or the whole block flat), for
-# one corner and mode a session. Figures in ps go to CHECK_OUT, one "port figure value" row each, and
-# scripts/timing/clocks.py judges them.
 source [file join [file dirname [info script]] load.tcl]
 if {$abstract} {
   error "clock figures need the partitions' netlists"
