@@ -60,3 +60,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.open_q_reg", "u_rx_fifo.rd_beats_gray_q[*]_reg", "u_rx_fifo.u_units_sync.d[*]_reg",
+  "u_tx_fifo.rd_beats_gray_q[*]_reg", "u_tx_fifo.u_units_sync.d[*]_reg"]
+reason = "Gray-coded FIFO pointers and the receive FIFO's open flag, each through two flops of the reading clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_rst_sync_link.meta_reg", "u_rst_sync_rx.meta_reg"]
+reason = "the link reset is asynchronous and enters a two-stage synchronizer in each clock that it reaches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.entry[*]_reg", "u_tx_fifo.entry[*]_reg"]
+reason = "FIFO storage, read only under a write pointer that has passed the pointer synchronizer"
