@@ -202,5 +202,5 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
    * - R3-16
      - At top-level placement (run top-place-1) the scanner's settings and decision reached the pool cap flag and tag count through the tag free in 30 to 33 cells, and the tag pool's bypass flag reached ``fab_rq0_data`` through the arbiter and the header select in 36 to 40 cells, failing setup by 450 to 522 ps.
      - serious
-     - The arbiter starts from registered port heads and grant conditions and selects both candidate headers while it resolves a clash. The tag count, credits and pool prefetch only select outcomes prepared from registers. The scanner ages an entry a cycle before it judges it, with the tag flags looked up in that cycle, and the settings reach the hub through a register. Header latency and next-cycle tag reuse are unchanged. In synthesis these paths are 14 to 18 cells deep and +301 to +346 ps unplaced, against +330 ps estimated for -50 ps placed. Open until the top is placed again.
+     - The arbiter starts from registered port heads and grant conditions and selects both candidate headers while it resolves a clash. The tag count, credits and pool prefetch only select outcomes prepared from registers. The scanner ages an entry a cycle before it judges it, with the tag flags looked up in that cycle, and the settings reach the hub through a register. Header latency and next-cycle tag reuse are unchanged. A trial placement of the top through the flow's placement stage (run top-place-2) has no endpoint below 0 ps at SS and these paths at +19 ps or better. Closed for placement, and still to be checked after the clock tree and routing.
      - ``test=latency``, ``test=tags``, ``test=timeout``, ``make sim-depth``; run record gateway_frq tag, timeout and request paths

@@ -87,7 +87,58 @@ Every group gained 90 to 140 ps and 4 to 8 cells, but several still miss the +33
 
 The header latency is unchanged at 9 cycles from the pins (``test=latency``), and a freed tag is still granted in the next cycle (``test=tags``, 5 cycles from its last beat at the pins). The scanner decides a cycle later than before, the live flag of a granted tag is set a cycle later, and a write to the settings acts on grants and timeouts from the third cycle after it.
 
+Placement
+---------
+
+The synthesized top of the commit that follows this change (arbiter pointer included, order unit as committed) was taken through the flow's floorplan, power grid and placement stages from a scratch driver, with the same placement, repair and detailed placement as top-place-1 and without the trial global route (run top-place-2). Repair found two endpoints failing by at most 9 ps and fixed them.
+
+::
+
+    wns max 0.00
+    g_channel[1].u_table.g_bank[0].u_low.wdata[26]_reg/D   950.84   931.16   19.69 (MET)
+    ev_sent_q[0]_reg/D                                     935.09   913.47   21.61 (MET)
+    u_order.cand_stream_q[0][5]_reg/D                      950.19   927.57   22.62 (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths ending in
+     - top-place-1
+     - top-place-2
+   * - tag count and cap, grant conditions
+     - -522 ps
+     - +27 ps
+   * - live and held flags
+     - -425 ps
+     - +105 ps
+   * - tag, ROB and WDB pools
+     - -416 ps
+     - +28 ps
+   * - scanner stages and read row
+     - -268 ps
+     - +104 ps
+   * - ``fab_rqC_data`` and ``fab_rqC_valid``
+     - -463 ps
+     - +27 ps
+   * - request channel state
+     - -431 ps
+     - +30 ps
+   * - port stages and their clock gates
+     - -450 ps
+     - +169 ps
+   * - arbiter state
+     - -237 ps
+     - +27 ps
+   * - table write register
+     - -420 ps
+     - +20 ps
+   * - event counters
+     - -337 ps
+     - +36 ps
+
+No top endpoint is below +19 ps at placement, the order unit's included. The unplaced calibration proved pessimistic for these paths, since repair recovers more on short paths than on the 30 to 40 cell paths it was taken from.
+
 Not checked
 -----------
 
-The new netlist has not been through the flow's placement, so the placed slack is an estimate from the calibration above. Paths of the order unit, from ``test_mode`` and from the unbuffered reset and register write nets are left out, since the order unit is pipelined separately, ``test_mode`` is held by case analysis, and placement buffers those nets.
+Placement was run from a scratch driver on the stage scripts as they stood, not by ``make top-place``, and stopped before the clock tree, so the slack is at ideal clocks and estimated wires. Paths from ``test_mode`` and the scan enable are held by case analysis in the flow and were not looked at.

@@ -86,3 +86,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_top_paths
+   * - top-place-2
+     - ``gateway_frq``
+     - placement, ideal clocks
+     - 0.0
+     - 0
+     -
+     -
+     -
+     -
+     - gateway_frq_top_paths
