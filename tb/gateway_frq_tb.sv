@@ -575,7 +575,7 @@ module gateway_frq_tb;
     int rsp_rate;
     int req_rate;
     watchdog_cycles = 8000;
-    window = 1000;
+    window = 800;
     fab_delay_min = 32;
     fab_delay_max = 96;
     gen_depth = 4;
@@ -1016,7 +1016,7 @@ module gateway_frq_tb;
     int read1;
     int read2;
     watchdog_cycles = 15000;
-    drive::set_timing(4, 2, 2);
+    drive::set_timing(4, 2, 1);
     fab_delay_min = 2;
     fab_delay_max = 20;
 
@@ -1134,7 +1134,7 @@ module gateway_frq_tb;
     drive::check_counters("quarantine");
 
     // answers at exactly the response bound race no reissue
-    drive::set_timing(3, 2, 2);
+    drive::set_timing(3, 2, 1);
     reissues_before = n_reissue;
     for (int k = 0; k < 8; k++) begin
       id = bench::new_request(k, (k + 1) % STREAMS, k % 2);
@@ -1144,7 +1144,7 @@ module gateway_frq_tb;
     drive::wait_done(2000, "answers at the bound");
     if (n_reissue != reissues_before)
       bench::fail("a request answered at the response bound was reissued");
-    drive::set_timing(4, 2, 2);
+    drive::set_timing(4, 2, 1);
 
     // timeouts switched off, then on again
     drive::set_ctrl(1, 1, 0);
@@ -1175,6 +1175,14 @@ module gateway_frq_tb;
     if (req[bench::idx(read2)].rdata != req[bench::idx(shared_b)].wdata)
       bench::fail("the newer write was overwritten by a reissue");
     drive::wait_done(2000, "reissued write");
+
+    // with no reissue allowed, every slot of every stream completes as timed out
+    drive::set_timing(4, 2, 0);
+    for (int k = 0; k < PORTS * STREAMS * STREAM_SLOTS; k++) begin
+      id = bench::new_request(k % PORTS, (k / PORTS) % STREAMS, k % 3 == 0);
+      req[bench::idx(id)].drop_issues = 99;
+    end
+    drive::wait_done(3000, "every slot timed out");
     drive::check_counters("timeout");
     $display("FIGURE reissue_delay_cycles %0d", reissue_late_max);
     drive::set_timing(256, 128, 3);
