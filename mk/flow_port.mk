@@ -24,8 +24,8 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-.PHONY: port-synth port-floorplan port-place port-cts port-groute port-route port-final port-views top-synth \
-  flow-stamp-force
+.PHONY: port-synth port-floorplan port-place port-cts port-groute port-route port-eco port-final port-link port-views \
+  port-all top-synth flow-stamp-force
 flow-stamp-force:
 
 # synthesis
@@ -100,13 +100,22 @@ $(PORT_BUILD)/route.odb: $(PORT_BUILD)/route.inputs
 
 port-route: $(PORT_BUILD)/route.odb
 
-# fill, final database, DEF and GDS
+# ECO on the routed database: repairs judged on its own extraction, rerouted and extracted again
+$(PORT_BUILD)/eco.inputs: flow-stamp-force | $(PORT_BUILD)/route.odb
+	$(call content_stamp,$(PORT_BUILD)/route.odb $(PORT_SDC) $(PORT_STAGE_SCRIPTS) flow/frq_port/eco.tcl,)
+
+$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/eco.inputs
+	$(PORT_STAGE_ENV) $(FLOW_OPENROAD) flow/frq_port/eco.tcl > $(PORT_BUILD)/eco.log 2>&1 || { rm -f $@; exit 1; }
+
+port-eco: $(PORT_BUILD)/eco.odb
+
+# fill, final database, DEF, netlist, extraction and GDS
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 PORT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PORT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PORT_BUILD)/final.inputs: flow-stamp-force | $(PORT_BUILD)/route.odb
-	$(call content_stamp,$(PORT_BUILD)/route.odb $(PORT_SDC) $(PORT_STAGE_SCRIPTS) flow/frq_port/final.tcl,)
+$(PORT_BUILD)/final.inputs: flow-stamp-force | $(PORT_BUILD)/eco.odb
+	$(call content_stamp,$(PORT_BUILD)/eco.odb $(PORT_SDC) $(PORT_STAGE_SCRIPTS) flow/frq_port/final.tcl,)
 
 $(PORT_BUILD)/final.odb: $(PORT_BUILD)/final.inputs
 	$(PORT_STAGE_ENV) $(FLOW_OPENROAD) flow/frq_port/final.tcl > $(PORT_BUILD)/final.log 2>&1 || { rm -f $@; exit 1; }
@@ -123,21 +132,35 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.lyt
 
 port-final: $(PORT_BUILD)/final.gds
 
-# abstract and timing views for the top, one corner a session
+# link windows of the final layout, one corner a session
+$(PORT_BUILD)/reports/final_link_%.txt: $(PORT_BUILD)/final.odb flow/frq_port/report.tcl
+	$(PORT_ENV) REPORT_CORNER=$* REPORT_STAGE=final REPORT_DB=$(PORT_BUILD)/final.odb REPORT_SPEF=$(PORT_BUILD)/final.spef \
+	  $(FLOW_OPENROAD) flow/frq_port/report.tcl > $(PORT_BUILD)/final_link_$*.log 2>&1 || { rm -f $@; exit 1; }
+
+port-link: $(PORT_BUILD)/reports/final_link_slow.txt $(PORT_BUILD)/reports/final_link_fast.txt
+
+# abstract and timing views for the top, from the final database and its extraction, one corner a session
 PORT_VIEWS := $(PORT_BUILD)/views
+PORT_VIEW_ENV := $(PORT_ENV) PORT_VIEWS_SDC=$(PORT_VIEWS_SDC) VIEW_SOURCE=$(PORT_BUILD)/final.odb \
+  VIEW_SPEF=$(PORT_BUILD)/final.spef
 
-# The views come from the final database once it exists, else from placement.
-PORT_VIEW_SOURCE ?= $(PORT_BUILD)/$(if $(wildcard $(PORT_BUILD)/final.odb),final,place).odb
-
-$(PORT_VIEWS)/views.inputs: flow-stamp-force | $(PORT_VIEW_SOURCE)
-	$(call content_stamp,$(PORT_VIEW_SOURCE) $(PORT_VIEWS_SDC) $(PORT_SDC) $(PORT_SCRIPTS) flow/frq_port/abstract.tcl,)
+$(PORT_VIEWS)/views.inputs: flow-stamp-force | $(PORT_BUILD)/final.odb
+	$(call content_stamp,$(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_VIEWS_SDC) $(PORT_SDC) $(PORT_SCRIPTS) \
+	  flow/frq_port/abstract.tcl flow/frq_port/view_check.tcl,)
 
 $(PORT_VIEWS)/frq_port.lef: $(PORT_VIEWS)/views.inputs
-	$(PORT_ENV) PORT_VIEWS_SDC=$(PORT_VIEWS_SDC) VIEW_SOURCE=$(PORT_VIEW_SOURCE) VIEW=lef \
-	  $(FLOW_OPENROAD) flow/frq_port/abstract.tcl > $(PORT_VIEWS)/lef.log 2>&1 || { rm -f $@; exit 1; }
+	$(PORT_VIEW_ENV) VIEW=lef $(FLOW_OPENROAD) flow/frq_port/abstract.tcl > $(PORT_VIEWS)/lef.log 2>&1 || { rm -f $@; exit 1; }
 
+# Each view is checked against the flat partition at once: the falling txclk edge at the pin must agree
+# within 5 ps.
 $(PORT_VIEWS)/frq_port_%.lib: $(PORT_VIEWS)/views.inputs
-	$(PORT_ENV) PORT_VIEWS_SDC=$(PORT_VIEWS_SDC) VIEW_SOURCE=$(PORT_VIEW_SOURCE) VIEW=$* \
-	  $(FLOW_OPENROAD) flow/frq_port/abstract.tcl > $(PORT_VIEWS)/$*.log 2>&1 || { rm -f $@; exit 1; }
+	$(PORT_VIEW_ENV) VIEW=$* $(FLOW_OPENROAD) flow/frq_port/abstract.tcl > $(PORT_VIEWS)/$*.log 2>&1 || { rm -f $@; exit 1; }
+	$(PORT_VIEW_ENV) VIEW=$* CHECK=flat $(FLOW_OPENROAD) flow/frq_port/view_check.tcl > $(PORT_VIEWS)/check_$*.log 2>&1 && \
+	  $(PORT_VIEW_ENV) VIEW=$* CHECK=view sta -no_init -exit flow/frq_port/view_check.tcl >> $(PORT_VIEWS)/check_$*.log 2>&1 || \
+	  { rm -f $@; tail -3 $(PORT_VIEWS)/check_$*.log; exit 1; }
+	cat $(PORT_VIEWS)/check_$*.txt
 
 port-views: $(PORT_VIEWS)/frq_port.lef $(foreach role,$(PORT_VIEW_ROLES),$(PORT_VIEWS)/frq_port_$(role).lib)
+
+# the whole partition, synthesis to GDS and views
+port-all: port-final port-link port-views

@@ -19,8 +19,73 @@ if {![dict exists $corners $view]} {
 read_kit_liberty [dict get $corners $view]
 read_db $::env(VIEW_SOURCE)
 
+# The forwarding ICG's enable is tied high, and OpenSTA passes no rising edge through an ICG whose enable
+# is held, so the tie is cut for this session. The database is not written back.
+set block [ord::get_db_block]
+[[$block findInst u_txclk.u_txclk_fwd.u_cell] findITerm ENA] disconnect
+
+# routed partition with its own tree, on the final extraction
 # the views SDC has no driving cells, which write_timing_model would count into every arc
+set ::clock_tree_built 1
 read_sdc $::env(PORT_VIEWS_SDC)
-source $kit_dir/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+set library $view_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $library
+
+# txclk arc
+# The model gives txclk, which the clock network drives, a clock-to-output arc from each rxclk edge, one of
+# them with a negative delay, and the top then sees the falling txclk edge half a period early. The pin is
+# rewritten as the inverting combinational arc that the forwarding path is, measured from each rxclk edge at
+# every load of the model's table. The model's other arcs are late arrivals, and so is this one.
+proc edge_arrival {pin clock_transition transition} {
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator $transition max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[lindex $tag 3] ne "rxclk" || [lindex $tag 4] ne $clock_transition} continue
+    set time [expr {[$path arrival] * 1e12}]
+    set found [expr {$found eq {} ? $time : max($found, $time)}]
+  }
+  $paths finish
+  return $found
+}
+
+set handle [open $library]
+set text [read $handle]
+close $handle
+if {![regexp -indices {\n    pin\("txclk"\) \{\n.*?\n    \}\n} $text span]} {
+  error "no txclk pin in $library"
+}
+set old_pin [string range $text {*}$span]
+if {![regexp {cell_rise\((\w+)\) \{\s*index_1\("([^"]+)"\)} $old_pin -> template axis]} {
+  error "no load table on txclk in $library"
+}
+
+set half_period [expr {[get_property [get_clocks rxclk] period] / 2.0}]
+set txclk [get_ports txclk]
+set tables [dict create cell_rise {} rise_transition {} cell_fall {} fall_transition {}]
+foreach load [split [string map {" " ""} $axis] ,] {
+  set_load $load $txclk
+  sta::worst_slack_cmd max
+  dict lappend tables cell_fall [format %.5f [edge_arrival $txclk ^ fall]]
+  dict lappend tables cell_rise [format %.5f [expr {[edge_arrival $txclk v rise] - $half_period}]]
+  dict lappend tables fall_transition [format %.5f [get_property $txclk slew_max_fall]]
+  dict lappend tables rise_transition [format %.5f [get_property $txclk slew_max_rise]]
+}
+set_load 0 $txclk
+
+set new_pin "\n    pin(\"txclk\") \{\n      direction : output;\n      capacitance : 0.0000;\n      timing() \{\n"
+append new_pin "        related_pin : \"rxclk\";\n        timing_sense : negative_unate;\n        timing_type : combinational;\n"
+dict for {name values} $tables {
+  append new_pin "        $name\($template\) \{\n          index_1(\"$axis\");\n"
+  append new_pin "          values(\"[join $values ,]\");\n        \}\n"
+}
+append new_pin "      \}\n    \}\n"
+set handle [open $library w]
+puts -nonewline $handle [string replace $text {*}$span $new_pin]
+close $handle
+puts "txclk: rise [dict get $tables cell_rise]"
+puts "txclk: fall [dict get $tables cell_fall]"

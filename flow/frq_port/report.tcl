@@ -17,14 +17,19 @@ read_db $::env(REPORT_DB)
 set block [ord::get_db_block]
 [[$block findInst u_txclk.u_txclk_fwd.u_cell] findITerm ENA] disconnect
 
-set ::clock_tree_built 1
-read_sdc $::env(PORT_SDC)
+# An extraction is read before the constraints, so that the port budgets count from the mean of the routed
+# tree, and again after them, whose output loads are timed wrongly until it is.
 source $kit_dir/setRC.tcl
-set_propagated_clock [all_clocks]
 if {[info exists ::env(REPORT_SPEF)]} {
   read_spef $::env(REPORT_SPEF)
 } else {
   estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc $::env(PORT_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_spef $::env(REPORT_SPEF)
 }
 sta::worst_slack_cmd max
 
