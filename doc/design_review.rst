@@ -204,3 +204,8 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
      - serious
      - The arbiter starts from registered port heads and grant conditions and selects both candidate headers while it resolves a clash. The tag count, credits and pool prefetch only select outcomes prepared from registers. The scanner ages an entry a cycle before it judges it, with the tag flags looked up in that cycle, and the settings reach the hub through a register. Header latency and next-cycle tag reuse are unchanged. A trial placement of the top through the flow's placement stage (run top-place-2) has no endpoint below 0 ps at SS and these paths at +19 ps or better. Closed for placement, and still to be checked after the clock tree and routing.
      - ``test=latency``, ``test=tags``, ``test=timeout``, ``make sim-depth``; run record gateway_frq tag, timeout and request paths
+   * - R3-17
+     - At top-level placement (run top-place-1) the order unit's release pick reached the candidate's ROB line and flags from the due slots in 32 to 38 cells, failing setup by 454 to 501 ps. Run top-place-2 placed the later RTL, with a registered candidate stream, at +22 ps or better, but its paths from the lookup register through the order check into the stream state, and from the candidate into the ROB address, still ran 17 to 20 cells at +258 ps before placement.
+     - serious
+     - A bypassed beat is registered and loads the broadcast register a cycle after the order check, so the sends of released beats and the stream updates start from registers, and it reaches the partitions in cycle 6 of the response pipeline instead of 5. Every stream compares the beat with its own state, queue credits are thermometer codes, and the candidate is held one-hot behind a clock gate with a pick by port. Before placement the unit's worst path is now +276 ps at 14 cells, 19 of its endpoints are below +330 ps against 625, and none is deeper than 17 cells. The pipeline model does not include the new register. Open until the top is placed again.
+     - ``make sim`` (``rsp_beats_per_kcycle`` 1,998), ``make sim-depth``; run record gateway_frq order unit paths

@@ -119,7 +119,7 @@ The receive FIFO's read side is reset only when the unit that it is reading has 
 Modes
 ^^^^^
 
-The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns, ``scan_en`` and ``test_mode`` are 1, and only the chains are timed. ``test_mode`` holds every clock gate open and bypasses the reset synchronizers, so that test has direct control of every reset. The clock gates are ``frq_icg`` (the kit's ICG), with the test enable driven by ``scan_en | test_mode``. The partition has 117 of them, one for each storage entry and one for each wide register, and the top has 175. Each chain holds flops of one clock domain only. The chains are listed in Gateway-FRQ interface, Scan.
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns, ``scan_en`` and ``test_mode`` are 1, and only the chains are timed. ``test_mode`` holds every clock gate open and bypasses the reset synchronizers, so that test has direct control of every reset. The clock gates are ``frq_icg`` (the kit's ICG), with the test enable driven by ``scan_en | test_mode``. The partition has 117 of them, one for each storage entry and one for each wide register, and the top has 183. Each chain holds flops of one clock domain only. The chains are listed in Gateway-FRQ interface, Scan.
 
 Data flow
 ---------
@@ -175,8 +175,10 @@ Each channel has its own response pipeline. A read's second beat uses the lookup
    * - 3
      - bank mux, lookup register
    * - 4
-     - order check, then the broadcast register loads or the beat is written to its ROB row, and the tag and WDB line are freed
+     - order check, then a bypassed beat is registered or a parked beat is written to its ROB row, and the tag and WDB line are freed
    * - 5
+     - the bypassed beat loads the broadcast register
+   * - 6
      - beat valid on ``rsC_*`` at every partition
 
 In the partition, a broadcast beat that is at the pins in cycle r is registered by the response filter at the end of r and written to its stream queue in r+1. The transmit scheduler picks the completion in r+2, its header enters the scheduler's output register in r+3, and it is written into the transmit FIFO in r+4.
@@ -356,16 +358,18 @@ Order unit and ROB
 
 Every port and stream has ``STREAM_SLOTS`` order slots and the number of the slot due next. A slot holds arrived, write, status, and the channel and line of its ROB data. The top holds ``STREAM_QDEPTH`` queue credits for every stream of every port. A read takes four at its first beat and a write one.
 
-At the order check, a first beat whose slot is due, whose stream is not busy with another completion, whose stream has credit for the whole completion and whose channel's broadcast register is free loads the broadcast register. The read's second beat follows it in the next cycle when the broadcast register is free. Any other read beat with OK status is written into its line of its own channel's ROB, and a write completion that is early waits in its slot. A stream's next completion starts only in the cycle after its previous completion's last beat, so two completions of one stream never interleave.
+At the order check, a first beat whose slot is due, whose stream is not busy with another completion and whose stream has credit for the whole completion bypasses the ROB. It is registered and loads its channel's broadcast register in the next cycle, ahead of any released beat, and the read's second beat follows it one cycle later. Any other read beat with OK status is written into its line of its own channel's ROB, and a write completion that is early waits in its slot. A stream's next completion starts only in the cycle after its previous completion's last beat, so two completions of one stream never interleave.
+
+Every stream also compares the beat with its own state to update itself, so the updates do not wait for the decision. A stream's queue credits are kept as a thermometer code, in which taking four or one credit is a shift.
 
 Each ROB macro serves its own channel and has one port. The channel's own parking writes come first, so no response beat is ever refused. Releases go through a pipeline of their own:
 
 #. A ready vector is registered, marking each stream whose due slot waits on this channel. A stream that is a candidate or being sent is left out, so a pick is never stale.
-#. A round-robin pick over the 64 streams loads the candidate register.
+#. A round-robin pick over the 64 streams loads the candidate register, which holds the stream one-hot. The pick chooses a port from port summaries while every port chooses its own stream.
 #. The candidate's ROB row is read in a cycle without a parking write.
-#. The row loads the broadcast register.
+#. The row loads the broadcast register, unless a bypassed beat holds it.
 
-A release owns its channel's broadcast register in the cycle in which its data arrives, and a due beat that meets a release is parked. A read completion's two beats can therefore be separated by idle cycles. ROB lines are reserved at grant from a per-channel pool with a two-entry prefetch, so a read never finds its ROB full.
+A released beat that finds its own broadcast register taken by a bypassed beat leaves on the other channel's register when that one is idle, and otherwise waits in a two-entry hold queue. A read's last beat does not leave on the other channel while its own channel carries a bypassed last beat, so each channel frees at most one ROB line a cycle. A read completion's two beats can therefore be separated by idle cycles. ROB lines are reserved at grant from a per-channel pool with a two-entry prefetch, so a read never finds its ROB full.
 
 WDB
 ^^^
