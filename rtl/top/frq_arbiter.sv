@@ -57,9 +57,11 @@ module frq_arbiter (
   // the header fields below the write bit, which grant_write carries
   function automatic logic [51:0] select(input logic [7:0] hot, input logic [7:0][52:0] heads);
     logic [51:0] head;
+    logic [52:0] entry;
     head = '0;
     for (int i = 0; i < 8; i++) begin
-      head = head | ({52{hot[i]}} & heads[i][51:0]);
+      entry = heads[i];
+      head = head | ({52{hot[i]}} & entry[51:0]);
     end
     return head;
   endfunction
