@@ -209,3 +209,8 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
      - serious
      - A bypassed beat is registered and loads the broadcast register a cycle after the order check, so the sends of released beats and the stream updates start from registers, and it reaches the partitions in cycle 6 of the response pipeline instead of 5. Every stream compares the beat with its own state, queue credits are thermometer codes, and the candidate is held one-hot behind a clock gate with a pick by port. Before placement the unit's worst path is now +276 ps at 14 cells, 19 of its endpoints are below +330 ps against 625, and none is deeper than 17 cells. The pipeline model does not include the new register. Open until the top is placed again.
      - ``make sim`` (``rsp_beats_per_kcycle`` 1,998), ``make sim-depth``; run record gateway_frq order unit paths
+   * - R3-18
+     - A credit returned in the first cycle after a reset's release was lost, since the counter was still held by the reset synchronizer: the first ``hN_rx_crd`` value after ``hN_rst_n`` rose, and the first two ``fab_rqC_crd`` pulses after ``core_rst_n`` rose. A link controller or a fabric that grants exactly five credits then never sees a read completion or a write.
+     - serious
+     - The credit inputs pass as many flops as the reset takes to leave its synchronizer, so the counter leaves reset in the cycle in which the first credit reaches it. Stated in Gateway-FRQ interface, Resets.
+     - ``test=release_credits`` (not yet in the list of twelve runs)

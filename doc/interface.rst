@@ -510,6 +510,8 @@ Link reset alone. The port's FIFOs are emptied and its credits are cleared. A re
 
 While its reset is asserted, a port accepts no receive beat and sends no transmit beat, and the slave accepts no access while the core is in reset.
 
+Credits are counted from the first cycle after a release. A credit on ``hN_rx_crd`` or ``fab_rqC_crd`` in the first cycle in which its reset is high at the pin, or in any later cycle, raises the count. This holds where the reset is released on an edge of the clock that samples the credits (``hN_rxclk`` for ``hN_rst_n``, ``cclk`` for ``core_rst_n``).
+
 A reset acts only while the clocks of its domains run, so ``hN_rxclk`` and ``cclk`` must run throughout ``hN_rst_n``, and ``cclk`` throughout ``core_rst_n``. The resets may be released in any order. After a link reset the receive credits are withheld until the port's stale requests have completed, which takes at most the longest life of a request: ``(RETRY_LIMIT + 1)`` timeouts and their reissue delays, plus the response bound.
 
 Partition boundary

@@ -133,7 +133,15 @@ module frq_port_tx_fifo
   assign start = rx_rst_n && !in_completion_q && units_sync != rd_units_gray_q
               && (head_last ? credits_q != '0 : credits_q >= 6'd5);
   assign read = start || (rx_rst_n && in_completion_q);
-  assign credits_raised = credits_q + 6'(crd_in);
+  // The reset synchronizer holds the counter a cycle after the pin's release, and the credits wait
+  // for it in a flop of their own, so that a credit returned in the first cycle out of reset counts.
+  logic [1:0] crd_wait_q;
+
+  always_ff @(posedge rxclk) begin
+    crd_wait_q <= crd_in;
+  end
+
+  assign credits_raised = credits_q + 6'(crd_wait_q);
 
   always_ff @(posedge rxclk) begin
     if (!rx_rst_n) begin

@@ -80,6 +80,14 @@ module frq_request_channel #(
   assign write_credit_next = (spend_none && credit_base >= 7'd5) || (spend_one && credit_base >= 7'd6)
                              || (spend_five && credit_base >= 7'd10);
 
+  // The core reset leaves its synchronizer two cycles after the pin, and the credits pass two flops of
+  // their own, so that pulses from the first cycle out of reset are counted.
+  logic [1:0] crd_wait_q;
+
+  always_ff @(posedge clk) begin
+    crd_wait_q <= {crd_wait_q[0], fab_crd};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crd_q <= 1'b0;
@@ -87,7 +95,7 @@ module frq_request_channel #(
       read_credit_q <= 1'b0;
       write_credit_q <= 1'b0;
     end else begin
-      crd_q <= fab_crd;
+      crd_q <= crd_wait_q[1];
       credit_q <= credit_next;
       read_credit_q <= read_credit_next;
       write_credit_q <= write_credit_next;
