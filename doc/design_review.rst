@@ -213,4 +213,4 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
      - A credit returned in the first cycle after a reset's release was lost, since the counter was still held by the reset synchronizer: the first ``hN_rx_crd`` value after ``hN_rst_n`` rose, and the first two ``fab_rqC_crd`` pulses after ``core_rst_n`` rose. A link controller or a fabric that grants exactly five credits then never sees a read completion or a write.
      - serious
      - The credit inputs pass as many flops as the reset takes to leave its synchronizer, so the counter leaves reset in the cycle in which the first credit reaches it. Stated in Gateway-FRQ interface, Resets.
-     - ``test=release_credits`` (not yet in the list of twelve runs)
+     - ``test=reset_min`` (five fabric and five transmit credits from the first cycle after each reset)

@@ -118,11 +118,13 @@ The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels,
      - AXI reset alone in mid-traffic and in mid-access, registers kept, an access in the first cycle after release
      - DR-8, R2-5
    * - ``test=reset_min``
-     - every reset at its minimum length, all together from a random point in traffic, a link reset in each cycle of a request crossing and of a completion crossing, a core reset in each cycle of a request crossing, AXI and core resets in each ``aclk`` cycle of a register access
-     - DR-6, R2-1
+     - every reset at its minimum length, all together from a random point in traffic, a link reset in each cycle of a request crossing and of a completion crossing, a core reset in each cycle of a request crossing, AXI and core resets in each ``aclk`` cycle of a register access. The fabric and every link controller grant five credits, the fewest that the interface allows, from the first cycle after power-on and after every reset, so a credit lost at a release stops a channel or a port
+     - DR-6, R2-1, R3-18
    * - ``test=wdb``
      - both channels writing back to back, then every write reissued, and both pools filled with half of the writes reissued while new writes arrive, with the reissued data checked
      - DR-5, R2-4
+
+``test=release_credits`` is outside the run list. It repeats the fewest-credit case of ``test=reset_min`` alone, after power-on, a core reset and all link resets together, in about 800 cycles.
 
 ``make sim-depth`` builds the testbench with ``FRQ_STREAM_QDEPTH`` at 4 and at 12 and runs ``test=queue_full`` on each, which fills every stream queue with no transmit credit and then drains it. It covers DR-4 at both ends of the allowed range and runs beside the sign-off bench, which uses depth 4.
 

@@ -553,7 +553,9 @@ module gateway_frq_tb;
         for (int p = 0; p < PORTS; p++)
           host_buffer[p] = 0;
       end
-      "release_credits": begin
+      // The fabric and every link controller grant the fewest credits that the interface allows, from the
+      // first cycle after each reset, so a credit that the block drops after a release stops its channel or port.
+      "reset_min", "release_credits": begin
         fab_rq_credits = 5;
         for (int p = 0; p < PORTS; p++)
           host_buffer[p] = 5;
@@ -1442,7 +1444,7 @@ module gateway_frq_tb;
     drive::set_timing(256, 128, 3);
   endtask
 
-  // every reset at its minimum length, together and alone, and in each cycle of a crossing
+  // every reset at its minimum length, together and alone, and in each cycle of a crossing, with the fewest credits
   task automatic test_reset_min();
     int id;
     logic [31:0] data;
@@ -1450,6 +1452,13 @@ module gateway_frq_tb;
     watchdog_cycles = 12000;
     gen_write_pct = 50;
     gen_depth = 3;
+
+    // a write and a read on every port with the fewest credits left by power-on
+    for (int p = 0; p < PORTS; p++) begin
+      void'(bench::new_request(p, 0, 1));
+      void'(bench::new_request(p, 4, 0));
+    end
+    drive::wait_done(1500, "fewest credits after power-on");
 
     // all together from a random point in traffic
     gen_on = 1;
@@ -1577,8 +1586,7 @@ module gateway_frq_tb;
     drive::check_counters("queues full");
   endtask
 
-  // The fabric and every link controller grant the fewest credits that the interface allows, from the first
-  // cycle after each reset, so a credit that the block drops after a release stops its channel or port.
+  // fewest credits after power-on, a core reset and all link resets
   task automatic test_release_credits();
     watchdog_cycles = 6000;
     for (int round = 0; round < 3; round++) begin
