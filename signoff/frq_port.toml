@@ -61,6 +61,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
+# the reserved bits of both receive beat formats are neither stored nor decoded
+[[allow]]
+what = "unread_input"
+names = ["rx_data[128]", "rx_data[129]", "rx_data[130]", "rx_data[131]", "rx_data[132]", "rx_data[133]", "rx_data[134]"]
+reason = "bits 134 to 128 are reserved in the receive header and data beats (interface specification, Receive stream)"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
