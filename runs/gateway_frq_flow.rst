@@ -45,3 +45,36 @@ The worst paths are 30 to 40 cells deep inside the top: the timeout scanner into
 The partition's timing view written by ``write_timing_model`` gives the rxclk to txclk arc as a falling-edge arc with a negative delay, which puts each ``hN_txclk`` falling edge 500 ps early at the top (-414 ps on the transmit pins in a one-port check). The view has to be rewritten before the top's transmit checks mean anything.
 
 Routability-driven placement did not settle (27 rounds at 35% overflowed tiles) and was turned off; congestion is judged by the global route after placement.
+
+Placement after pipelining
+--------------------------
+
+Run top-place-3 placed the RTL of commit ee58430, after the tag, timeout, request and order-unit paths were shortened (run records gateway_frq tag, timeout and request paths, and gateway_frq order unit paths) and the credit inputs were delayed behind their reset synchronizers. It ran through ``make top-place`` end to end, from the partition's views written from its routed database with the forwarded clock's arc rewritten. From ``build/gateway_frq/place.rpt``::
+
+    corner    setup_wns    setup_tns   hold_wns     hold_tns
+    slow           -1.7         -1.9       -7.2      -2178.8
+    fast          194.1          0.0      -10.7      -3710.4
+    cells 77647, 11520 um2
+    slvt 5282 of 77647 cells, 6.8%
+    Total         21709002       3181036           14.65%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-place-1
+     - top-place-3
+   * - WNS / TNS at SS
+     - -522.3 ps / -2.32 us
+     - -1.7 ps / -1.9 ps
+   * - cells placed
+     - 112,719
+     - 77,647
+   * - SLVT share
+     - 17.9%
+     - 6.8%
+   * - global route overflow
+     - 0
+     - 0
+
+Most of the cells and SLVT swaps of top-place-1 were repair of the failing paths. Clocks are ideal at this stage and hold is repaired after the tree, so the hold figures only show where hold buffers will go.

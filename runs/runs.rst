@@ -96,3 +96,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_top_paths
+   * - top-place-3
+     - ``gateway_frq``
+     - placement, ideal clocks (``make top-place``, RTL of ee58430)
+     - -1.7
+     - -1.9
+     - -10.7 (FF)
+     - 0
+     -
+     - 11,520 (77,647 cells)
+     - gateway_frq_flow
