@@ -160,6 +160,36 @@ Coverage and mutants
 
 The sign-off command measures line and branch coverage over all runs, with a bar of 90% at both levels, and runs mutants, which the runs must catch. Mutants join CI once the testbench passes, and a survivor is answered with a better test. Coverage joins CI at RTL freeze.
 
+In the draw of the CI run on commit bc4ee1b the runs caught 28 of 30 mutants at the top (19 of 20 in control logic) and 27 of 30 in the partition (18 of 20). Coverage over the runs of commit 1ffaef2 was 99.7% of lines and 98.8% of branches at the top, and 100% and 98.7% in the partition. The survivors of the recent draws, and why no run catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Effect of the mutant
+     - State
+   * - transmit FIFO Gray count (``frq_port_tx_fifo``)
+     - the FIFO holds 15 beats instead of 16 after its first read
+     - no interface rule fixes the depth, and the full-rate check holds with the four spare entries
+   * - order unit release pointer
+     - the release order across streams changes
+     - the interface leaves that order free
+   * - held flag of tag 129 on channel 1 (``frq_tag_manager``)
+     - shows only with more than 128 tags held on one channel
+     - a stimulus that reached 134 held tags cost about 1,400 cycles, over the time budget of the runs, and was not run against this mutant
+   * - slot write flag (``frq_port_slots``)
+     - shows only when a completion waits while the other kind arrives on broadcast channel 1
+     - the top chooses the broadcast channel, and a steered stimulus caught it in 2 of 6 seeds
+   * - split accept flag (``frq_port_split``)
+     - none found: the flag matters only after a write header or a core reset, and the reset clears it in both versions
+     - believed equivalent, not proved
+   * - partition clock gate of the host-tag register, input inverted
+     - the register captures on the other edge
+     - a zero-delay simulation cannot see it
+   * - partition ``test_mode`` branches and ``reset_pending_q``
+     - show only in test mode, or with a link reset shorter than its 16-cycle minimum
+     - outside functional operation
+
 Sign-off checks and own scripts
 -------------------------------
 

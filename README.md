@@ -8,44 +8,45 @@ The picture is the routed `frq_port` (69.3 x 153.6 um), with its link pins on th
 
 ## Status
 
-This is the trial netlist. Both levels are written and synthesized at full size, the stream queue depth is set, the bench and both protocol models pass, and `frq_port` has been taken through placement, scan, clock tree, routing and GDS at 1.0 GHz. The top is floorplanned with its partitions and SRAMs and placed, with no global-route overflow but far from timing closure (WNS -522 ps at SS). Nothing is signed off: the `signoff` command has judged the sources, the mutants and the early constraints only.
+Both levels are written at full size and pipelined for 1.0 GHz, and both are placed by make on the designed floorplan within the timing target: the top at -1.7 ps WNS at SS with ideal clocks (run top-place-3), the partition routed with GDS. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, and CI is green. The top's clock tree, routing and GDS, flat timing across the hierarchy, and full sign-off runs are in progress. Nothing is signed off.
 
-The figures below are from the commit that carries this README, from the runs named in `runs/runs.rst`.
+The figures below come from commit ee58430's RTL and later flow scripts, from the runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock | 1.0 GHz on cclk and every rxclk | `frq_port` routed: setup +12.6 ps at SS, hold -5.5 ps at FF; top placed: WNS -522 ps at SS (flow's own timing) | port-route-1, top-place-1 | open: top logic depth, hold at FF, sign-off timing not run |
-| Cells as placed | about 208,000 | 290,413 synthesized (8 x 27,667 + 69,077) | synth-d4 | open: 40% over, see runs/sizing.rst |
+| Clock, top | 1.0 GHz, within about -50 ps at placement | -1.7 ps WNS, -1.9 ps TNS at SS, ideal clocks | top-place-3 | closed at placement; tree and routing not done |
+| Clock, partition | 1.0 GHz | routed: setup +12.6 ps at SS, hold -5.5 ps at FF; sign-off timing on an earlier route: setup -13.5 ps (5 endpoints), transmit outputs -42 ps, 29 to 49 pins over the slew limit | port-route-1, port-signoff-0 | open: ECO stage written, routed again after the last RTL change |
+| Cells as placed | about 208,000 | 292,547 synthesized (8 x 27,578 + 71,923); 77,647 placed at the top | synth-d4, top-place-3 | open: 40% over, see runs/sizing.rst |
 | `STREAM_QDEPTH` | 4 to 12, nearest 208,000 | 4 | synth-d4 | closed |
-| Response beats per 1,000 cycles | at least 1,900 | 1,999 | bench test=workload | closed on the bench |
+| Response beats per 1,000 cycles | at least 1,900 | 1,998 | bench test=workload | closed on the bench |
 | Request beats per 1,000 cycles | at least 1,900 | 2,000 | bench test=workload | closed on the bench |
 | Header latency | at most 7 cycles from the FIFO read | 6 cycles; 9 of the 11 allowed from the pins | bench test=latency | closed on the bench |
 | Freed tag reused | next cycle | 5 cycles pin to pin | bench test=tags | closed on the bench |
-| rxclk insertion and skew | 350 ps, 80 ps | 240 ps, 27 ps at SS | port-route-1 | open: insertion below target, top balance not done |
-| Capture and launch branches | each within 30 ps | 2.3 ps and 5.3 ps at SS | port-route-1 | closed at the partition |
-| Receive data-minus-clock spread | 70 ps | 7.7 ps at SS after the tree | port-cts-1 | open: not measured on the routed layout |
-| Transmit skew | 80 ps at SS and FF | bits 69 ps apart, 78 ps outside the window at SS | port-cts-1 | open |
-| cclk insertion and skew, flat | 590 ps, 100 ps | partition 319 ps, 62 ps at SS | port-route-1 | open: top tree not built |
-| SLVT share | at most 25% | 5.4% of `frq_port` cells, 17.9% of the top's placed cells | port-cts-1, top-place-1 | open: not measured on final layouts |
-| Partition utilization | 58% at the floorplan | 57.7% placed, 71% after clock-tree repair | port-place-1 | open: hold buffers |
-| Channels | at most 10 um | 9.72 um | top-place-1 | closed at placement |
+| rxclk insertion and skew | 350 ps, 80 ps | 270.9 ps, 58.7 ps at SS | own-clocks-port on port-route-1 | closed at the partition |
+| Capture and launch branches | each within 30 ps | 5.9 ps and 6.2 ps at SS | own-clocks-port on port-route-1 | closed at the partition |
+| Receive data-minus-clock spread | 70 ps | 14.2 ps at SS, 5.6 ps at FF | own-clocks-port on port-route-1 | closed at the partition; flat figure open |
+| Transmit skew | within 80 ps of the falling txclk edge at SS and FF | -51.4 to +46.4 ps at SS, -25.7 to +23.1 ps at FF | own-clocks-port on port-route-1 | closed at the partition; flat figure open |
+| cclk insertion and skew, flat | 590 ps, 100 ps | partition alone 374 ps, 54 ps at SS | own-clocks-port on port-route-1 | open: top tree not finished |
+| SLVT share | at most 25% | 5.2% of `frq_port`, 6.8% of the top's placed cells | own-levels, top-place-3 | open: not measured on the final top |
+| Partition utilization | 58% at the floorplan | 57.5% placed, 73.5% final | own-levels | open: hold and slew repair |
+| Channels | at most 10 um | 9.72 um | own-levels | closed |
 | Static IR | 3% per rail over both levels | not run |  | open |
 | Bench on the RTL | every run passes | 12 passed, 0 failed | make sim | closed |
-| Mutants | 26 of 30, 14 of 20 in control | top: 23 of 30, control passed | signoff --only mutants | open |
+| Coverage | 90% of lines and branches | top 99.7% and 98.8%, partition 100% and 98.7% | signoff --only coverage, bench of 1ffaef2 | closed on that RTL; joins CI at RTL freeze |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 and 19, partition 27 and 18 | CI dry run on bc4ee1b | closed |
 
 ## Closed and open
 
-Closed: the interface and specification, the design review with its second round and a review of the later changes, both protocol models (`make model`, no error found), the reference model's tests, the RTL of both levels at full size, the queue depth, the bench (12 of 12 runs, both throughput goals), the four-state simulation (`make fourstate`), the partition's scan chains with their shift simulation (`make scan-shift-port`), and the partition's routed database and GDS with no routing violation.
+Closed: the interface and specification, the design review with its later rounds, both protocol models (`make model`), the reference model's tests, the RTL of both levels at full size, the queue depth, the bench (12 of 12 runs, both throughput goals, coverage above 90% at both levels, mutants at both levels), the four-state simulation (`make fourstate`), the partition's scan chains with their shift simulation (`make scan-shift-port`), the partition's routed database and GDS, its timing views with the forwarded clock's arc rewritten and checked against the flat partition, the top's placement within the timing target, and the project's own measurement scripts (`make own-checks`, each seen to fail on a bad input with `make own-checks-bad`).
 
 Open, with the reason where it is known:
 
-- Size. The total is about 290,000 cells against about 208,000, and the top's own logic (62,449 cells) is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`).
-- Mutants. The top's bench catches 23 of 30 mutants over all modules, under the 26 that the bar asks for; the survivors need sharper tests (`signoff/pending`). The partition's score is being measured.
-- Top level. Placement timing (WNS -522 ps at SS, from logic 30 to 40 cells deep in the scanner, the order unit's release candidates and the tag pool bypass), the partition's timing view of the forwarded clock (its rxclk to txclk arc puts `hN_txclk` half a period early at the top), then the clock tree, routing and GDS of `gateway_frq`, its scan stitching and shift simulation, flat timing across the hierarchy, and the IR drop of both levels.
-- Partition timing. Hold misses by 5.5 ps at FF after routing, the transmit window is missed at SS, and the partition's utilization rose to 71% through hold repair.
-- Sign-off. No whole `signoff run` has been made at either level. Coverage, gate-level simulation, equivalence, crossings, timing on extracted parasitics, DRC and LVS are not yet judged.
-- Models. The response-pipeline model describes the release path before its last change (the two-entry hold queue and release on either broadcast channel), and neither model runs at two streams a port within five minutes.
-- Review. A random choice of stream at depth 4 lets one full stream block its port; a cycle model of the review gave 1,409 response beats per 1,000 cycles for that pattern, which the bench's workload does not exercise. The review's other findings and their state are in `doc/design_review.rst`.
+- Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`). Neither is padded nor cut.
+- Top level. The clock tree, routing and GDS of `gateway_frq`, its scan shift simulation, flat timing across the hierarchy (the scripts exist and need the routed top), the flat cclk tree, and the IR drop of both levels.
+- Partition. The last RTL change (credit inputs behind the reset synchronizer) is being taken through the flow again. Sign-off timing on the previous route missed setup by 13.5 ps inside and 42 ps on transmit outputs, with slew over the limit on 29 to 49 pins; the new ECO stage is meant for these.
+- Sign-off. No whole `signoff run` has been made at either level. Equivalence, gate-level simulation, DRC, LVS, antenna and IR are not yet judged.
+- Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port, 1,409 response beats per 1,000 cycles in the review's cycle model) and R3-2 (the release ignores queue credit for a stalled host) are open in `doc/design_review.rst`. R3-9: the block relies on `TIMEOUT` being set above `RSP_BOUND` and does not enforce it.
+- Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
 
 ## Test
 
@@ -53,7 +54,7 @@ Open, with the reason where it is known:
 
 `make ci` is what `.ci/run` calls on every landing. It runs, in order: the sign-off command's `lock`, `design` and `bench` checks at both levels (`make check-rtl`), the partition through synthesis, floorplan and global placement with its placement gate (`make check-place`: SDC objects that match nothing, unconstrained endpoints, illegal placement or loose supply pins fail it), the sign-off command's early check of constraints and taps at both levels (`make check-early`), and the floorplan and scan targets on the placed partition (`make check-floorplan`).
 
-Other targets: `make sim` (the twelve bench runs on the RTL), `make sim-depth` (the queue-full case at depths 4 and 12), `make model` (the two protocol models, outside CI), `make model-test`, `make fourstate`, `make port-place`, `make port-scan`, `make scan-shift-port`, `make top-place`.
+Other targets: `make sim` (the twelve bench runs on the RTL), `make sim-depth` (the queue-full case at depths 4 and 12), `make model` (the two protocol models, outside CI), `make model-test`, `make fourstate`, `make port-place`, `make port-scan`, `make scan-shift-port`, `make port-all` (the partition to GDS and its views), `make top-place`, `make own-checks` (the project's own measurements of the targets that the sign-off command does not measure), and `make signoff` (every level from a clean checkout to GDS, the sign-off command at each level and the own checks; it takes hours and runs outside CI).
 
 ## Tools
 
