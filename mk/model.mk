@@ -1,9 +1,9 @@
-MODEL_BUILD := build/model
+MODEL_BUILD ?= build/model
 MODEL_NAMES := frq_messages frq_response_pipe
 MODEL_THREADS := 2
 MODEL_TIME_LIMIT := 300
 
-.PHONY: model model-test
+.PHONY: model model-seeds model-test
 
 # the protocol models run outside CI
 model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
@@ -15,11 +15,15 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	  grep -A4 '^State Space Explored' $(MODEL_BUILD)/$$name.log | grep 'states'; \
 	  if [ $$code -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
 	    echo "model $$name FAILED (exit $$code), see $(MODEL_BUILD)/$$name.log"; \
-	    grep -v 'states explored' $(MODEL_BUILD)/$$name.log | tail -60; \
+	    grep -v 'states explored\|constraints proved' $(MODEL_BUILD)/$$name.log | tail -60; \
 	    status=1; \
 	  fi; \
 	done; \
 	exit $$status
+
+# every seeded fault must be caught, about 20 minutes
+model-seeds:
+	python3 model/murphi/frq_seeds.py $(MODEL_BUILD)/seeds
 
 .PRECIOUS: $(MODEL_BUILD)/%.c
 

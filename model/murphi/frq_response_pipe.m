@@ -1,18 +1,19 @@
 -- One rule is one cclk cycle. Its parameters are the inputs of that cycle:
--- what each fabric response channel starts, which stream gets a grant on
--- which channel, and which stream's queue frees an entry. Every register is
--- computed from the values at the start of the cycle.
+-- what each fabric response channel starts and which stream gets a grant on
+-- which channel. Every register is computed from the values at the start of
+-- the cycle.
 
 const
-  STREAMS: 2;
+  STREAMS: 3;
   SLOTS: 2;
-  LAST_STREAM_SLOTS: 1;
+  OTHER_STREAM_SLOTS: 1;
   QDEPTH: 4;
   READ_CREDITS: 4;
   WRITE_CREDITS: 1;
   CHANNELS: 2;
   TAGS: 1;
   LINES: 2;
+  HOLD: 2;
 
 type
   stream_t: 0..STREAMS-1;
@@ -21,6 +22,7 @@ type
   tag_t: 0..TAGS-1;
   line_t: 0..LINES-1;
   beat_t: 0..1;
+  hold_t: 0..HOLD-1;
   credit_t: 0..QDEPTH;
   tag_choice_t: 0..TAGS;
   stream_choice_t: 0..STREAMS;
@@ -32,9 +34,9 @@ type
     beat: beat_t;
   end;
 
-  -- response pipeline registers: fabric response, and lookup with the order
-  -- check. The bank read and its mux register are one stage here, since a
-  -- held tag's entry cannot change while its beats are in the pipeline.
+  -- fabric response register, and the lookup register at the order check.
+  -- The bank read and its mux are one stage here, since a tag's entry cannot
+  -- change while its beats are in the pipeline.
   stage_t: record
     valid: boolean;
     tag: tag_t;
@@ -66,19 +68,49 @@ type
     slot: array [slot_t] of record_t;
   end;
 
+  -- bypassed beat between the order check and the broadcast register
+  direct_t: record
+    valid: boolean;
+    second: boolean;
+    stream: stream_t;
+    slot: slot_t;
+    beat: beat_t;
+    write: boolean;
+    line: line_t;
+    token: token_t;
+  end;
+
+  -- parked first beat, written to its slot record a cycle after the check
+  parked_t: record
+    valid: boolean;
+    stream: stream_t;
+    slot: slot_t;
+    write: boolean;
+    line: line_t;
+  end;
+
+  -- released beat in the read stage or the hold queue
+  beat_rec_t: record
+    valid: boolean;
+    stream: stream_t;
+    slot: slot_t;
+    write: boolean;
+    finish: boolean;
+    line: line_t;
+    token: token_t;
+  end;
+
   release_t: record
     ready: array [stream_t] of boolean;
-    pointer: stream_t;
+    ahead: array [stream_t] of boolean;
     cand_valid: boolean;
-    cand_stream: stream_t;
-    send_valid: boolean;
-    send_stream: stream_t;
-    send_slot: slot_t;
-    send_write: boolean;
-    send_finish: boolean;
-    send_rob: boolean;
-    send_line: line_t;
-    send_token: token_t;
+    cand_hot: array [stream_t] of boolean;
+    cand_second: boolean;
+    read: beat_rec_t;
+    hold: array [hold_t] of beat_rec_t;
+    hold_rd: hold_t;
+    hold_wr: hold_t;
+    head: boolean;
   end;
 
   row_t: record
@@ -111,26 +143,33 @@ var
   fabric: array [chan_t] of fabric_t;
   response: array [chan_t] of stage_t;
   check: array [chan_t] of stage_t;
-  pair: array [chan_t] of boolean;
-  pair_tag: array [chan_t] of tag_t;
   table: array [chan_t] of array [tag_t] of entry_t;
   line_owned: array [chan_t] of array [line_t] of boolean;
   order: array [stream_t] of ostream_t;
   first_bypassed: array [chan_t] of boolean;
+  direct: array [chan_t] of direct_t;
+  parked: array [chan_t] of parked_t;
   release: array [chan_t] of release_t;
   rob: array [chan_t] of array [line_t] of array [beat_t] of row_t;
   part: array [stream_t] of pstream_t;
   grant_turn: stream_t;
+  stalled: stream_choice_t;
 
 function need(write: boolean): credit_t;
 begin
   if write then return WRITE_CREDITS; else return READ_CREDITS; endif;
 end;
 
--- the last stream has fewer slots, to keep the state count down
+-- thermometer shift: taking more credits than are held leaves none
+function take(credit: credit_t; amount: credit_t): credit_t;
+begin
+  if credit >= amount then return credit - amount; else return 0; endif;
+end;
+
+-- only stream 0 has every slot, to keep the state count down
 function next_slot(s: stream_t; g: slot_t): slot_t;
 begin
-  if s = STREAMS-1 & g >= LAST_STREAM_SLOTS-1 then return 0; endif;
+  if s != 0 & g >= OTHER_STREAM_SLOTS-1 then return 0; endif;
   if g = SLOTS-1 then return 0; else return g+1; endif;
 end;
 
@@ -155,17 +194,32 @@ begin
   return LINES;
 end;
 
+-- stream 0 reads and writes on both channels, and each other stream reads
+-- on one channel of its own
 function grant_possible(s: stream_t; c: chan_t; write: boolean): boolean;
 begin
-  return !part[s].busy[part[s].grant_ptr]
+  return (s = 0 | (!write & c = s - 1))
+    & !part[s].busy[part[s].grant_ptr]
     & !order[s].slot[part[s].grant_ptr].arrived
     & free_tag(c) != TAGS
     & (write | free_line(c) != LINES);
 end;
 
+-- a host that withholds its transmit credits never drains its queue
 function drainable(s: stream_t): credit_t;
 begin
+  if s = stalled then return 0; endif;
   if part[s].expect_beat = 1 then return part[s].entries - 2; else return part[s].entries; endif;
+end;
+
+function hold_count(c: chan_t): 0..HOLD;
+var n: 0..HOLD;
+begin
+  n := 0;
+  for h: hold_t do
+    if release[c].hold[h].valid then n := n + 1; endif;
+  endfor;
+  return n;
 end;
 
 procedure check_data(s: stream_t; g: slot_t; beat: beat_t; token: token_t);
@@ -198,6 +252,38 @@ begin
   undefine x.write;
   undefine x.channel;
   undefine x.line;
+end;
+
+procedure clear_direct(var x: direct_t);
+begin
+  x.valid := false;
+  x.second := false;
+  undefine x.stream;
+  undefine x.slot;
+  undefine x.beat;
+  undefine x.write;
+  undefine x.line;
+  undefine x.token;
+end;
+
+procedure clear_parked(var x: parked_t);
+begin
+  x.valid := false;
+  undefine x.stream;
+  undefine x.slot;
+  undefine x.write;
+  undefine x.line;
+end;
+
+procedure clear_beat(var x: beat_rec_t);
+begin
+  x.valid := false;
+  undefine x.stream;
+  undefine x.slot;
+  undefine x.write;
+  undefine x.finish;
+  undefine x.line;
+  undefine x.token;
 end;
 
 procedure clear_row(var x: row_t);
@@ -238,72 +324,95 @@ begin
   endif;
 end;
 
+-- any register of the pipeline that still refers to the stream
+function referenced(s: stream_t): boolean;
+begin
+  for c: chan_t do
+    if release[c].cand_hot[s] | release[c].ready[s] then return true; endif;
+    if release[c].read.valid & release[c].read.stream = s then return true; endif;
+    for h: hold_t do
+      if release[c].hold[h].valid & release[c].hold[h].stream = s then return true; endif;
+    endfor;
+    if direct[c].valid & direct[c].stream = s then return true; endif;
+    if parked[c].valid & parked[c].stream = s then return true; endif;
+    for t: tag_t do
+      if table[c][t].owned & table[c][t].stream = s then return true; endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
 -- an idle stream's pointers return to slot 0
 procedure normalize(s: stream_t);
 begin
   if forall g: slot_t do !part[s].busy[g] endforall & part[s].entries = 0 then
     assert order[s].due = part[s].grant_ptr & part[s].expect_slot = part[s].grant_ptr & !order[s].busy
       "idle stream with pointers apart";
+    assert !referenced(s) "idle stream still in the pipeline";
     order[s].due := 0;
     part[s].grant_ptr := 0;
     part[s].expect_slot := 0;
   endif;
 end;
 
-startstate
-begin
-  for c: chan_t do
-    for t: tag_t do
-      clear_pending(fabric[c].pending[t]);
-      clear_entry(table[c][t]);
-    endfor;
-    fabric[c].second := false;
-    undefine fabric[c].second_tag;
-    undefine fabric[c].second_token;
-    clear_stage(response[c]);
-    clear_stage(check[c]);
-    pair[c] := false;
-    undefine pair_tag[c];
-    first_bypassed[c] := false;
-    for l: line_t do
-      line_owned[c][l] := false;
-      for b: beat_t do
-        clear_row(rob[c][l][b]);
+-- the last stream's host withholds its transmit credits, or no host does
+ruleset x: STREAMS-1..STREAMS do
+  startstate "stalled host"
+  begin
+    for c: chan_t do
+      for t: tag_t do
+        clear_pending(fabric[c].pending[t]);
+        clear_entry(table[c][t]);
       endfor;
+      fabric[c].second := false;
+      undefine fabric[c].second_tag;
+      undefine fabric[c].second_token;
+      clear_stage(response[c]);
+      clear_stage(check[c]);
+      first_bypassed[c] := false;
+      clear_direct(direct[c]);
+      clear_parked(parked[c]);
+      for l: line_t do
+        line_owned[c][l] := false;
+        for b: beat_t do
+          clear_row(rob[c][l][b]);
+        endfor;
+      endfor;
+      for s: stream_t do
+        release[c].ready[s] := false;
+        release[c].ahead[s] := true;
+        release[c].cand_hot[s] := false;
+      endfor;
+      release[c].cand_valid := false;
+      release[c].cand_second := false;
+      clear_beat(release[c].read);
+      for h: hold_t do
+        clear_beat(release[c].hold[h]);
+      endfor;
+      release[c].hold_rd := 0;
+      release[c].hold_wr := 0;
+      release[c].head := false;
     endfor;
     for s: stream_t do
-      release[c].ready[s] := false;
+      order[s].due := 0;
+      order[s].busy := false;
+      order[s].credit := QDEPTH;
+      for g: slot_t do
+        clear_record(order[s].slot[g]);
+        part[s].busy[g] := false;
+      endfor;
+      part[s].grant_ptr := 0;
+      part[s].expect_slot := 0;
+      part[s].expect_beat := 0;
+      part[s].entries := 0;
     endfor;
-    release[c].pointer := 0;
-    release[c].cand_valid := false;
-    undefine release[c].cand_stream;
-    release[c].send_valid := false;
-    undefine release[c].send_stream;
-    undefine release[c].send_slot;
-    undefine release[c].send_write;
-    undefine release[c].send_finish;
-    undefine release[c].send_rob;
-    undefine release[c].send_line;
-    undefine release[c].send_token;
-  endfor;
-  for s: stream_t do
-    order[s].due := 0;
-    order[s].busy := false;
-    order[s].credit := QDEPTH;
-    for g: slot_t do
-      clear_record(order[s].slot[g]);
-      part[s].busy[g] := false;
-    endfor;
-    part[s].grant_ptr := 0;
-    part[s].expect_slot := 0;
-    part[s].expect_beat := 0;
-    part[s].entries := 0;
-  endfor;
-  grant_turn := 0;
-end;
+    grant_turn := 0;
+    stalled := x;
+  end;
+endruleset;
 
 ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choice_t; grant_channel: chan_t;
-        grant_write: boolean; drain: stream_choice_t do
+        grant_write: boolean do
   rule "cycle"
     -- a fabric channel starts an answer only for an issued request, and not
     -- in the cycle that carries a read's second beat
@@ -314,9 +423,6 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
        -> (grant_channel = 0 & !grant_write
            & !exists c: chan_t do exists w: boolean do grant_possible(grant_turn, c, w) endexists endexists))
     & (grant_stream != STREAMS -> grant_stream = grant_turn & grant_possible(grant_stream, grant_channel, grant_write))
-    -- the transmit scheduler frees one queue entry a cycle, lowest stream first
-    & (drain = STREAMS -> forall r: stream_t do drainable(r) = 0 endforall)
-    & (drain != STREAMS -> drainable(drain) > 0 & forall r: stream_t do (r < drain -> drainable(r) = 0) endforall)
   ==>
   var
     entry: array [chan_t] of entry_t;
@@ -325,32 +431,54 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
     bypass: array [chan_t] of boolean;
     park_set: array [chan_t] of boolean;
     park_rob: array [chan_t] of boolean;
+    in_flight: array [chan_t] of array [stream_t] of boolean;
     ready: array [chan_t] of array [stream_t] of boolean;
+    after_any: array [chan_t] of boolean;
     pick_valid: array [chan_t] of boolean;
     pick_stream: array [chan_t] of stream_t;
+    cand: array [chan_t] of beat_rec_t;
+    room: array [chan_t] of boolean;
     issue: array [chan_t] of boolean;
-    cand_rob: array [chan_t] of boolean;
-    first_ok: array [chan_t] of boolean;
-    second_ok: array [chan_t] of boolean;
+    chain: array [chan_t] of boolean;
+    load: array [chan_t] of boolean;
+    out: array [chan_t] of beat_rec_t;
+    oldest: beat_rec_t;
+    own_send: array [chan_t] of boolean;
+    cross_send: array [chan_t] of boolean;
+    sent: array [chan_t] of boolean;
+    push: array [chan_t] of boolean;
+    pop: array [chan_t] of boolean;
+    frees: array [chan_t] of 0..2;
     start: array [stream_t] of boolean;
     finish: array [stream_t] of boolean;
     advance: array [stream_t] of boolean;
-    events: array [stream_t] of 0..2;
+    events: array [stream_t] of 0..4;
+    beats: array [stream_t] of 0..2;
+    clearing: array [stream_t] of array [slot_t] of boolean;
+    drain: array [stream_t] of boolean;
+    kept: 0..QDEPTH+1;
+    hot_count: 0..STREAMS;
     done: boolean;
+    found: boolean;
     s: stream_t;
     g: slot_t;
     t: tag_t;
     l: line_t;
-    d: stream_t;
     b: beat_t;
-    open: boolean;
+    h: hold_t;
+    o: chan_t;
     answer: tag_choice_t;
-    clearing: array [stream_t] of array [slot_t] of boolean;
   begin
+    -- each host that takes its completions frees one queue entry a cycle
+    for r: stream_t do
+      drain[r] := drainable(r) > 0;
+    endfor;
+
     -- order check
     for c: chan_t do
       bypass_first[c] := false;
       bypass_second[c] := false;
+      bypass[c] := false;
       park_set[c] := false;
       park_rob[c] := false;
       undefine entry[c];
@@ -360,53 +488,140 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
         assert check[c].token.stream = entry[c].stream & check[c].token.slot = entry[c].slot
           "beat looked up under another request";
         s := entry[c].stream;
-        bypass_first[c] := check[c].first & entry[c].slot = order[s].due & !order[s].busy
-                           & order[s].credit >= need(entry[c].write) & !release[c].send_valid;
-        bypass_second[c] := !check[c].first & first_bypassed[c] & !release[c].send_valid;
-      endif;
-      bypass[c] := bypass_first[c] | bypass_second[c];
-      if check[c].valid then
+        if check[c].first then
+          bypass_first[c] := entry[c].slot = order[s].due & !order[s].busy
+                             & order[s].credit >= need(entry[c].write);
+        else
+          bypass_second[c] := first_bypassed[c];
+        endif;
+        bypass[c] := bypass_first[c] | bypass_second[c];
         park_set[c] := !bypass[c] & (check[c].first | first_bypassed[c]);
         park_rob[c] := !bypass[c] & !entry[c].write;
       endif;
     endfor;
 
-    -- release: ready vector, round-robin pick, candidate issue
+    -- ready vector, left out while the stream is a candidate, read or held
     for c: chan_t do
       for r: stream_t do
+        in_flight[c][r] := release[c].cand_hot[r]
+                           | (release[c].read.valid & release[c].read.stream = r);
+        for k: hold_t do
+          if release[c].hold[k].valid & release[c].hold[k].stream = r then
+            in_flight[c][r] := true;
+          endif;
+        endfor;
         g := order[r].due;
-        ready[c][r] := order[r].slot[g].arrived;
-        if ready[c][r] then
-          ready[c][r] := order[r].slot[g].channel = c
-            & ((!order[r].busy & order[r].credit >= need(order[r].slot[g].write))
-               | (order[r].busy & !order[r].slot[g].write))
-            & !(release[c].cand_valid & release[c].cand_stream = r)
-            & !(release[c].send_valid & release[c].send_stream = r);
+        ready[c][r] := false;
+        if order[r].slot[g].arrived & !in_flight[c][r] then
+          if order[r].slot[g].channel = c then
+            ready[c][r] := (!order[r].busy & order[r].credit >= need(order[r].slot[g].write))
+                           | (order[r].busy & !order[r].slot[g].write);
+          endif;
         endif;
       endfor;
-      pick_valid[c] := false;
+    endfor;
+
+    -- round-robin pick from last cycle's ready vector, first after the last pick
+    for c: chan_t do
+      after_any[c] := exists r: stream_t do release[c].ready[r] & release[c].ahead[r] endexists;
+      pick_valid[c] := exists r: stream_t do release[c].ready[r] & !release[c].cand_hot[r] endexists;
       undefine pick_stream[c];
-      for k: stream_t do
-        d := (release[c].pointer + k) % STREAMS;
-        open := release[c].ready[d] & !(release[c].cand_valid & release[c].cand_stream = d);
-        if open & !pick_valid[c] then
-          pick_valid[c] := true;
-          pick_stream[c] := d;
+      found := false;
+      for r: stream_t do
+        if !found & release[c].ready[r] & (after_any[c] ? release[c].ahead[r] : !release[c].cand_hot[r]) then
+          found := true;
+          pick_stream[c] := r;
         endif;
       endfor;
-      cand_rob[c] := false;
-      issue[c] := false;
+    endfor;
+
+    -- candidate issue to the ROB read, behind parking writes and hold queue room
+    for c: chan_t do
+      clear_beat(cand[c]);
+      hot_count := 0;
+      for r: stream_t do
+        if release[c].cand_hot[r] then
+          hot_count := hot_count + 1;
+          cand[c].stream := r;
+        endif;
+      endfor;
+      assert hot_count = (release[c].cand_valid ? 1 : 0) "candidate not one-hot";
       if release[c].cand_valid then
-        s := release[c].cand_stream;
-        assert order[s].slot[order[s].due].arrived "candidate whose due slot has not arrived";
-        cand_rob[c] := !order[s].slot[order[s].due].write;
-        issue[c] := !(cand_rob[c] & park_rob[c]);
-        if !order[s].busy then
-          assert order[s].credit >= need(order[s].slot[order[s].due].write) "candidate starts without queue credit";
-        else
-          assert !order[s].slot[order[s].due].write "candidate finishes a write";
+        s := cand[c].stream;
+        g := order[s].due;
+        assert order[s].slot[g].arrived & order[s].slot[g].channel = c "candidate whose due slot has not arrived";
+        cand[c].valid := true;
+        cand[c].slot := g;
+        cand[c].write := order[s].slot[g].write;
+        cand[c].finish := order[s].busy | release[c].cand_second;
+        if !cand[c].write then
+          cand[c].line := order[s].slot[g].line;
+        endif;
+        if cand[c].finish then
+          assert !cand[c].write "candidate finishes a write";
+        elsif !order[s].busy then
+          assert order[s].credit >= need(cand[c].write) "candidate starts without queue credit";
         endif;
       endif;
+      room[c] := hold_count(c) = 0 | (hold_count(c) < HOLD & !release[c].read.valid);
+      issue[c] := cand[c].valid & !(!cand[c].write & park_rob[c]) & room[c];
+      chain[c] := issue[c] & !cand[c].write & !cand[c].finish;
+      load[c] := !release[c].cand_valid | (issue[c] & (cand[c].write | cand[c].finish));
+    endfor;
+
+    -- the beat offered for broadcast: the oldest held one, else the one just read
+    for c: chan_t do
+      if release[c].head then
+        out[c] := release[c].hold[release[c].hold_rd];
+        assert out[c].valid "hold queue head flag without an entry";
+      else
+        out[c] := release[c].read;
+      endif;
+    endfor;
+    for c: chan_t do
+      o := 1 - c;
+      own_send[c] := out[c].valid & !direct[c].valid;
+      cross_send[c] := out[c].valid & direct[c].valid & !direct[o].valid & !out[o].valid
+                       & !(direct[c].second & out[c].finish);
+      sent[c] := own_send[c] | cross_send[c];
+      pop[c] := release[c].head & sent[c];
+      push[c] := release[c].read.valid & (release[c].head | !sent[c]);
+    endfor;
+
+    -- broadcast registers, taken by the partition
+    for r: stream_t do
+      beats[r] := 0;
+    endfor;
+    for c: chan_t do
+      o := 1 - c;
+      if direct[c].valid then
+        assert !own_send[c] "two beats for one broadcast register";
+        s := direct[c].stream;
+        beats[s] := beats[s] + 1;
+        if !direct[c].write then
+          check_data(s, direct[c].slot, direct[c].beat, direct[c].token);
+        endif;
+        receive(s, direct[c].slot, direct[c].beat, direct[c].write);
+      elsif out[c].valid then
+        s := out[c].stream;
+        beats[s] := beats[s] + 1;
+        b := (out[c].finish ? 1 : 0);
+        if !out[c].write then
+          check_data(s, out[c].slot, b, out[c].token);
+        endif;
+        receive(s, out[c].slot, b, out[c].write);
+      elsif cross_send[o] then
+        s := out[o].stream;
+        beats[s] := beats[s] + 1;
+        b := (out[o].finish ? 1 : 0);
+        if !out[o].write then
+          check_data(s, out[o].slot, b, out[o].token);
+        endif;
+        receive(s, out[o].slot, b, out[o].write);
+      endif;
+    endfor;
+    for r: stream_t do
+      assert beats[r] <= 1 "two beats of one stream in one broadcast cycle";
     endfor;
 
     -- stream events, at most one a stream
@@ -417,25 +632,26 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
       events[r] := 0;
     endfor;
     for c: chan_t do
-      if release[c].send_valid then
-        s := release[c].send_stream;
+      if bypass[c] then
+        s := entry[c].stream;
         events[s] := events[s] + 1;
-        if release[c].send_write then
-          advance[s] := true;
-        elsif release[c].send_finish then
+        if bypass_second[c] then
           finish[s] := true;
+        elsif entry[c].write then
+          advance[s] := true;
         else
           start[s] := true;
         endif;
-      elsif bypass[c] then
-        s := entry[c].stream;
+      endif;
+      if sent[c] then
+        s := out[c].stream;
         events[s] := events[s] + 1;
-        if bypass_first[c] & entry[c].write then
+        if out[c].write then
           advance[s] := true;
-        elsif bypass_first[c] then
-          start[s] := true;
-        else
+        elsif out[c].finish then
           finish[s] := true;
+        else
+          start[s] := true;
         endif;
       endif;
     endfor;
@@ -443,47 +659,42 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
       assert events[r] <= 1 "two completion events of one stream in one cycle";
     endfor;
 
-    -- broadcast, taken by the partition
+    -- ROB line frees, one a channel
     for c: chan_t do
-      assert !(release[c].send_valid & bypass[c]) "two beats for one broadcast register";
-      if release[c].send_valid then
-        s := release[c].send_stream;
-        g := release[c].send_slot;
-        if release[c].send_finish then b := 1; else b := 0; endif;
-        if release[c].send_rob then
-          check_data(s, g, b, release[c].send_token);
-        endif;
-        receive(s, g, b, release[c].send_write);
-      elsif bypass[c] then
-        if !entry[c].write then
-          check_data(entry[c].stream, entry[c].slot, check[c].beat, check[c].token);
-        endif;
-        receive(entry[c].stream, entry[c].slot, check[c].beat, entry[c].write);
+      frees[c] := 0;
+      if direct[c].valid & direct[c].second then
+        frees[c] := frees[c] + 1;
+        assert line_owned[c][direct[c].line] "line freed twice";
+        line_owned[c][direct[c].line] := false;
       endif;
+      if sent[c] & out[c].finish then
+        frees[c] := frees[c] + 1;
+        assert line_owned[c][out[c].line] "line freed twice";
+        line_owned[c][out[c].line] := false;
+      endif;
+      assert frees[c] <= 1 "two ROB line frees on one channel in a cycle";
     endfor;
 
-    -- reorder buffer port: parking writes first
+    -- reorder buffer port: parking writes first, the release read in other cycles
     for c: chan_t do
       if park_rob[c] then
-        assert !rob[c][entry[c].line][check[c].beat].valid "ROB row written while it holds another beat";
         assert line_owned[c][entry[c].line] "ROB write to a line with no owner";
+        assert !rob[c][entry[c].line][check[c].beat].valid "ROB row written while it holds another beat";
         rob[c][entry[c].line][check[c].beat].valid := true;
         rob[c][entry[c].line][check[c].beat].token := check[c].token;
       endif;
+      if issue[c] & !cand[c].write then
+        l := cand[c].line;
+        b := (cand[c].finish ? 1 : 0);
+        assert !park_rob[c] "ROB read and write in one cycle";
+        assert rob[c][l][b].valid "release reads an empty ROB row";
+        cand[c].token := rob[c][l][b].token;
+        clear_row(rob[c][l][b]);
+      endif;
     endfor;
 
-    -- line and tag frees from the order check and the send stage
+    -- tags are freed at the check of the last beat
     for c: chan_t do
-      if bypass_second[c] then
-        assert line_owned[c][entry[c].line] "line freed twice";
-        line_owned[c][entry[c].line] := false;
-      endif;
-      if release[c].send_valid then
-        if release[c].send_finish then
-          assert line_owned[c][release[c].send_line] "line freed twice";
-          line_owned[c][release[c].send_line] := false;
-        endif;
-      endif;
       if check[c].valid then
         done := (entry[c].write & check[c].first) | (!entry[c].write & !check[c].first);
         if done then
@@ -492,128 +703,159 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
       endif;
     endfor;
 
-    -- slot records
+    -- slot records: cleared by the send of the last beat, loaded a cycle after the check
     for r: stream_t do
       for k: slot_t do
         clearing[r][k] := false;
       endfor;
     endfor;
     for c: chan_t do
-      if release[c].send_valid then
-        if release[c].send_write | release[c].send_finish then
-          clearing[release[c].send_stream][release[c].send_slot] := true;
-          clear_record(order[release[c].send_stream].slot[release[c].send_slot]);
-        endif;
+      if sent[c] & (out[c].write | out[c].finish) then
+        s := out[c].stream;
+        g := out[c].slot;
+        assert order[s].slot[g].arrived "released completion without its slot record";
+        clearing[s][g] := true;
+        clear_record(order[s].slot[g]);
       endif;
     endfor;
     for c: chan_t do
-      if park_set[c] then
-        s := entry[c].stream;
-        g := entry[c].slot;
+      if parked[c].valid then
+        s := parked[c].stream;
+        g := parked[c].slot;
         assert !order[s].slot[g].arrived & !clearing[s][g] "slot record loaded over another completion";
         order[s].slot[g].arrived := true;
-        order[s].slot[g].write := entry[c].write;
+        order[s].slot[g].write := parked[c].write;
         order[s].slot[g].channel := c;
-        if !entry[c].write then
-          order[s].slot[g].line := entry[c].line;
+        if !parked[c].write then
+          order[s].slot[g].line := parked[c].line;
         endif;
       endif;
     endfor;
 
-    -- stream state and queue credits
+    -- stream state and thermometer queue credits, one return a stream and cycle
     for r: stream_t do
       if advance[r] | finish[r] then
         order[r].due := next_slot(r, order[r].due);
       endif;
       if start[r] then
         order[r].busy := true;
-        order[r].credit := order[r].credit - READ_CREDITS;
       elsif finish[r] then
         order[r].busy := false;
+      endif;
+      kept := order[r].credit;
+      if drain[r] then
+        part[r].entries := part[r].entries - 1;
+        kept := kept + 1;
+      endif;
+      assert kept <= QDEPTH "queue credit returned beyond the depth";
+      if start[r] then
+        order[r].credit := take(kept, READ_CREDITS);
       elsif advance[r] then
-        order[r].credit := order[r].credit - WRITE_CREDITS;
+        order[r].credit := take(kept, WRITE_CREDITS);
+      else
+        order[r].credit := kept;
       endif;
     endfor;
-    if drain != STREAMS then
-      part[drain].entries := part[drain].entries - 1;
-      order[drain].credit := order[drain].credit + 1;
-    endif;
 
-    -- send stage loads from the candidate, with the ROB data read in this cycle
+    -- hold queue
     for c: chan_t do
-      release[c].send_valid := issue[c];
-      if issue[c] then
-        s := release[c].cand_stream;
-        g := order[s].due;
-        release[c].send_stream := s;
-        release[c].send_slot := g;
-        release[c].send_write := order[s].slot[g].write;
-        release[c].send_finish := order[s].busy;
-        release[c].send_rob := cand_rob[c];
-        undefine release[c].send_line;
-        if cand_rob[c] then
-          release[c].send_line := order[s].slot[g].line;
-          l := order[s].slot[g].line;
-          assert rob[c][l][(order[s].busy ? 1 : 0)].valid "release reads an empty ROB row";
-          release[c].send_token := rob[c][l][(order[s].busy ? 1 : 0)].token;
-          clear_row(rob[c][l][(order[s].busy ? 1 : 0)]);
-        else
-          undefine release[c].send_token;
-        endif;
-      else
-        undefine release[c].send_stream;
-        undefine release[c].send_slot;
-        undefine release[c].send_write;
-        undefine release[c].send_finish;
-        undefine release[c].send_rob;
-        undefine release[c].send_line;
-        undefine release[c].send_token;
+      if push[c] then
+        assert !release[c].hold[release[c].hold_wr].valid "hold queue entry overwritten";
       endif;
-      if !release[c].cand_valid | issue[c] then
+      if pop[c] then
+        h := 1 - release[c].hold_rd;
+        release[c].head := release[c].hold[h].valid | (push[c] & release[c].hold_wr != release[c].hold_rd);
+      else
+        h := release[c].hold_rd;
+        release[c].head := release[c].hold[h].valid | (push[c] & release[c].hold_wr = release[c].hold_rd);
+      endif;
+      if push[c] then
+        release[c].hold[release[c].hold_wr] := release[c].read;
+        release[c].hold_wr := 1 - release[c].hold_wr;
+      endif;
+      if pop[c] then
+        clear_beat(release[c].hold[release[c].hold_rd]);
+        release[c].hold_rd := 1 - release[c].hold_rd;
+      endif;
+
+      -- the two entries are alike, so the oldest one is moved to entry 0
+      if release[c].hold_rd = 1 then
+        oldest := release[c].hold[1];
+        release[c].hold[1] := release[c].hold[0];
+        release[c].hold[0] := oldest;
+        release[c].hold_rd := 0;
+        release[c].hold_wr := 1 - release[c].hold_wr;
+      endif;
+    endfor;
+
+    -- read stage, candidate and ready registers
+    for c: chan_t do
+      release[c].read := cand[c];
+      if !issue[c] then
+        clear_beat(release[c].read);
+      endif;
+      if chain[c] then
+        release[c].cand_second := true;
+      elsif !release[c].cand_valid | issue[c] then
+        release[c].cand_second := false;
         release[c].cand_valid := pick_valid[c];
+      endif;
+      if load[c] then
+        for r: stream_t do
+          release[c].cand_hot[r] := pick_valid[c] & pick_stream[c] = r;
+        endfor;
         if pick_valid[c] then
-          release[c].cand_stream := pick_stream[c];
-          release[c].pointer := next_stream(pick_stream[c]);
-        else
-          undefine release[c].cand_stream;
+          for r: stream_t do
+            release[c].ahead[r] := r > pick_stream[c];
+          endfor;
         endif;
       endif;
       for r: stream_t do
         release[c].ready[r] := ready[c][r];
       endfor;
+    endfor;
+
+    -- direct and parked registers
+    for c: chan_t do
+      clear_direct(direct[c]);
+      clear_parked(parked[c]);
+      if bypass[c] then
+        direct[c].valid := true;
+        direct[c].second := bypass_second[c];
+        direct[c].stream := entry[c].stream;
+        direct[c].slot := entry[c].slot;
+        direct[c].beat := check[c].beat;
+        direct[c].write := entry[c].write;
+        if !entry[c].write then
+          direct[c].line := entry[c].line;
+          direct[c].token := check[c].token;
+        endif;
+      endif;
+      if park_set[c] then
+        parked[c].valid := true;
+        parked[c].stream := entry[c].stream;
+        parked[c].slot := entry[c].slot;
+        parked[c].write := entry[c].write;
+        if !entry[c].write then
+          parked[c].line := entry[c].line;
+        endif;
+      endif;
       first_bypassed[c] := false;
       if bypass_first[c] then
         first_bypassed[c] := !entry[c].write;
       endif;
     endfor;
 
-    -- pipeline shift, fabric acceptance at the response register
+    -- pipeline shift, a first beat only for a live tag
     for c: chan_t do
-      clear_stage(check[c]);
-      first_ok[c] := false;
-      second_ok[c] := false;
-      if response[c].valid then
-        t := response[c].tag;
-        if response[c].first then
-          first_ok[c] := table[c][t].live;
-        else
-          second_ok[c] := pair[c] & pair_tag[c] = t;
-        endif;
-        assert first_ok[c] | second_ok[c] "answer dropped as stray";
-        check[c] := response[c];
-      endif;
-      pair[c] := false;
-      undefine pair_tag[c];
-      if first_ok[c] then
-        table[c][t].live := false;
-        if !table[c][t].write then
-          pair[c] := true;
-          pair_tag[c] := t;
-        endif;
+      check[c] := response[c];
+      if response[c].valid & response[c].first then
+        assert table[c][response[c].tag].live "answer dropped as stray";
+        table[c][response[c].tag].live := false;
       endif;
     endfor;
 
-    -- fabric drives the response register
+    -- fabric drives the response register, a read's second beat right behind its first
     for c: chan_t do
       clear_stage(response[c]);
       if fabric[c].second then
@@ -676,7 +918,8 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
 endruleset;
 
 -- a line is referred to by its read's table entry until the last beat is
--- looked up, and by its order slot record while a beat is parked
+-- checked, then by the parked register and the slot record until the last
+-- beat is sent, or by the direct register of a bypassed last beat
 function line_owners_agree(c: chan_t; l: line_t): boolean;
 var found: boolean;
 var owner_stream: stream_t;
@@ -686,13 +929,28 @@ begin
   for t: tag_t do
     if table[c][t].owned & !table[c][t].write then
       if table[c][t].line = l then
-        if found & (owner_stream != table[c][t].stream | owner_slot != table[c][t].slot) then return false; endif;
         found := true;
         owner_stream := table[c][t].stream;
         owner_slot := table[c][t].slot;
       endif;
     endif;
   endfor;
+  if parked[c].valid & !parked[c].write then
+    if parked[c].line = l then
+      if found & (owner_stream != parked[c].stream | owner_slot != parked[c].slot) then return false; endif;
+      found := true;
+      owner_stream := parked[c].stream;
+      owner_slot := parked[c].slot;
+    endif;
+  endif;
+  if direct[c].valid & direct[c].second then
+    if direct[c].line = l then
+      if found & (owner_stream != direct[c].stream | owner_slot != direct[c].slot) then return false; endif;
+      found := true;
+      owner_stream := direct[c].stream;
+      owner_slot := direct[c].slot;
+    endif;
+  endif;
   for s: stream_t do
     for g: slot_t do
       if order[s].slot[g].arrived & !order[s].slot[g].write & order[s].slot[g].channel = c then
@@ -708,17 +966,80 @@ begin
   return found = line_owned[c][l];
 end;
 
+function line_of_stalled(c: chan_t; l: line_t): boolean;
+begin
+  for s: stream_t do
+    for g: slot_t do
+      if s = stalled & order[s].slot[g].arrived & !order[s].slot[g].write & order[s].slot[g].channel = c then
+        if order[s].slot[g].line = l then return true; endif;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+-- credits taken for beats that have not reached the partition yet
+function credits_in_flight(s: stream_t): 0..QDEPTH;
+var n: 0..QDEPTH;
+begin
+  n := (order[s].busy ? 2 : 0);
+  for c: chan_t do
+    if direct[c].valid & direct[c].stream = s then
+      n := n + (direct[c].write ? WRITE_CREDITS : 2);
+    endif;
+  endfor;
+  return n;
+end;
+
+-- the places where the last beat of a stream's current read can be: its
+-- second beat at the order check behind a bypassed first beat, or the
+-- released second beat in the candidate, the read stage or the hold queue
+function last_beats_on_the_way(s: stream_t): 0..8;
+var n: 0..8;
+begin
+  n := 0;
+  for c: chan_t do
+    if check[c].valid & first_bypassed[c] then
+      if table[c][check[c].tag].stream = s then n := n + 1; endif;
+    endif;
+    if release[c].cand_valid & release[c].cand_hot[s] & (release[c].cand_second | order[s].busy) then
+      n := n + 1;
+    endif;
+    if release[c].read.valid & release[c].read.stream = s then
+      if release[c].read.finish then n := n + 1; endif;
+    endif;
+    for h: hold_t do
+      if release[c].hold[h].valid & release[c].hold[h].stream = s then
+        if release[c].hold[h].finish then n := n + 1; endif;
+      endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
 invariant "a ROB line has one owner"
   forall c: chan_t do forall l: line_t do line_owners_agree(c, l) endforall endforall;
 
 invariant "queue credits accounted"
   forall s: stream_t do
-    order[s].credit + part[s].entries + (order[s].busy ? 2 : 0) = QDEPTH
+    order[s].credit + part[s].entries + credits_in_flight(s) = QDEPTH
   endforall;
 
--- grants never pause, so each slot, tag and line is checked on its own
+invariant "a busy stream has its last beat on the way"
+  forall s: stream_t do
+    last_beats_on_the_way(s) <= 1 & (order[s].busy -> last_beats_on_the_way(s) = 1)
+  endforall;
+
+invariant "hold queue head flag matches its entry"
+  forall c: chan_t do release[c].head = release[c].hold[release[c].hold_rd].valid endforall;
+
+invariant "the candidate is never after the pointer"
+  forall c: chan_t do forall s: stream_t do !(release[c].cand_hot[s] & release[c].ahead[s]) endforall endforall;
+
+-- grants never pause, so each slot, tag and line is checked on its own. A
+-- stalled host's requests and the lines they park in are left out.
 ruleset s: stream_t; g: slot_t do
-  liveness "every request completes" !part[s].busy[g];
+  liveness "every request completes" s = stalled | !part[s].busy[g];
 endruleset;
 
 ruleset c: chan_t; t: tag_t do
@@ -726,5 +1047,43 @@ ruleset c: chan_t; t: tag_t do
 endruleset;
 
 ruleset c: chan_t; l: line_t do
-  liveness "every ROB line is freed" !line_owned[c][l];
+  liveness "every ROB line is freed" !line_owned[c][l] | line_of_stalled(c, l);
 endruleset;
+
+-- situations the run must reach
+cover "hold queue full" exists c: chan_t do hold_count(c) = HOLD endexists;
+
+cover "released beat waiting behind a bypassed beat"
+  exists c: chan_t do direct[c].valid & release[c].head endexists;
+
+cover "released beat ready on the other channel's register"
+  exists c: chan_t do direct[c].valid & release[c].head & !direct[1-c].valid & !release[1-c].head & !release[1-c].read.valid endexists;
+
+cover "released last beat held back by a bypassed last beat"
+  exists c: chan_t do
+    direct[c].second & release[c].head & release[c].hold[release[c].hold_rd].finish
+    & !direct[1-c].valid & !release[1-c].head & !release[1-c].read.valid
+  endexists;
+
+cover "second beat of a bypassed read meets a released beat"
+  exists c: chan_t do check[c].valid & first_bypassed[c] & (release[c].head | release[c].read.valid) endexists;
+
+cover "candidate waiting for a parking write"
+  exists c: chan_t do
+    release[c].cand_valid & check[c].valid & !first_bypassed[c] & !table[c][check[c].tag].write
+    & exists s: stream_t do release[c].cand_hot[s] & !order[s].slot[order[s].due].write endexists
+  endexists;
+
+cover "due read parked without queue credit"
+  exists s: stream_t do
+    order[s].slot[order[s].due].arrived & !order[s].busy & !order[s].slot[order[s].due].write
+    & order[s].credit < READ_CREDITS
+  endexists;
+
+cover "release beside a stalled stream's parked read"
+  exists c: chan_t do
+    release[c].read.valid & release[c].read.stream != stalled
+    & exists g: slot_t do
+        stalled != STREAMS & order[stalled].slot[g].arrived & order[stalled].slot[g].channel = c
+      endexists
+  endexists;
