@@ -137,8 +137,8 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
    * - R3-3
      - A read whose first beat bypasses and whose second beat parks could leave its stream marked busy with nothing to release.
      - moderate
-     - A released read's second beat now follows its first, and a due beat takes the broadcast register ahead of a release. Not proved for this case.
-     - ``test=reorder``, ``make model`` (pipeline model, before the last change)
+     - A released read's second beat now follows its first, and a due beat takes the broadcast register ahead of a release. The pipeline model checks that a busy stream always has its last beat on the way.
+     - ``test=reorder``, ``make model`` (pipeline model)
    * - R3-4
      - After a link reset the receive credits can wait for several generations of stale requests in one stream, and forever with the timeout disabled.
      - moderate
@@ -207,8 +207,8 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
    * - R3-17
      - At top-level placement (run top-place-1) the order unit's release pick reached the candidate's ROB line and flags from the due slots in 32 to 38 cells, failing setup by 454 to 501 ps. Run top-place-2 placed the later RTL, with a registered candidate stream, at +22 ps or better, but its paths from the lookup register through the order check into the stream state, and from the candidate into the ROB address, still ran 17 to 20 cells at +258 ps before placement.
      - serious
-     - A bypassed beat is registered and loads the broadcast register a cycle after the order check, so the sends of released beats and the stream updates start from registers, and it reaches the partitions in cycle 6 of the response pipeline instead of 5. Every stream compares the beat with its own state, queue credits are thermometer codes, and the candidate is held one-hot behind a clock gate with a pick by port. Before placement the unit's worst path is now +276 ps at 14 cells, 19 of its endpoints are below +330 ps against 625, and none is deeper than 17 cells. The pipeline model does not include the new register. Open until the top is placed again.
-     - ``make sim`` (``rsp_beats_per_kcycle`` 1,998), ``make sim-depth``; run record gateway_frq order unit paths
+     - A bypassed beat is registered and loads the broadcast register a cycle after the order check, so the sends of released beats and the stream updates start from registers, and it reaches the partitions in cycle 6 of the response pipeline instead of 5. Every stream compares the beat with its own state, queue credits are thermometer codes, and the candidate is held one-hot behind a clock gate with a pick by port. Before placement the unit's worst path is now +276 ps at 14 cells, 19 of its endpoints are below +330 ps against 625, and none is deeper than 17 cells. The pipeline model includes the new register. Open until the top is placed again.
+     - ``make sim`` (``rsp_beats_per_kcycle`` 1,998), ``make sim-depth``, ``make model`` (pipeline model); run record gateway_frq order unit paths
    * - R3-18
      - A credit returned in the first cycle after a reset's release was lost, since the counter was still held by the reset synchronizer: the first ``hN_rx_crd`` value after ``hN_rst_n`` rose, and the first two ``fab_rqC_crd`` pulses after ``core_rst_n`` rose. A link controller or a fabric that grants exactly five credits then never sees a read completion or a write.
      - serious

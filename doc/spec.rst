@@ -592,11 +592,13 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - no slot reused while outstanding, completions in slot order exactly once, no completion of a request from before a reset reaches the host, a freed tag has nothing in flight, a write performed at most once, counts that add up, everything eventually freed, no deadlock
      - more than one stream a port, the second channel, time (abstracted into the fabric contract)
    * - pipeline model
-     - 1 port with streams of 2 slots and of 1 slot, 2 channels with 1 tag and 2 ROB lines each
-     - data and order, no interleaving of completions, ROB ownership, no double load of a broadcast register, queue credits, everything eventually freed
-     - timeouts, strays, the WDB, more than one tag a channel, the bank read and bank mux as separate stages
+     - 3 streams, one with 2 slots and two with 1 slot, 2 channels with 1 tag and 2 ROB lines each, a host that takes every completion or one that withholds its transmit credits from the start
+     - data and order, no interleaving of completions, ROB ownership, one beat a broadcast register and one ROB line free a channel in a cycle, a busy stream's last beat always on its way, no hold queue overrun, queue credits, every request, tag and line eventually freed
+     - timeouts, strays, error status, the WDB, more than one tag a channel, writes on the streams of 1 slot, either channel for those streams, the bank read and bank mux as separate stages, a third released beat waiting behind a full hold queue
 
-The pipeline model follows the response pipeline cycle by cycle: the response register and stray filter, the order check, bypass or park, the release pipeline, the ROB port priority, the broadcast registers, the stream rule and the queue credits. Larger sizes did not finish within the five minutes allowed. The message model with two streams a port reached 25.1 million states in 25 minutes without an error, and the pipeline model with two tags a channel finished its safety properties at 4.58 million states.
+The pipeline model follows the response pipeline cycle by cycle: the response register and stray filter, the order check, the bypass register, the slot record written a cycle after the check, the release pipeline with its ready vector, one-hot candidate, chained second beat, ROB read stage and two-entry hold queue, the ROB port priority, release on either broadcast register, the stream rule and the thermometer queue credits. Its run must also reach a full hold queue, a released beat sent on the other channel's register, a released last beat held back by a bypassed last beat, a bypassed read's second beat beside a released beat, and a release beside a stalled stream's parked read.
+
+With one tag a channel, three streams are the fewest at which the hold queue fills, because a released beat waits only while both broadcast registers carry other beats. To stay within five minutes on one core, the two streams of 1 slot read only and each uses one channel, and only the last stream's host is stalled. With both of them on either channel and each host stalled in turn, the model reaches 9.05 million states in 17 minutes on two threads without an error. The pick by port is modelled as the flat round-robin that it implements. A partition slot is freed when its completion reaches the stream queue, earlier than the transmit scheduler frees it, so a stalled stream can hold more ROB lines in the model than in the block. The message model with two streams a port reached 25.1 million states in 25 minutes without an error.
 
 The models settled these points of the design:
 
@@ -604,8 +606,10 @@ The models settled these points of the design:
 * Stale requests are checked where the transmit scheduler takes them, not at the response filter.
 * A stream's requests are granted in admission order.
 * A ROB line is freed when its completion's last beat loads the broadcast register, not with the tag.
+* A read's second beat bypasses whenever its first beat did, and a due beat takes the broadcast register ahead of a release, so a stream is never left busy with its last beat parked (Gateway-FRQ design review, R3-3).
+* The ready vector counts queue credit, so a stream whose host withholds its transmit credits never becomes a candidate and never holds its channel's releases. With a ready vector that ignores credit and a candidate that waits for it, the model finds the requests of other streams on that channel never completing.
 
-Each of 14 faults seeded into the models was caught. They are an epoch bit toggled instead of stale marks, a stale check at the filter only, a link reset cutting a write's data, a tag hold that never ends, no tag hold, a fabric that ignores the ``reissue`` bit, a timeout allowed before a write is performed, a fabric not reset with the core, the due slot advancing at a read's first beat, a release read beating a parking write, a second-beat bypass that ignores a release, a tag freed on a read's first beat, a ROB line freed with the tag, and a bypass without queue credit.
+Each of 21 faults seeded into the models is caught, and ``make model-seeds`` runs them. In the message model they are an epoch bit toggled instead of stale marks, a stale check at the filter only, a link reset cutting a write's data, a tag hold that never ends, no tag hold, a fabric that ignores the ``reissue`` bit, a timeout allowed before a write is performed, and a fabric not reset with the core. In the pipeline model they are the due slot advancing at a read's first beat, a bypass without queue credit, a read's second beat parking behind a released beat, a tag freed on a read's first beat, a ROB line freed with the tag, a write completion dropping the queue credit returned in its cycle, a release read beating a parking write, a ready vector that ignores queue credit, a ready vector that ignores the hold queue, a candidate kept when nothing is picked, a hold queue that loses a beat pushed while it sends, a send decided from the order check instead of the bypass register, and a read's last beat crossing to the other register while its own carries a bypassed last beat. The hold queue's room rule is not challenged at this size: a room rule that ignores the read stage, or one that ignores a full queue, is not caught.
 
 First floorplan
 ---------------

@@ -9,9 +9,9 @@ Protocol models
 Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, duplicated and stray answers, stale marking and the resets in mid-traffic are checked in two Murphi models, each at the smallest size at which requests collide. Their sizes, properties and omissions are given in Gateway-FRQ specification, Protocol models.
 
 * The message model covers the link controllers, partitions, top and fabric. A message that a state does not expect is an error.
-* The pipeline model covers the top's response pipeline cycle by cycle, with its table, order slots, ROB port priority and release pipeline, and only the stalls and bypasses that the specification states.
+* The pipeline model covers the top's response pipeline cycle by cycle, with its table, order slots, bypass register, ROB port priority, release pipeline and hold queue, and only the stalls and bypasses that the specification states. Its run must reach the listed hazard cases, or it fails.
 
-``make model`` runs both with rumur, whose C output is compiled with ``-O2 -mcx16``, and fails unless each prints ``No error found`` within five minutes. Idle fields are undefined to keep the state count down. It runs outside CI.
+``make model`` runs both with rumur, whose C output is compiled with ``-O2 -mcx16``, on two threads, and fails unless each prints ``No error found`` within five minutes. Idle fields are undefined to keep the state count down. It runs outside CI. The pipeline model takes 254 s on one thread.
 
 .. list-table:: ``make model``
    :header-rows: 1
@@ -24,49 +24,85 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
    * - message model
      - 541,516
      - 4,647,362
-     - 34 s
+     - 39 s
      - No error found
    * - pipeline model
-     - 567,971
-     - 1,022,196
-     - 61 s
+     - 1,412,516
+     - 2,464,380
+     - 173 s
      - No error found
 
-Each of the 14 faults seeded into the models was caught with a counterexample. Each counterexample's case is part of a testbench run.
+``make model-seeds`` writes each of the 21 seeded faults into its model and fails unless every one stops on the named property. It takes about 20 minutes. The cases of the first 13 faults are part of testbench runs, and those of the last eight, added with the bypass register and the hold queue, are not yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Seeded fault
+     - Caught by
      - Run
    * - epoch bit toggled instead of stale marks
+     - completion from before a link reset reaches the host
      - ``test=link_reset`` (second reset while stale requests remain)
    * - stale check at the response filter only
+     - completion from before a link reset reaches the host
      - ``test=link_reset``
    * - link reset cutting a write's data
+     - deadlock
      - ``test=link_reset``, ``test=reset_min``
    * - tag hold that never ends
+     - deadlock
      - ``test=timeout`` (tags of reissued requests return to the pool)
    * - no tag hold
+     - a free tag has an issue in flight
      - ``test=timeout`` (second answer inside the hold)
    * - fabric ignoring the ``reissue`` bit
+     - a write performed twice
      - ``test=timeout``, ``test=wdb``
    * - timeout allowed before a write is performed
+     - a write performed twice
      - ``test=timeout`` (reissued write already performed)
    * - fabric not reset with the core
+     - a free tag has an issue in flight
      - ``test=core_reset``
    * - due slot advancing at a read's first beat
-     - ``test=reorder``
-   * - release read beating a parking write
-     - ``test=reorder`` (both channels parking in the same cycles)
-   * - second-beat bypass ignoring a release
-     - ``test=reorder`` (release in the cycle its predecessor bypasses)
-   * - tag freed on a read's first beat
-     - ``test=reorder``, ``test=tags``
-   * - ROB line freed with the tag
+     - candidate without queue credit
      - ``test=reorder``
    * - bypass without queue credit
+     - queue credits accounted
      - ``test=credits``, ``make sim-depth``
+   * - tag freed on a read's first beat
+     - a ROB line has one owner
+     - ``test=reorder``, ``test=tags``
+   * - ROB line freed with the tag
+     - ROB row written while it holds a beat
+     - ``test=reorder``
+   * - release read beating a parking write
+     - release reads an empty ROB row
+     - ``test=reorder`` (both channels parking in the same cycles)
+   * - read's second beat parking behind a released beat (R3-3)
+     - busy stream with its last beat on its way
+     - none yet
+   * - write completion dropping the queue credit returned in its cycle
+     - queue credits accounted
+     - none yet
+   * - ready vector ignoring queue credit, candidate waiting for it (R3-2)
+     - every request completes, with one host stalled
+     - none yet
+   * - ready vector ignoring the hold queue
+     - candidate whose due slot has not arrived
+     - none yet
+   * - candidate kept when nothing is picked
+     - one-hot candidate
+     - none yet
+   * - hold queue losing a beat pushed while it sends
+     - busy stream with its last beat on its way
+     - none yet
+   * - send decided from the order check instead of the bypass register
+     - queue credits accounted
+     - none yet
+   * - read's last beat crossing beside a bypassed last beat
+     - one ROB line free a channel and cycle
+     - none yet
 
 Reference model
 ---------------
