@@ -132,8 +132,8 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
    * - R3-2
      - The release pipeline's ready vector ignores queue credit, so a stream of a stalled host can hold its channel's releases.
      - serious
-     - Open. The release path was rebuilt for throughput (hold queue, release on either channel) without a test of one host withholding transmit credits while other ports' reads park.
-     - ``test=credits`` holds credits at zero on every interface, not in this combination
+     - The order unit as built takes queue credit into its ready vector, so a stream without credit never becomes a candidate. The pipeline model, with one host withholding its transmit credits from the start, finds no deadlock or starvation, and with the ready vector seeded to ignore credit it fails liveness in 38 cycles. The bench has no run of this combination.
+     - ``make model`` (pipeline model, stalled host), ``make model-seeds``
    * - R3-3
      - A read whose first beat bypasses and whose second beat parks could leave its stream marked busy with nothing to release.
      - moderate
