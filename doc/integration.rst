@@ -37,7 +37,7 @@ The fabric must keep Gateway-FRQ interface, Fabric contract. In short:
 * A reissued write whose earlier issue was performed is answered without being written again.
 * Everything in flight is dropped while ``core_rst_n`` is asserted.
 
-Software sets ``RSP_BOUND`` at or above the fabric's real response bound and ``TIMEOUT`` above ``RSP_BOUND``. A fabric that answers every request within the bound never sees a reissue. ``POOL_CAP`` takes values of 1 to 256 for each channel. As built, a cap of 0 stops the channel's grants and a cap above 256 acts as 256.
+Software sets ``RSP_BOUND`` at or above the fabric's real response bound and ``TIMEOUT`` above ``RSP_BOUND``. A lower ``TIMEOUT`` acts as ``RSP_BOUND``. A fabric that answers every request within the bound never sees a reissue. ``POOL_CAP`` takes values of 1 to 256 for each channel. As built, a cap of 0 stops the channel's grants and a cap above 256 acts as 256.
 
 The fabric returns request credits on ``fab_rqC_crd``, and the block counts at most 63. A write is granted only when its channel holds five credits, so a fabric that never returns five credits to one channel receives no write on it.
 

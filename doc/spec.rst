@@ -344,7 +344,7 @@ Tag and header table
 
 Each channel has two banks, and each bank is two ``fakeregfile_128x64`` side by side, 128 entries of 128 bits. The low word of an entry holds the issue time, retry count, ROB or WDB line, write flag, slot, stream and host port. The high word holds the address. A reissue rewrites only the issue time and retry count. The host tag is kept in the partition's slot and is not in the table. A response reads only the addressed bank, and the read data of both banks pass through one bank mux into the lookup register.
 
-The issue time is a 20-bit count of 16-cycle ticks, written at grant and when a reissue is sent. Ages are taken in ticks. A request is reissued when its age is greater than ``TIMEOUT``, which is at least ``TIMEOUT`` x 16 + 1 cycles after its header left. A held tag is released when its age is greater than ``RSP_BOUND``.
+The issue time is a 20-bit count of 16-cycle ticks, written at grant and when a reissue is sent. Ages are taken in ticks. A request is reissued when its age is greater than ``TIMEOUT``, which is at least ``TIMEOUT`` x 16 + 1 cycles after its header left. The scanner compares with the larger of ``TIMEOUT`` and ``RSP_BOUND``, taken into a register of its own, so that a timeout set at or below the bound never reissues an issue that the fabric can still perform. A held tag is released when its age is greater than ``RSP_BOUND``.
 
 Response path
 ^^^^^^^^^^^^^
@@ -390,7 +390,7 @@ CSRs
 
 The registers are in ``cclk`` so that the counters see every ``cclk`` event. Counters are 32 bits and stop at 0xFFFF_FFFF. An event in the cycle of a clear is counted after the clear, and a timeout in the cycle of an ``ERR_LOG`` clear stays in the log. A write with every strobe low changes nothing, and an RC register is cleared by a write with any strobe set. ``POOL_CAP`` is stored as written, 9 bits a channel. ``TAGS_USED`` lags the tag counts by one cycle.
 
-The registers sit with the slave at the west end, and ``CTRL``, ``TIMEOUT``, ``RSP_BOUND``, ``RETRY_LIMIT`` and ``POOL_CAP`` are copied to the hub through one register stage, so that no path from the slave ends in the grant or timeout logic. With the registered grant conditions, a write to these registers acts on grants and timeouts from the third cycle after the cycle in which it is written.
+The registers sit with the slave at the west end, and ``CTRL``, ``TIMEOUT``, ``RSP_BOUND``, ``RETRY_LIMIT`` and ``POOL_CAP`` are copied to the hub through one register stage, so that no path from the slave ends in the grant or timeout logic. With the registered grant conditions, a write to these registers acts on grants from the third cycle after the cycle in which it is written, and on timeouts from the fourth, since the scanner registers the larger of ``TIMEOUT`` and ``RSP_BOUND`` once more.
 
 The slave waits for both ``axil_awvalid`` and ``axil_wvalid`` before it raises ``axil_awready`` and ``axil_wready``. The response follows 2 ``aclk`` cycles after the handshake, and a waiting read and write are taken in turn.
 
@@ -567,11 +567,11 @@ An 80 ps spread over the whole ``rxclk`` tree would use up both the receive spre
 Fabric contract
 ---------------
 
-The rules that the block relies on are given in Gateway-FRQ interface, Fabric contract, and ``TIMEOUT`` must be larger than ``RSP_BOUND``. In addition, a channel keeps its full response rate only while at most half of its read beats park (see Reorder bound).
+The rules that the block relies on are given in Gateway-FRQ interface, Fabric contract. In addition, a channel keeps its full response rate only while at most half of its read beats park (see Reorder bound).
 
 The rule for reissued writes exists because a write that was performed and whose answer was lost would otherwise be written again from the WDB, over a later write to the same address that had already completed. The ``reissue`` bit lets the fabric tell such a write apart. Two rules were added when the message model was written, because the block is not correct without them. An issue that the fabric performs is performed within the response bound of that issue, or never, since otherwise a write timed out and completed could still be performed later. Everything in flight in the fabric is dropped at the core reset, since otherwise an old answer would find a new request under its tag.
 
-With ``TIMEOUT`` above ``RSP_BOUND``, an earlier issue can no longer be answered once its reissue is sent. The hold of reissued tags then guards only against the scanner's race with an answer in the response pipeline and against a fabric that misses its bound.
+Because the scanner never times a request out before ``RSP_BOUND`` has passed, an earlier issue can no longer be answered once its reissue is sent. A ``TIMEOUT`` at or below ``RSP_BOUND`` acts as ``RSP_BOUND``. The hold of reissued tags then guards only against the scanner's race with an answer in the response pipeline and against a fabric that misses its bound.
 
 In the sustained workload the testbench's fabric answers every request after a latency drawn at random from 32 to 96 cycles, independently for each request, and returns each channel's answers in the order in which they become ready. This reorders answers within the bound. The reorder run drives the bound itself.
 

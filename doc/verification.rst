@@ -107,7 +107,7 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
 Reference model
 ---------------
 
-The reference model (``model/frq_ref.py``) is the block at transaction level in Python. For a stimulus of requests on the eight ports, fabric answers, CSR accesses and resets, it gives each host's completions with their host tags, statuses, data and order, the fabric requests with their tags and ``reissue`` bits, and the counters. It refuses a configuration with ``TIMEOUT`` not above ``RSP_BOUND``. It states the rules that the testbench's scoreboard checks, and a case on which the two disagree is a fault of one of them. ``make model-test`` runs its 19 unit cases, which pass in under a second.
+The reference model (``model/frq_ref.py``) is the block at transaction level in Python. For a stimulus of requests on the eight ports, fabric answers, CSR accesses and resets, it gives each host's completions with their host tags, statuses, data and order, the fabric requests with their tags and ``reissue`` bits, and the counters. With ``TIMEOUT`` at or below ``RSP_BOUND`` it times requests out at the bound, as the block does. It states the rules that the testbench's scoreboard checks, and a case on which the two disagree is a fault of one of them. ``make model-test`` runs its 20 unit cases, which pass in under a second.
 
 Testbench
 ---------

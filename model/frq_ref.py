@@ -199,7 +199,7 @@ class FrqModel:
         return (self.csr["RSP_BOUND"] & 0xFFFF) * 16
 
     def _timeout(self):
-        return (self.csr["TIMEOUT"] & 0xFFFF) * 16
+        return max(self.csr["TIMEOUT"] & 0xFFFF, self.csr["RSP_BOUND"] & 0xFFFF) * 16
 
     def _retry_limit(self):
         return self.csr["RETRY_LIMIT"] & 0xF
@@ -383,8 +383,6 @@ class FrqModel:
     def _scan(self, now):
         if not (self.csr["CTRL"] >> 2) & 1:
             return
-        if self._timeout() <= self._bound():
-            raise ContractError("TIMEOUT must be larger than RSP_BOUND")
         for channel in range(CHANNELS):
             for flight in self.tags[channel]:
                 if flight is None or flight.answered:

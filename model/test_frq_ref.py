@@ -67,6 +67,13 @@ class TimeoutAndReissue(unittest.TestCase):
         self.assertTrue(second.reissue)
         self.assertEqual(second.time - first.time, 64)
 
+    def test_timeout_below_the_bound_waits_for_the_bound(self):
+        csr = [CsrWrite(0, "TIMEOUT", 2), CsrWrite(0, "RSP_BOUND", 6), CsrWrite(0, "RETRY_LIMIT", 2)]
+        result = run(csr + [Request(1, 0, 0, 7, fabric=(LOST, Answer(5)))])
+        first, second = result.fabric_requests
+        self.assertTrue(second.reissue)
+        self.assertEqual(second.time - first.time, 96)
+
     def test_retry_limit_gives_status_two_in_place(self):
         events = self.csr + [
             Request(1, 3, 5, 1, fabric=(LOST, LOST, LOST)),

@@ -93,8 +93,15 @@ module frq_timeout (
   logic [1:0][2:0] eval_port_q;
   logic [1:0][2:0] eval_stream_q;
   logic [1:0][2:0] eval_slot_q;
+  logic [15:0] timeout_floor_q;
 
   assign scan_req = 2'b11;
+
+  // A timeout at or below the response bound would reissue a request that the fabric can still perform,
+  // and the reissue could then overwrite a later write. The bound is the floor of the timeout.
+  always_ff @(posedge clk) begin
+    timeout_floor_q <= timeout > rsp_bound ? timeout : rsp_bound;
+  end
   assign scan_row = row_q;
 
   // decision on an entry read four cycles ago, from flags judged a cycle ahead
@@ -212,7 +219,7 @@ module frq_timeout (
       tag = {1'(b), age_row_q[b]};
       live_seen = live[tag] && !(answer_clear && answer_tag == tag);
       held_seen = held[tag];
-      late = timeout_en && live_seen && age_q[b] > {4'd0, timeout};
+      late = timeout_en && live_seen && age_q[b] > {4'd0, timeout_floor_q};
       if (age_valid_q[b]) begin
         eval_row_q[b] <= age_row_q[b];
         eval_reissue_q[b] <= late && age_retry_q[b] < retry_limit;
