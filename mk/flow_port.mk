@@ -25,7 +25,7 @@ define content_stamp
 endef
 
 .PHONY: port-synth port-floorplan port-place port-cts port-groute port-route port-eco port-final port-link port-views \
-  port-all top-synth flow-stamp-force
+  port-views-early port-all top-synth flow-stamp-force
 flow-stamp-force:
 
 # synthesis
@@ -161,6 +161,30 @@ $(PORT_VIEWS)/frq_port_%.lib: $(PORT_VIEWS)/views.inputs
 	cat $(PORT_VIEWS)/check_$*.txt
 
 port-views: $(PORT_VIEWS)/frq_port.lef $(foreach role,$(PORT_VIEW_ROLES),$(PORT_VIEWS)/frq_port_$(role).lib)
+
+# Trial views for the top's first run only, written from the clock-tree database on estimated wires as soon
+# as it exists. Their clock latency and arcs are not the routed partition's, so nothing is signed off on
+# them: the sign-off views are port-views, from the final database. Each is checked against the flat
+# partition on the same estimate.
+PORT_VIEWS_EARLY := $(PORT_BUILD)/views_early
+PORT_VIEW_EARLY_ENV := $(PORT_ENV) PORT_VIEWS_SDC=$(PORT_VIEWS_SDC) VIEW_SOURCE=$(PORT_BUILD)/clock.odb \
+  VIEW_DIR=$(PORT_VIEWS_EARLY)
+PORT_VIEWS_EARLY_INPUTS := $(PORT_BUILD)/clock.odb $(PORT_VIEWS_SDC) $(PORT_SDC) flow/frq_port/abstract.tcl \
+  flow/frq_port/view_check.tcl
+
+$(PORT_VIEWS_EARLY)/frq_port.lef: $(PORT_VIEWS_EARLY_INPUTS)
+	@mkdir -p $(@D)
+	$(PORT_VIEW_EARLY_ENV) VIEW=lef $(FLOW_OPENROAD) flow/frq_port/abstract.tcl > $(@D)/lef.log 2>&1 || { rm -f $@; exit 1; }
+
+$(PORT_VIEWS_EARLY)/frq_port_%.lib: $(PORT_VIEWS_EARLY_INPUTS)
+	@mkdir -p $(@D)
+	$(PORT_VIEW_EARLY_ENV) VIEW=$* $(FLOW_OPENROAD) flow/frq_port/abstract.tcl > $(@D)/$*.log 2>&1 || { rm -f $@; exit 1; }
+	$(PORT_VIEW_EARLY_ENV) VIEW=$* CHECK=flat $(FLOW_OPENROAD) flow/frq_port/view_check.tcl > $(@D)/check_$*.log 2>&1 && \
+	  $(PORT_VIEW_EARLY_ENV) VIEW=$* CHECK=view sta -no_init -exit flow/frq_port/view_check.tcl >> $(@D)/check_$*.log 2>&1 || \
+	  { rm -f $@; tail -3 $(@D)/check_$*.log; exit 1; }
+	cat $(@D)/check_$*.txt
+
+port-views-early: $(PORT_VIEWS_EARLY)/frq_port.lef $(foreach role,$(PORT_VIEW_ROLES),$(PORT_VIEWS_EARLY)/frq_port_$(role).lib)
 
 # the whole partition, synthesis to GDS and views
 port-all: port-final port-link port-views

@@ -2,6 +2,9 @@ source [file dirname [info script]]/setup.tcl
 
 set view $::env(VIEW)
 set view_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
 file mkdir $view_dir
 
 # the partition blocks M1 to M6 wherever it has shapes, and the top passes over it on M7
@@ -24,14 +27,24 @@ read_db $::env(VIEW_SOURCE)
 set block [ord::get_db_block]
 [[$block findInst u_txclk.u_txclk_fwd.u_cell] findITerm ENA] disconnect
 
-# routed partition with its own tree, on the final extraction
+# partition with its own tree, on its extraction, or on estimated wires where there is none yet
 # the views SDC has no driving cells, which write_timing_model would count into every arc
 set ::clock_tree_built 1
 read_sdc $::env(PORT_VIEWS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# The model is written under a scratch name and renamed once its txclk pin is rewritten, so that a reader
+# waiting for the view never finds the unrewritten arc.
 set library $view_dir/${design}_$view.lib
-write_timing_model -library_name ${design}_$view -cell_name $design $library
+set scratch $library.part
+write_timing_model -library_name ${design}_$view -cell_name $design $scratch
 
 # txclk arc
 # The model gives txclk, which the clock network drives, a clock-to-output arc from each rxclk edge, one of
@@ -53,7 +66,7 @@ proc edge_arrival {pin clock_transition transition} {
   return $found
 }
 
-set handle [open $library]
+set handle [open $scratch]
 set text [read $handle]
 close $handle
 if {![regexp -indices {\n    pin\("txclk"\) \{\n.*?\n    \}\n} $text span]} {
@@ -84,8 +97,9 @@ dict for {name values} $tables {
   append new_pin "          values(\"[join $values ,]\");\n        \}\n"
 }
 append new_pin "      \}\n    \}\n"
-set handle [open $library w]
+set handle [open $scratch w]
 puts -nonewline $handle [string replace $text {*}$span $new_pin]
 close $handle
+file rename -force $scratch $library
 puts "txclk: rise [dict get $tables cell_rise]"
 puts "txclk: fall [dict get $tables cell_fall]"

@@ -3,6 +3,9 @@
 set check $::env(CHECK)
 set view $::env(VIEW)
 set view_dir $::env(PORT_BUILD)/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
 set result_file $view_dir/check_${view}_flat.txt
 
 if {$check eq "flat"} {
@@ -11,7 +14,13 @@ if {$check eq "flat"} {
   read_db $::env(VIEW_SOURCE)
   set block [ord::get_db_block]
   [[$block findInst u_txclk.u_txclk_fwd.u_cell] findITerm ENA] disconnect
-  read_spef $::env(VIEW_SPEF)
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    source $kit_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
 } else {
   read_liberty $view_dir/frq_port_$view.lib
   set wrapper $view_dir/check_port.v
