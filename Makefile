@@ -6,7 +6,7 @@ LEVELS := frq_port gateway_frq
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help check-rtl check-mutants check-early check-place ci
+.PHONY: help check-rtl check-coverage check-mutants check-early check-place ci
 
 help:
 	@echo "make ci          checks that run on every landing (README, Test)"
@@ -21,10 +21,20 @@ check-rtl:
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/rtl_$$level || exit 1; \
 	done
 
+# line and branch coverage of the bench runs, one level at a time
+COVERAGE_JOBS ?= 4
+
+check-coverage:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage -j $(COVERAGE_JOBS) --out build/signoff/coverage_$$level || exit 1; \
+	done
+
 # mutants of the RTL against the bench, one level at a time
+MUTANT_JOBS ?= 8
+
 check-mutants:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only mutants -j 8 --out build/signoff/mutants_$$level || exit 1; \
+	  signoff run signoff/$$level.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants_$$level || exit 1; \
 	done
 
 check-early: port-place top-synth
@@ -36,4 +46,4 @@ check-place: port-place
 	PLACE_DB=build/frq_port/place.odb PLACE_SDC=constraints/frq_port_func.sdc PLACE_LOG=build/check_place/frq_port.log \
 	  scripts/check_place/run.sh
 
-ci: check-rtl check-mutants check-place check-early check-floorplan
+ci: check-rtl check-coverage check-mutants check-place check-early check-floorplan

@@ -194,9 +194,11 @@ It was seen to fail on an SDC that named a missing port, on an SDC without the o
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over all runs, with a bar of 90% at both levels, and runs mutants, which the runs must catch. Mutants join CI once the testbench passes, and a survivor is answered with a better test. Coverage joins CI at RTL freeze.
+The sign-off command measures line and branch coverage over all runs, with a bar of 90% at both levels, and runs mutants, which the runs must catch. Both are part of ``make ci``: ``make check-coverage`` runs the coverage check of each level and fails when either level fails, and ``make check-mutants`` does the same for mutants. A survivor is answered with a better test.
 
-In the draw of the CI run on commit bc4ee1b the runs caught 28 of 30 mutants at the top (19 of 20 in control logic) and 27 of 30 in the partition (18 of 20). Coverage over the runs of commit 1ffaef2 was 99.7% of lines and 98.8% of branches at the top, and 100% and 98.7% in the partition. The survivors of the recent draws, and why no run catches them:
+Coverage over the runs of commit 8a9fcb5 was 99.7% of lines and 98.9% of branches at the top, and 100% and 98.7% in the partition. ``make check-coverage`` took 120 s for both levels on three cores. The parts that no run reaches are the ``test_mode`` arms of the reset synchronizers, two case defaults that no register value selects, the saturated arm of the request channel's credit count and the upper-bank arm of the tag table's address mux.
+
+In the draw of the CI run on commit bc4ee1b the runs caught 28 of 30 mutants at the top (19 of 20 in control logic) and 27 of 30 in the partition (18 of 20). The survivors of the recent draws, and why no run catches them:
 
 .. list-table::
    :header-rows: 1

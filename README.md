@@ -32,7 +32,7 @@ The figures below come from commit ee58430's RTL and later flow scripts, from th
 | Channels | at most 10 um | 9.72 um | own-levels | closed |
 | Static IR | 3% per rail over both levels | not run |  | open |
 | Bench on the RTL | every run passes | 12 passed, 0 failed | make sim | closed |
-| Coverage | 90% of lines and branches | top 99.7% and 98.8%, partition 100% and 98.7% | signoff --only coverage, bench of 1ffaef2 | closed on that RTL; joins CI at RTL freeze |
+| Coverage | 90% of lines and branches | top 99.7% and 98.9%, partition 100% and 98.7% | `make check-coverage` on 8a9fcb5 | closed, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 and 19, partition 27 and 18 | CI dry run on bc4ee1b | closed |
 
 ## Closed and open
@@ -52,7 +52,7 @@ Open, with the reason where it is known:
 
     make ci
 
-`make ci` is what `.ci/run` calls on every landing. It runs, in order: the sign-off command's `lock`, `design` and `bench` checks at both levels (`make check-rtl`), the partition through synthesis, floorplan and global placement with its placement gate (`make check-place`: SDC objects that match nothing, unconstrained endpoints, illegal placement or loose supply pins fail it), the sign-off command's early check of constraints and taps at both levels (`make check-early`), and the floorplan and scan targets on the placed partition (`make check-floorplan`).
+`make ci` is what `.ci/run` calls on every landing. It runs, in order: the sign-off command's `lock`, `design` and `bench` checks at both levels (`make check-rtl`), its coverage and mutant checks at both levels (`make check-coverage`, `make check-mutants`), the partition through synthesis, floorplan and global placement with its placement gate (`make check-place`: SDC objects that match nothing, unconstrained endpoints, illegal placement or loose supply pins fail it), the sign-off command's early check of constraints and taps at both levels (`make check-early`), and the floorplan and scan targets on the placed partition (`make check-floorplan`).
 
 Other targets: `make sim` (the twelve bench runs on the RTL), `make sim-depth` (the queue-full case at depths 4 and 12), `make model` (the two protocol models, outside CI), `make model-test`, `make fourstate`, `make port-place`, `make port-scan`, `make scan-shift-port`, `make port-all` (the partition to GDS and its views), `make top-place`, `make own-checks` (the project's own measurements of the targets that the sign-off command does not measure), and `make signoff` (every level from a clean checkout to GDS, the sign-off command at each level and the own checks; it takes hours and runs outside CI).
 
