@@ -148,6 +148,7 @@ report_slack_figures $report_dir/clock_slack_built.txt {slow fast}
 # between groups, one buffer each. The platform's HB delay cells are freed for it.
 unset_dont_use [get_lib_cells HB*]
 repair_timing -setup -repair_tns 100 -max_passes 10
+speed_up_clock_gates
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

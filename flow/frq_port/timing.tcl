@@ -183,3 +183,23 @@ proc worst_port_slack {side args} {
   }
   return [get_property [lindex $ends 0] slack]
 }
+
+# Repair leaves clock gates alone, so a gate that misses its gating check takes a faster flavour of the same
+# size and footprint, LVT and then SLVT, until the check is met or the flavours run out.
+proc speed_up_clock_gates {} {
+  set db [ord::get_db]
+  set swapped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(ICG\w+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavour]} continue
+    set enable [get_pins [$inst getName]/ENA]
+    foreach faster [lrange {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}] end] {
+      if {[get_property $enable slack_max] >= 0} break
+      $inst swapMaster [$db findMaster $base$faster]
+      lappend swapped "[$inst getName] $base$faster"
+    }
+  }
+  foreach line $swapped {
+    puts "clock gate: $line"
+  }
+  return [llength $swapped]
+}
