@@ -11,7 +11,8 @@ SIM_RTL ?= rtl/common/frq_pkg.sv \
 	$(wildcard rtl/top/*.sv)
 SIM_TB := tb/frq_bench_pkg.sv tb/frq_tb_host.sv tb/frq_tb_fabric.sv tb/gateway_frq_tb.sv
 SIM_RUNS := tests/cases/bench_runs.txt
-SIM_VERILATOR := verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns/1ps \
+SIM_JOBS ?= 4
+SIM_VERILATOR = verilator --binary --timing -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style --top-module gateway_frq_tb
 
 .PHONY: sim sim-build sim-depth

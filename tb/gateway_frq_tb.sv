@@ -525,7 +525,7 @@ module gateway_frq_tb;
     for (int p = 0; p < PORTS; p++)
       host_crd_hold[p] = 0;
     drive::wait_done(20000, "end of test");
-    drive::cycles(100);
+    drive::cycles(40);
     for (int p = 0; p < PORTS; p++)
       if (h_rst_n[p] && host_credits[p] != 16)
         bench::fail($sformatf("port %0d holds %0d receive credits when idle, expected 16", p, host_credits[p]));
@@ -604,6 +604,8 @@ module gateway_frq_tb;
     $display("FIGURE rsp_beats_per_kcycle %0d", rsp_rate);
     $display("FIGURE answer_to_completion_cycles %0d", bench::mean_completion_latency());
     $display("FIGURE req_beats_per_kcycle %0d", req_rate);
+    if (rsp_rate < 1900 || req_rate < 1900)
+      bench::fail($sformatf("%0d response and %0d request beats per 1,000 cycles, below 1,900", rsp_rate, req_rate));
   endtask
 
   // uncontended header latency, a read and a write on every port
@@ -890,6 +892,8 @@ module gateway_frq_tb;
     int b;
     int d;
     longint t0;
+    longint headers;
+    int every[$];
     watchdog_cycles = 12000;
 
     // youngest first, channel 0 and channel 1 parking in the same cycles
@@ -987,6 +991,58 @@ module gateway_frq_tb;
     drive::cycles(250);
     gen_on = 0;
     drive::wait_done(4000, "random order");
+
+    // Reads released on channel 0 while reads of other streams bypass on it back to back and channel 1 is
+    // idle. A released last beat that meets a bypassed last beat must stay on channel 0, so that the channel
+    // frees one ROB line a cycle. The answers that start the releases are three cycles apart, so the released
+    // last beats meet both beats of the bypassed reads.
+    drive::set_ctrl(1, 0, 1);
+    for (int port = 0; port < 4; port++) begin
+      for (int k = 0; k < 2; k++) begin
+        id = bench::new_request(port, 7, 0);
+        req[bench::idx(id)].hold = 1;
+        group[k].push_back(id);
+      end
+    end
+    for (int k = 0; k < 10; k++) begin
+      id = bench::new_request(4 + k % 4, k / 4, 0);
+      req[bench::idx(id)].hold = 1;
+      group[2].push_back(id);
+    end
+    for (int g = 0; g < 3; g++)
+      foreach (group[g][k])
+        drive::wait_issued(group[g][k], 300);
+    t0 = cycle + 2;
+    foreach (group[1][k])
+      bench::release_answer(group[1][k], t0 + 2 * k);
+    foreach (group[0][k])
+      bench::release_answer(group[0][k], t0 + 8 + 3 * k);
+    foreach (group[2][k])
+      bench::release_answer(group[2][k], t0 + 20 + 2 * k);
+    drive::wait_done(600, "last beats meeting");
+    for (int g = 0; g < 3; g++)
+      group[g].delete();
+
+    // Two reads in every stream, all on channel 0, take each of the channel's 128 ROB lines, so a line that
+    // the run has lost leaves one of them without a grant. At depth 4 they fill every slot.
+    drive::set_ctrl(1, 0, 1);
+    headers = fab_headers[0];
+    for (int k = 0; k < 2; k++)
+      for (int stream = 0; stream < STREAMS; stream++)
+        for (int port = 0; port < PORTS; port++) begin
+          id = bench::new_request(port, stream, 0);
+          req[bench::idx(id)].hold = 1;
+          every.push_back(id);
+        end
+    t0 = cycle;
+    while (fab_headers[0] - headers < 128 && cycle < t0 + 600)
+      drive::cycles(1);
+    drive::cycles(20);
+    if (fab_headers[0] - headers != 128)
+      bench::fail($sformatf("%0d of 128 reads granted on channel 0, two in every stream", fab_headers[0] - headers));
+    release_held(every);
+    drive::set_ctrl(1, 1, 1);
+    drive::wait_done(2000, "every ROB line");
     drive::check_counters("reorder");
   endtask
 
@@ -1254,6 +1310,49 @@ module gateway_frq_tb;
     drive::set_timing(256, 128, 3);
   endtask
 
+  // Port 1's host withholds its transmit credits until its streams hold completions with no queue credit, some
+  // parked on channel 0. Completions of other ports that park on channel 0 must still be released (R3-2).
+  task automatic stalled_host();
+    int stalled[$];
+    int waiting;
+    int x;
+    int y;
+    longint beats;
+    longint last;
+    longint t0;
+    host_crd_hold[1] = 1;
+    drive::set_ctrl(1, 0, 1);
+    for (int k = 0; k < 12; k++)
+      stalled.push_back(bench::new_request(1, k % 2, 0));
+    beats = host_tx_beats[1];
+    last = cycle;
+    while (cycle < last + 50) begin
+      drive::cycles(1);
+      if (host_tx_beats[1] != beats) begin
+        beats = host_tx_beats[1];
+        last = cycle;
+      end
+    end
+    waiting = 0;
+    foreach (stalled[k])
+      if (req[bench::idx(stalled[k])].answered && req[bench::idx(stalled[k])].state != R_DONE)
+        waiting++;
+    if (waiting < 6)
+      bench::fail($sformatf("port 1 holds only %0d answered reads behind its withheld credits", waiting));
+
+    send_steered(x, 2, 3, 0, 1);
+    send_steered(y, 2, 3, 0, 0);
+    t0 = cycle + 2;
+    bench::release_answer(y, t0);
+    bench::release_answer(x, t0 + 12);
+    drive::wait_request(y, 300, "completion parked on the channel of a stalled host");
+    if (host_tx_beats[1] != beats)
+      bench::fail("port 1 sent beats before the parked completion was released, so its host was not stalled");
+    drive::set_ctrl(1, 1, 1);
+    host_crd_hold[1] = 0;
+    drive::wait_done(1500, "stalled host");
+  endtask
+
   // every credit loop held at zero
   task automatic test_credits();
     int reached[PORTS];
@@ -1261,6 +1360,7 @@ module gateway_frq_tb;
     longint last;
     int worst;
     watchdog_cycles = 12000;
+    stalled_host();
     gen_write_pct = 50;
     gen_depth = 3;
     gen_on = 1;
