@@ -132,8 +132,8 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
    * - R3-2
      - The release pipeline's ready vector ignores queue credit, so a stream of a stalled host can hold its channel's releases.
      - serious
-     - The order unit as built takes queue credit into its ready vector, so a stream without credit never becomes a candidate. The pipeline model, with one host withholding its transmit credits from the start, finds no deadlock or starvation, and with the ready vector seeded to ignore credit it fails liveness in 38 cycles. The bench has no run of this combination.
-     - ``make model`` (pipeline model, stalled host), ``make model-seeds``
+     - The order unit as built takes queue credit into its ready vector, so a stream without credit never becomes a candidate. The pipeline model, with one host withholding its transmit credits from the start, finds no deadlock or starvation, and with the ready vector seeded to ignore credit it fails liveness in 38 cycles. In ``test=credits`` one host withholds its credits until its streams hold completions without queue credit, parked on channel 0, and another port's completion that parks on channel 0 must complete within 300 cycles while the host still withholds them. The run passes, and fails with the same fault written into a copy of the RTL.
+     - ``test=credits`` (stalled host), ``make model`` (pipeline model, stalled host), ``make model-seeds``
    * - R3-3
      - A read whose first beat bypasses and whose second beat parks could leave its stream marked busy with nothing to release.
      - moderate

@@ -32,7 +32,7 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - 173 s
      - No error found
 
-``make model-seeds`` writes each of the 21 seeded faults into its model and fails unless every one stops on the named property. It takes about 20 minutes. The cases of the first 13 faults are part of testbench runs, and those of the last eight, added with the bypass register and the hold queue, are not yet.
+``make model-seeds`` writes each of the 21 seeded faults into its model and fails unless every one stops on the named property. It takes about 20 minutes. The case of every fault is part of a testbench run, as the table lists.
 
 .. list-table::
    :header-rows: 1
@@ -81,28 +81,52 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - ``test=reorder`` (both channels parking in the same cycles)
    * - read's second beat parking behind a released beat (R3-3)
      - busy stream with its last beat on its way
-     - none yet
+     - ``test=workload`` (throughput)
    * - write completion dropping the queue credit returned in its cycle
      - queue credits accounted
-     - none yet
+     - ``test=reorder``, ``test=credits``, ``test=link_reset``, ``test=axi_reset``
    * - ready vector ignoring queue credit, candidate waiting for it (R3-2)
      - every request completes, with one host stalled
-     - none yet
+     - ``test=credits`` (stalled host)
    * - ready vector ignoring the hold queue
      - candidate whose due slot has not arrived
-     - none yet
+     - ``test=workload``, ``test=reorder``, ``test=credits`` and four more
    * - candidate kept when nothing is picked
      - one-hot candidate
-     - none yet
+     - ``test=reorder``, ``test=timeout``, ``test=credits``
    * - hold queue losing a beat pushed while it sends
      - busy stream with its last beat on its way
-     - none yet
+     - ``test=workload``, ``test=reorder``, ``test=credits`` and three more
    * - send decided from the order check instead of the bypass register
      - queue credits accounted
-     - none yet
+     - every run but ``test=latency``, ``test=tags`` and ``test=timeout``
    * - read's last beat crossing beside a bypassed last beat
      - one ROB line free a channel and cycle
-     - none yet
+     - ``test=reorder`` (last beats meeting, then every ROB line)
+
+The last eight faults were also written into a copy of the order unit's RTL, one at a time and outside the repository, and the twelve runs of commit 991bc02 were run on each copy. Every one of the eight made the runs in the table fail, and the unchanged RTL passes them all. The first 13 faults were not applied to the RTL. How each of the eight shows at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the RTL
+     - First error of the run that catches it
+   * - read's second beat parking behind a released beat
+     - ``test=workload``: 1,345 response beats per 1,000 cycles against 1,900. The ready vector still releases the parked beat, so no completion is lost and only the rate falls.
+   * - write completion dropping a returned queue credit
+     - ``test=reorder``: 14 requests still open, as a stream left with fewer than four credits never starts a read again
+   * - ready vector ignoring queue credit
+     - ``test=credits``: the completion parked beside the stalled host is not released within 300 cycles
+   * - ready vector ignoring the hold queue
+     - ``test=workload``: a completion that the fabric has not answered, as a held beat is released twice
+   * - candidate kept when nothing is picked
+     - ``test=reorder``: a request still open, as the kept stream never becomes ready on that channel again
+   * - hold queue losing a beat pushed while it sends
+     - ``test=workload``: 4 requests still open
+   * - send decided from the order check
+     - ``test=workload``: wrong read data, as a released beat counts as sent in a cycle in which the broadcast register takes a bypassed beat
+   * - read's last beat crossing beside a bypassed last beat
+     - ``test=reorder``: 126 of 128 reads granted on channel 0, as two ROB lines were never freed
 
 Reference model
 ---------------
@@ -114,7 +138,7 @@ Testbench
 
 The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels, the passthrough and the AXI4-Lite slave. Its link controller and fabric models keep the interface's credit loops, and its fabric keeps Gateway-FRQ interface, Fabric contract, except in the runs that drive the contract's edges. A scoreboard checks every completion's host tag, status, data and stream order, every fabric request, and every register read. Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The eight ``hN_rxclk`` run at periods from 1.000 to 1.009 ns with random phases, and ``cclk`` and ``aclk`` at their stated periods.
 
-``make sim`` builds the testbench with Verilator and runs the twelve runs of the run list, each with its own seed. The same runs, with the same seeds, are the bench of both levels' sign-off configurations, where they take under 40 s together. The partition has no bench of its own. It is tested where it stands, in the top's bench, and all eight copies count.
+``make sim`` builds the testbench with Verilator and runs the twelve runs of the run list, each with its own seed. The same runs, with the same seeds, are the bench of both levels' sign-off configurations. At commit 991bc02 they simulate 27,931 cycles together (27,697 before the stalled host and the ROB line cases were added). The partition has no bench of its own. It is tested where it stands, in the top's bench, and all eight copies count.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +148,7 @@ The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels,
      - Covers
      - Design review
    * - ``test=workload``
-     - a saturating read phase and then a write phase, with the workload's fabric of Gateway-FRQ specification, Fabric contract. Prints ``FIGURE rsp_beats_per_kcycle`` and ``FIGURE req_beats_per_kcycle``, whose goals are 1,900, and gives the activity for power
+     - a saturating read phase and then a write phase, with the workload's fabric of Gateway-FRQ specification, Fabric contract. Prints ``FIGURE rsp_beats_per_kcycle`` and ``FIGURE req_beats_per_kcycle`` and fails when either is below its goal of 1,900. Gives the activity for power
      - DR-2
    * - ``test=latency``
      - header latency of uncontended reads and writes from the pins, against the 11 cycles allowed
@@ -136,14 +160,14 @@ The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels,
      - tag exhaustion through ``POOL_CAP``, a freed tag allocated in the next cycle, ``TAGS_USED``, tag reuse measured from the channel's last answer
      - R2-3
    * - ``test=reorder``
-     - answers youngest first with both channels parking in the same cycles, writes overtaking reads, a release in the cycle its predecessor bypasses on both channel orders, three reads of one stream parked on different channels, same-line requests of one stream leaving in request order, random reordering of mixed traffic
-     - DR-1, DR-2, DR-3
+     - answers youngest first with both channels parking in the same cycles, writes overtaking reads, a release in the cycle its predecessor bypasses on both channel orders, three reads of one stream parked on different channels, same-line requests of one stream leaving in request order, random reordering of mixed traffic, released reads whose last beats meet the last beats of a back-to-back run of bypassed reads on channel 0 while channel 1 is idle, and then two reads in every stream on channel 0, which need all 128 ROB lines of the channel to be granted
+     - DR-1, DR-2, DR-3, R3-3
    * - ``test=timeout``
      - timeout and reissue with the ``reissue`` bit, a lost first answer, fabric errors, the retry limit with status 2 in stream order and ``ERR_LOG``, late, duplicated and stray answers, the hold of reissued tags and their return to the pool, answers at exactly the response bound, timeouts switched off and on, a reissued write already performed
      - DR-8, R2-3, R2-4
    * - ``test=credits``
-     - request, response and transmit credits held at zero, stream queues full, back-to-back read completions on one port at one beat a link clock
-     - DR-4, R2-6
+     - a host that withholds its transmit credits until its streams hold completions without queue credit, some parked on channel 0, while another port's completion parks on channel 0 and must be released within 300 cycles. Then request, response and transmit credits held at zero, stream queues full, back-to-back read completions on one port at one beat a link clock
+     - DR-4, R2-6, R3-2
    * - ``test=link_reset``
      - each port's reset alone in each phase of a write leaving the receive FIFO and of a completion on the transmit side, a second reset while stale requests remain, an access in the first cycle after release
      - DR-6, R2-1, R2-2
@@ -172,6 +196,8 @@ Four-state and scan simulation
 ``make fourstate`` simulates the whole block in Icarus, with the kit's cell models, from power-up with idle inputs, applies every reset, and fails when any of these outputs is unknown afterwards: ``hN_tx_valid``, ``hN_tx_crd``, ``hN_txclk``, ``fab_rqC_valid``, ``fab_rsC_crd``, the AXI4-Lite ready, valid and response outputs, and ``scan_out``. It also fails when a ``hN_txclk`` does not toggle, when a tool is missing, or when the simulation gives no verdict.
 
 ``make scan-shift`` shifts a pattern through every chain of the stitched netlists in shift mode, at 10 ns, and compares it at ``scan_out``. ``make scan-shift-port`` covers the partition's two chains and ``make scan-shift-top`` the top's 19 chains with the partitions and the project's macro models in place. The top's part is still being written.
+
+On the partition netlist that ``make port-scan`` stitched from the RTL of commit ee58430, ``make scan-shift-port`` passes: 256 bits pass through both chains (9,273 registers on ``cclk`` and 2,438 on ``rxclk``, 11,711 in all, every register of the netlist) in 61 s. ``make scan-shift-port-bad`` runs the same simulation on a copy of that netlist in which the first scan input is tied low, and fails unless exactly the chain that it cuts fails. It passes: the ``cclk`` chain gives 129 wrong bits of 257 with its output constant, and the ``rxclk`` chain passes.
 
 Flow checks
 -----------
@@ -292,11 +318,10 @@ The sign-off crossings check does not judge Gray coding, pulse width, reconverge
 Status
 ------
 
-The protocol models and the reference model's cases have been run, with the results above. The testbench runs and ``make sim-depth`` build and run on the RTL, and no record of their results is committed yet, so this plan states none. The placement gate and the floorplan check run on the placed partition.
+The protocol models and the reference model's cases have been run, with the results above. At commit 991bc02 the twelve testbench runs pass on the RTL and ``make sim-depth`` passes at depths 4 and 12. Coverage and mutants run in CI, with the figures above. The placement gate and the floorplan check run on the placed partition, and the partition's scan shift simulation passes.
 
 Not yet run:
 
-* coverage and mutants,
 * the testbench on the synthesized and final netlists (gate-level simulation),
 * sign-off timing on a routed layout, flat timing across the hierarchy, and the clock tree, receive spread and transmit skew measurements with the per-port data sheet,
 * static IR drop at either level and the IR sum,

@@ -3,7 +3,7 @@ SCAN_SHIFT := $(FLOW_PYTHON) scripts/scan_shift/scan_shift.py --jobs 4
 PORT_CHAINS := $(PORT_BUILD)/reports/scan_chains.txt
 TOP_CHAINS := $(TOP_DIR)/scan_chains.txt
 
-.PHONY: port-scan top-scan scan-shift scan-shift-port scan-shift-top
+.PHONY: port-scan top-scan scan-shift scan-shift-port scan-shift-port-bad scan-shift-top
 
 # partition chains, stitched on the placed partition
 $(PORT_BUILD)/scan.inputs: flow-stamp-force | $(PORT_BUILD)/place.odb
@@ -28,6 +28,20 @@ top-scan: $(TOP_DIR)/scan.odb
 scan-shift-port: port-scan
 	$(SCAN_SHIFT) --top frq_port --netlist $(PORT_BUILD)/scan.v --chains $(PORT_CHAINS) \
 	  --clock cclk --clock rxclk --work $(SCAN_SHIFT_BUILD)/frq_port
+
+# The same run on a copy with the first scan input in the netlist tied low must fail on exactly the chain that
+# it cuts.
+scan-shift-port-bad: port-scan
+	@mkdir -p $(SCAN_SHIFT_BUILD)/frq_port_bad
+	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(PORT_BUILD)/scan.v > $(SCAN_SHIFT_BUILD)/frq_port_bad/scan.v
+	@$(SCAN_SHIFT) --top frq_port --netlist $(SCAN_SHIFT_BUILD)/frq_port_bad/scan.v --chains $(PORT_CHAINS) \
+	  --clock cclk --clock rxclk --work $(SCAN_SHIFT_BUILD)/frq_port_bad > $(SCAN_SHIFT_BUILD)/frq_port_bad/run.log 2>&1; \
+	cat $(SCAN_SHIFT_BUILD)/frq_port_bad/run.log | tail -n 5; \
+	if grep -q '^FAIL scan shift: 1 of 2 chains' $(SCAN_SHIFT_BUILD)/frq_port_bad/run.log; then \
+	  echo "scan-shift-port-bad: the cut chain fails, as it must"; \
+	else \
+	  echo "scan-shift-port-bad: the cut chain was not found"; exit 1; \
+	fi
 
 scan-shift-top: top-scan port-scan
 	$(SCAN_SHIFT) --top gateway_frq --netlist $(TOP_DIR)/scan.v --netlist $(PORT_BUILD)/scan.v \
