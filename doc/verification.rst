@@ -224,7 +224,7 @@ The sign-off command measures line and branch coverage over all runs, with a bar
 
 Coverage over the runs of commit 8a9fcb5 was 99.7% of lines and 98.9% of branches at the top, and 100% and 98.7% in the partition. ``make check-coverage`` took 120 s for both levels on three cores. The parts that no run reaches are the ``test_mode`` arms of the reset synchronizers, two case defaults that no register value selects, the saturated arm of the request channel's credit count and the upper-bank arm of the tag table's address mux.
 
-In the draw of the CI run on commit bc4ee1b the runs caught 28 of 30 mutants at the top (19 of 20 in control logic) and 27 of 30 in the partition (18 of 20). The survivors of the recent draws, and why no run catches them:
+In the draw of commit fc26452 the runs caught 28 of 30 mutants at the top (19 of 20 in control logic) and 27 of 30 in the partition (18 of 20), the same counts as on commit bc4ee1b. ``make check-mutants`` took 20 minutes for both levels on three cores. The survivors of the recent draws, and why no run catches them:
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +244,9 @@ In the draw of the CI run on commit bc4ee1b the runs caught 28 of 30 mutants at 
    * - slot write flag (``frq_port_slots``)
      - shows only when a completion waits while the other kind arrives on broadcast channel 1
      - the top chooses the broadcast channel, and a steered stimulus caught it in 2 of 6 seeds
+   * - stream 0's ready flag for the slot after a release (``frq_port_slots``), compared with the wrong slot
+     - the stream's next completion is picked a cycle later, when no other stream of the port is ready
+     - the transmit FIFO publishes whole completions and absorbs the cycle, and a stream alone is held back by its queue credits first, so no rate or order at the pins changes. No run shows it, and none was written for it
    * - split accept flag (``frq_port_split``)
      - none found: the flag matters only after a write header or a core reset, and the reset clears it in both versions
      - believed equivalent, not proved

@@ -33,7 +33,7 @@ The figures below come from commit ee58430's RTL and later flow scripts, from th
 | Static IR | 3% per rail over both levels | not run |  | open |
 | Bench on the RTL | every run passes | 12 passed, 0 failed | make sim | closed |
 | Coverage | 90% of lines and branches | top 99.7% and 98.9%, partition 100% and 98.7% | `make check-coverage` on 8a9fcb5 | closed, in CI |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 and 19, partition 27 and 18 | CI dry run on bc4ee1b | closed |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 and 19, partition 27 and 18 | `make check-mutants` on fc26452 | closed |
 
 ## Closed and open
 
