@@ -242,8 +242,9 @@ package frq_bench_pkg;
       memory[line] = data;
     endfunction
 
+    // a timeout at or below the response bound acts as the bound
     static function int timeout_cycles();
-      return timeout_units * 16;
+      return (timeout_units > bound_units ? timeout_units : bound_units) * 16;
     endfunction
 
     static function int bound_cycles();

@@ -1073,6 +1073,10 @@ module gateway_frq_tb;
     int shared_b;
     int read1;
     int read2;
+    int below[$];
+    longint reissue_wait;
+    longint wait_min;
+    longint wait_max;
     watchdog_cycles = 15000;
     drive::set_timing(4, 2, 1);
     fab_delay_min = 2;
@@ -1233,6 +1237,49 @@ module gateway_frq_tb;
     if (req[bench::idx(read2)].rdata != req[bench::idx(shared_b)].wdata)
       bench::fail("the newer write was overwritten by a reissue");
     drive::wait_done(2000, "reissued write");
+
+    // a timeout below the response bound acts as the bound
+    // The bound is more than a scan round (128 cycles) above the timeout, so a scanner that compared ages with the
+    // timeout would reissue every one of these requests inside the bound.
+    drive::set_timing(2, 12, 1);
+    reissues_before = n_reissue;
+    for (int k = 0; k < PORTS; k++) begin
+      id = bench::new_request(k, (k + 2) % STREAMS, k % 2);
+      if (k < 4)
+        req[bench::idx(id)].drop_issues = 1;
+      else
+        req[bench::idx(id)].delay = bench::bound_cycles() - (k % 2 == 1 ? 8 : 2);
+      below.push_back(id);
+    end
+    drive::wait_done(1500, "timeout below the bound");
+    wait_min = 1 << 30;
+    wait_max = 0;
+    foreach (below[k]) begin
+      id = below[k];
+      reissue_wait = req[bench::idx(id)].last_issue - req[bench::idx(id)].first_issue;
+      if (k < 4 && reissue_wait < wait_min)
+        wait_min = reissue_wait;
+      if (k < 4 && reissue_wait > wait_max)
+        wait_max = reissue_wait;
+      if (k < 4 && (req[bench::idx(id)].issues != 2 || reissue_wait < bench::bound_cycles() ||
+                    reissue_wait > bench::bound_cycles() + 1024))
+        bench::fail($sformatf("request %0d issued %0d times, reissued %0d cycles after its issue, allowed %0d to %0d", id,
+                       req[bench::idx(id)].issues, reissue_wait, bench::bound_cycles(), bench::bound_cycles() + 1024));
+      if (k >= 4 && req[bench::idx(id)].issues != 1)
+        bench::fail($sformatf("request %0d answered inside the bound was issued %0d times", id,
+                       req[bench::idx(id)].issues));
+    end
+    if (n_reissue - reissues_before != 4)
+      bench::fail($sformatf("%0d reissues below the bound, expected 4", n_reissue - reissues_before));
+    $display("FIGURE bound_reissue_wait_min_cycles %0d", wait_min);
+    $display("FIGURE bound_reissue_wait_max_cycles %0d", wait_max);
+    drive::check_counters("timeout below the bound");
+
+    // The block releases a held tag by the bound in force and the bench by the bound at its answer, so the bound
+    // is lowered only once these holds are over.
+    foreach (below[k])
+      while (cycle < req[bench::idx(below[k])].last_issue + bench::bound_cycles())
+        drive::cycles(1);
 
     // with no reissue allowed, every slot of every stream completes as timed out
     drive::set_timing(4, 2, 0);
