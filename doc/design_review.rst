@@ -168,7 +168,7 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
      - With ``TIMEOUT`` at or below ``RSP_BOUND`` a reissued write can overwrite a later write.
      - minor
      - Fixed. The timeout scanner compares ages with the larger of ``TIMEOUT`` and ``RSP_BOUND``, so a lower ``TIMEOUT`` acts as ``RSP_BOUND`` (Gateway-FRQ interface, Registers).
-     - reference model case ``test_timeout_below_the_bound_waits_for_the_bound`` (fails on a model without the floor); no bench run yet
+     - reference model case ``test_timeout_below_the_bound_waits_for_the_bound`` (fails on a model without the floor), ``test=timeout`` with ``TIMEOUT`` below ``RSP_BOUND`` (fails on the RTL without the floor)
    * - R3-10
      - A link reset lets up to three beats of a started completion leave.
      - minor

@@ -138,7 +138,9 @@ Testbench
 
 The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels, the passthrough and the AXI4-Lite slave. Its link controller and fabric models keep the interface's credit loops, and its fabric keeps Gateway-FRQ interface, Fabric contract, except in the runs that drive the contract's edges. A scoreboard checks every completion's host tag, status, data and stream order, every fabric request, and every register read. Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The eight ``hN_rxclk`` run at periods from 1.000 to 1.009 ns with random phases, and ``cclk`` and ``aclk`` at their stated periods.
 
-``make sim`` builds the testbench with Verilator and runs the twelve runs of the run list, each with its own seed. The same runs, with the same seeds, are the bench of both levels' sign-off configurations. At commit 991bc02 they simulate 27,931 cycles together (27,697 before the stalled host and the ROB line cases were added). On a machine shared with other jobs, the least user time of three repeats was 40.3 s for the twelve runs together, against 39.5 s for the runs of commit 8a9fcb5 measured alongside, so the runs sit at the 40 s that the sign-off command asks for. The partition has no bench of its own. It is tested where it stands, in the top's bench, and all eight copies count.
+The scoreboard takes the larger of ``TIMEOUT`` and ``RSP_BOUND`` as the timeout, as Gateway-FRQ interface, Registers states, both for the earliest and latest reissue and for a final timeout.
+
+``make sim`` builds the testbench with Verilator and runs the twelve runs of the run list, each with its own seed. The same runs, with the same seeds, are the bench of both levels' sign-off configurations. At commit a5da0b2 they simulate 28,451 cycles together (27,931 at commit ed5f1e0, before the case of a timeout below the bound). The two benches were timed alongside on a machine shared with other jobs, at a load average of 7 to 22 on 15 cores, six repeats each. The twelve runs took 35.7 to 37.2 s with the case and 35.9 to 41.0 s without it, and the least user time was 35.3 s against 35.4 s. The case adds 520 cycles and about 0.5 s to ``test=timeout``, which is less than the spread of the repeats. Every repeat with the case stayed under the 40 s that the sign-off command asks for, but one repeat without it did not, so the margin rests on the load of the machine. The partition has no bench of its own. It is tested where it stands, in the top's bench, and all eight copies count.
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +165,8 @@ The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels,
      - answers youngest first with both channels parking in the same cycles, writes overtaking reads, a release in the cycle its predecessor bypasses on both channel orders, three reads of one stream parked on different channels, same-line requests of one stream leaving in request order, random reordering of mixed traffic, released reads whose last beats meet the last beats of a back-to-back run of bypassed reads on channel 0 while channel 1 is idle, and then two reads in every stream on channel 0, which need all 128 ROB lines of the channel to be granted
      - DR-1, DR-2, DR-3, R3-3
    * - ``test=timeout``
-     - timeout and reissue with the ``reissue`` bit, a lost first answer, fabric errors, the retry limit with status 2 in stream order and ``ERR_LOG``, late, duplicated and stray answers, the hold of reissued tags and their return to the pool, answers at exactly the response bound, timeouts switched off and on, a reissued write already performed
-     - DR-8, R2-3, R2-4
+     - timeout and reissue with the ``reissue`` bit, a lost first answer, fabric errors, the retry limit with status 2 in stream order and ``ERR_LOG``, late, duplicated and stray answers, the hold of reissued tags and their return to the pool, answers at exactly the response bound, timeouts switched off and on, a reissued write already performed. Then ``TIMEOUT`` at 2 below ``RSP_BOUND`` at 12, with four reads and writes whose first answer is lost and four answered a few cycles inside the bound. Each lost one must be reissued once, from 192 to 1,216 cycles after its issue at the fabric pins, and no other is reissued. The bound is more than a scan round of 128 cycles above the timeout, so a scanner that used the lower value would reissue every one of the eight inside the bound. Prints ``FIGURE bound_reissue_wait_min_cycles`` and ``FIGURE bound_reissue_wait_max_cycles`` (235 and 263 at commit a5da0b2)
+     - DR-8, R2-3, R2-4, R3-9
    * - ``test=credits``
      - a host that withholds its transmit credits until its streams hold completions without queue credit, some parked on channel 0, while another port's completion parks on channel 0 and must be released within 300 cycles. Then request, response and transmit credits held at zero, stream queues full, back-to-back read completions on one port at one beat a link clock
      - DR-4, R2-6, R3-2
@@ -183,6 +185,8 @@ The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels,
    * - ``test=wdb``
      - both channels writing back to back, then every write reissued, and both pools filled with half of the writes reissued while new writes arrive, with the reissued data checked
      - DR-5, R2-4
+
+The case of a timeout below the bound was also run on a copy of the RTL, outside the repository, whose timeout scanner compares ages with ``TIMEOUT`` alone, as before the fix of R3-9. ``test=timeout`` fails there with 17 errors, the first a request reissued 103 cycles after its issue against a bound of 192 cycles. All eight requests of the case are reissued, 103 to 151 cycles after their issue, and the other eleven runs pass. The twelve runs of commit ed5f1e0 pass on that copy, since none of them sets ``TIMEOUT`` at or below ``RSP_BOUND``.
 
 ``test=release_credits`` is outside the run list. It repeats the fewest-credit case of ``test=reset_min`` alone, after power-on, a core reset and all link resets together, in about 800 cycles.
 
@@ -286,7 +290,7 @@ The installed ``signoff`` command, configured in ``signoff/`` for ``frq_port`` a
    * - protocol models, ``make model``
      - order, ownership, data, deadlock
    * - reference model, ``make model-test``
-     - its 19 cases
+     - its 20 cases
    * - ``make sim-depth``
      - depths 4 and 12
    * - four-state simulation, ``make fourstate``
@@ -321,7 +325,7 @@ The sign-off crossings check does not judge Gray coding, pulse width, reconverge
 Status
 ------
 
-The protocol models and the reference model's cases have been run, with the results above. At commit 991bc02 the twelve testbench runs pass on the RTL and ``make sim-depth`` passes at depths 4 and 12. Coverage and mutants run in CI, with the figures above. The placement gate and the floorplan check run on the placed partition, and the partition's scan shift simulation passes.
+The protocol models and the reference model's cases have been run, with the results above. At commit a5da0b2 the twelve testbench runs pass on the RTL, ``make sim-depth`` passes at depths 4 and 12, and ``make fourstate`` passes. Coverage and mutants run in CI, with the figures above. The placement gate and the floorplan check run on the placed partition, and the partition's scan shift simulation passes.
 
 Not yet run:
 
