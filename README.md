@@ -45,7 +45,7 @@ Open, with the reason where it is known:
 - Top level. The clock tree, routing and GDS of `gateway_frq`, its scan shift simulation, flat timing across the hierarchy (the scripts exist and need the routed top), the flat cclk tree, and the IR drop of both levels.
 - Partition. The last RTL change (credit inputs behind the reset synchronizer) is being taken through the flow again. Sign-off timing on the previous route missed setup by 13.5 ps inside and 42 ps on transmit outputs, with slew over the limit on 29 to 49 pins; the new ECO stage is meant for these.
 - Sign-off. No whole `signoff run` has been made at either level. Equivalence, gate-level simulation, DRC, LVS, antenna and IR are not yet judged.
-- Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port, 1,409 response beats per 1,000 cycles in the review's cycle model) is open in `doc/design_review.rst`. R3-9: the block relies on `TIMEOUT` being set above `RSP_BOUND` and does not enforce it.
+- Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port, 1,409 response beats per 1,000 cycles in the review's cycle model) is open in `doc/design_review.rst`. R3-9 is fixed in the RTL (a `TIMEOUT` at or below `RSP_BOUND` acts as `RSP_BOUND`). R3-2 is covered by the pipeline model and by the bench (test=credits).
 - Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
 
 ## Test
