@@ -484,7 +484,11 @@ The north edge carries 275 pins on M5: 140 in the receive group, 134 in the tran
 Die outline
 ^^^^^^^^^^^
 
-The partitions stand on a pitch of 79.056 um, which is a multiple of 0.432 um (the least common multiple of the M5 track and the site) and leaves channels of 9.72 um. With 3.888 um at each end, the die is 630.504 um wide. The height is half the width, snapped to the row grid, which gives 315.09 um. The partition row sits about 2 um below the north edge, and the south band below it is about 159 um tall.
+The partitions stand on a pitch of 79.056 um, which is a multiple of 0.432 um (the least common multiple of the M5 track and the site) and leaves channels of 9.72 um. With 3.888 um at each end, the die is 630.504 um wide. The height follows from the south band. The band holds the corridor (60 um), the row of SRAMs standing upright (84 um for ``fakeram7_256x256``, 33.6 um for the regfiles) and, between them and the south edge, the SRAMs' keep-outs and the fabric pin rows (about 15 um), which is 159 um. With the partitions (153.63 um) and their 2 um margin at the north edge, the die is 315.09 um tall on the row grid of 0.27 um, which is also half its width, as the plan's aspect asks.
+
+By area the band is far from full. The top's placed cells (11,520 um2 in run top-place-3) need 19,862 um2 at 58%, and the eleven SRAMs take 10,626 um2, together 30% of the band's 100,540 um2. The band's height is therefore set by the corridor and the SRAMs, and its width by the partitions.
+
+The outline, 630.504 x 315.09 um, is fixed at RTL freeze.
 
 Corridor
 ^^^^^^^^

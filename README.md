@@ -10,6 +10,8 @@ The picture is the routed `frq_port` (69.3 x 153.6 um), with its link pins on th
 
 Both levels are written at full size and pipelined for 1.0 GHz, and both are placed by make on the designed floorplan within the timing target: the top at -1.7 ps WNS at SS with ideal clocks (run top-place-3), the partition routed with GDS. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, and CI is green. The top's clock tree, routing and GDS, flat timing across the hierarchy, and full sign-off runs are in progress. Nothing is signed off.
 
+RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
+
 The figures below come from commit ee58430's RTL and later flow scripts, from the runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
