@@ -1,8 +1,8 @@
 # The top takes the synthesized netlist and the partition's views as they stand. The views are hashed into
 # the stamps but are no prerequisite, so a top build never starts the partition's own rules.
-TOP_DIR := build/gateway_frq
+TOP_DIR ?= build/gateway_frq
 TOP_NETLIST := $(SYNTH_BUILD)/gateway_frq.v
-TOP_VIEWS := $(PORT_BUILD)/views
+TOP_VIEWS ?= $(PORT_BUILD)/views
 TOP_VIEW_LEF := $(TOP_VIEWS)/frq_port.lef
 TOP_VIEW_LIBS := $(TOP_VIEWS)/frq_port_slow.lib $(TOP_VIEWS)/frq_port_fast.lib
 TOP_SDC := constraints/gateway_frq_func.sdc
@@ -113,6 +113,11 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.inputs
 	grep -E 'WARNING|ERROR' $(TOP_DIR)/gds.log || true
 
 top-final: $(TOP_DIR)/final.gds
+
+# layout pictures of a stage's database, for runs/
+$(TOP_DIR)/%_layout.png: $(TOP_DIR)/%.odb flow/gateway_frq/picture.tcl
+	$(TOP_ENV) STAGE=$* $(TOP_OPENROAD) flow/gateway_frq/picture.tcl > $(TOP_DIR)/$*_layout.log 2>&1 || \
+	  { rm -f $@; tail -20 $(TOP_DIR)/$*_layout.log; exit 1; }
 
 # floorplan and scan targets on the placed and stitched partition, and on the stitched top
 check-floorplan: port-scan

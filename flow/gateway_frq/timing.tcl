@@ -41,9 +41,10 @@ proc view_insertion {corner side} {
   return $value
 }
 
-# First cell below the clock port on the path to a clock pin, and whether a clock gate lies between
+# First cell below the clock port on the path to a clock pin, and the clock gate nearest the pin on that
+# path, if any
 proc clock_root {iterm} {
-  set gated 0
+  set gated {}
   set root {}
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -61,7 +62,9 @@ proc clock_root {iterm} {
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
-      set gated 1
+      if {$gated eq {}} {
+        set gated $driver
+      }
       set input CLK
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       set input A
@@ -124,6 +127,15 @@ proc spread {times} {
 proc report_clock_figures {file corners} {
   sta::worst_slack_cmd max
   set registers [register_clock_pins cclk]
+  set gated {}
+  set ungated {}
+  foreach pin $registers {
+    if {[lindex [clock_root [sta::sta_to_db_pin $pin]] 1] eq {}} {
+      lappend ungated $pin
+    } else {
+      lappend gated $pin
+    }
+  }
   set srams [lmap iterm [sram_clock_iterms] {iterm_pin $iterm}]
   set ports [lmap inst [instances_of_master frq_port] {get_pins [$inst getName]/cclk}]
   set axi [register_clock_pins aclk]
@@ -134,7 +146,8 @@ proc report_clock_figures {file corners} {
     set early [view_insertion $corner min]
     set late [view_insertion $corner max]
     set groups [dict create]
-    foreach {name pins} [list registers $registers srams $srams ports $ports aclk $axi] {
+    foreach {name pins} [list registers $registers ungated $ungated gated $gated srams $srams ports $ports \
+      aclk $axi] {
       dict set groups $name [lmap pin $pins {clock_arrival $pin $corner}]
     }
     set inside {}
