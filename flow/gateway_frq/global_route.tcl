@@ -1,0 +1,54 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing.tcl
+source $flow_dir/lib/reports.tcl
+
+set ::clock_tree_built 1
+open_stage clock
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells $kit_dont_use]
+unset_dont_use [get_lib_cells HB*]
+
+# M2 and M3 carry most cell pins and keep some room for the detailed router. With 0.4, 0.3 and 0.2 on M4
+# to M7 as well, the 2 um between the hub and the regfiles' pin edges overflowed on M4 and M6 and the
+# router had not settled after six extra rounds in a trial, and M4 to M7 are left whole.
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3 0.1
+global_route -verbose -congestion_report_file $build_dir/global_congestion.rpt
+estimate_parasitics -global_routing
+report_slack_figures $build_dir/global_slack_before_repair.txt {slow fast}
+
+# repair on the global route's wires
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -verbose -congestion_report_file $build_dir/global_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+write_db $build_dir/global.odb
+
+# reports
+estimate_parasitics -global_routing
+report_slack_figures $build_dir/global_slack.txt {slow fast}
+report_clock_figures $build_dir/global_clock.txt {slow fast}
+report_area_figures $build_dir/global_area.txt
+report_worst_paths 50 $build_dir/global_worst_paths.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  -corner slow > $build_dir/global_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 -corner fast \
+  >> $build_dir/global_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/global_electrical.txt
+
+# Detailed routing starts only from a global route without overflow, which global_route has enforced, and
+# with setup nearly met, which the route stage reads from here.
+set report [open $build_dir/global.rpt w]
+puts $report [format "setup wns at SS %.1f ps" [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
+foreach file {global_slack_before_repair global_slack global_clock global_area} {
+  set handle [open $build_dir/$file.txt]
+  puts $report "$file\n[read $handle]"
+  close $handle
+}
+close $report
