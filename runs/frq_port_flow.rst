@@ -56,3 +56,32 @@ Not yet met or not measured
 * The transmit window: after the tree, the transmit bits changed 69 ps apart at SS, but 78 ps outside the window that the constraints give against the forwarded clock (``clock_link_slow.txt``). The forwarded clock's path through the forwarding cell and the launch row's paths to the pins are not yet matched.
 * The receive data-minus-clock spread was 7.7 ps at SS after the tree, well inside 70 ps, without delay chains. It has not been measured on the routed layout.
 * The utilization after repair (71%) is far above the 58% of the floorplan. Most of the added cells are hold buffers.
+
+Second pass on the frozen RTL (runs port-cts-2, port-route-2, port-eco-2)
+-------------------------------------------------------------------------
+
+The partition was built again from synthesis on the RTL of commit 8a9fcb5 (the partition's RTL is unchanged since ee58430), with 8 threads (``make port-all`` stage by stage). The clock stage swaps a clock gate that misses its gating check after repair to the LVT, then SLVT, gate of the same footprint (commit 4fbbbe7). Both gates of the response filter, whose enables come from the core pins, took LVT. Setup at the tree went from -13.6 to +1.2 ps at SS, and at global route from -15.9 to -0.1 ps.
+
+::
+
+    stage          corner    setup_wns    setup_tns   hold_wns     hold_tns
+    clock          slow            1.2          0.0        4.4          0.0
+    clock          fast          168.6          0.0       -1.3        -11.0
+    global route   slow           -0.1         -0.1       11.0          0.0
+    route          slow          -23.1        -40.0       11.2          0.0
+    route          fast          106.9          0.0        2.2          0.0
+
+Detailed routing went from 13,679 violations to 0 in about 65 minutes on 8 threads, with no antenna violation. Utilization is 73.4% with taps (40,516 cells and 1,694 taps, 7,578.8 um2), against 58% at the floorplan. The routed clock trees:
+
+::
+
+    corner   group   sinks   mean_ps    min_ps    max_ps  skew_ps
+    slow     cclk       9273     324.8     294.1     352.8     58.8
+    slow     rxclk      2438     237.7     225.1     247.2     22.1
+    slow     capture     132     226.6     225.1     228.5      3.5
+    slow     launch      133     228.2     226.4     234.4      8.0
+    slow     forward       1     264.9                               +36.6 from the launch mean
+
+The only setup misses after routing are write-data outputs behind ``u_admit.u_wd.rd_select_q[0]``, which drives 62 loads through one buffer (-23.1 ps on ``wd_data[123]``, 3 endpoints below zero). The ECO stage (run port-eco-2) splits such a net into groups along x from half the slew limit when it lies on a failing path, repairs slew, setup and hold, and reroutes 513 nets around 258 new or changed cells.
+
+The ECO did not finish. Its detailed route stopped three times on a scan-enable pin without an access point (DRT-1231), on ``u_slots.g_stream[0].g_slot[0].tag_q[1]_reg``, ``u_split.hq_space_q[0]_reg`` and ``u_tx_fifo.wr_data[80]_reg``. The retry destroys the wires of every net of that cell, and one of them is the scan-enable net, which reaches every cclk register, so each retry rerouted most of the partition (2,700 violations after the third optimization pass of the third attempt). The retry must leave the high-fanout nets alone, or move the cell by a site instead, before the stage is run again. The partition therefore has no final database, GDS, sign-off views or sign-off run on the frozen RTL yet.

@@ -78,3 +78,32 @@ Run top-place-3 placed the RTL of commit ee58430, after the tag, timeout, reques
      - 0
 
 Most of the cells and SLVT swaps of top-place-1 were repair of the failing paths. Clocks are ideal at this stage and hold is repaired after the tree, so the hold figures only show where hold buffers will go.
+
+Trial through global route on the partition's early views (runs top-place-4t, top-clock-1t, top-groute-1t)
+-----------------------------------------------------------------------------------------------------------
+
+The top was taken through placement, scan, clock tree and global route in ``build/gateway_frq_early`` on trial views of the partition, written from its clock-tree database on estimated wires (``make port-views-early``), so that the stage scripts could run before the partition's final views exist. The RTL is that of commit 8a9fcb5. All figures of this trial rest on those views and are estimates.
+
+The clock stage (commit 06abbc5) builds the register tree with the partitions and SRAMs off cclk, lets the 128 small clock gates drive their registers directly at ICGx4, places delay buffers as high in the tree as each branch allows, gives the eight partition pins a trunk of SLVT BUFx12f balanced with the views' insertion, and gives each SRAM a buffer of its own. The first script spread the top's sinks over 165.7 ps at SS. The global route stage (commit 3f4d0a8) uses adjustments of 0.2 on M2 and 0.1 on M3 only. With 0.4, 0.3 and 0.2 on M4 to M7 as well, the 2 um between the hub and the pin edges of channel 1's regfiles overflowed on M4 and M6.
+
+::
+
+    stage          corner    setup_wns    setup_tns   hold_wns     hold_tns
+    place          slow          -19.4        -97.1       -7.1      -2044.2
+    clock          slow          -12.3        -35.7       10.2          0.0
+    clock          fast          204.8          0.0       -4.1         -4.1
+    global route   slow          -44.8       -351.1       11.1          0.0
+    global route   fast          211.9          0.0        9.4          0.0
+
+    global route   cells 91525, 13202 um2, slvt 4786 (5.2%), overflow 0 (17.2% of M2 to M7 used)
+
+    corner group         sinks   mean_ps    min_ps    max_ps  skew_ps
+    slow   registers     14885     584.0     526.4     643.2    116.8
+    slow   srams            19     611.1     590.0     623.5     33.5
+    slow   ports             8     324.9     310.1     342.5     32.4
+    slow   port flops        8     595.1     547.4     645.6     98.2
+    slow   cclk flat     14920     584.1     526.4     645.6    119.2
+
+The worst setup paths at global route end on the enables of the order unit's candidate clock gates (-44.8 ps from ``u_order.due_q[54]``, 13 cells), and then on the tag flags of channel 1 (-15 ps). The eight partition pins, within 2.3 ps of each other on estimated wires, spread over 32 ps once the router put the trunk's branches on M4 or M6. ``cclk flat`` counts each partition at its pin plus the middle of its view's insertion, so the flat tree is an estimate until flat timing runs on the routed top: its mean (584 ps) is within the specification's 590 ps, its latest sink (645.6 ps) is not, and its spread (119 ps) is over the 100 ps allowed.
+
+Detailed routing of the trial (run top-route-1t) was started on 4 threads and had not finished when these records were written. The global route stage was then given delay buffers at the early partition pins, and the clock stage a choice of feed for each SRAM's buffer, neither of which has run yet.

@@ -106,3 +106,73 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      - 11,520 (77,647 cells)
      - gateway_frq_flow
+   * - port-cts-2
+     - ``frq_port``
+     - clock tree, repaired at SS and FF (RTL of 8a9fcb5)
+     - +1.2
+     - 0
+     - -1.3 (FF)
+     -
+     -
+     -
+     - frq_port_flow
+   * - port-route-2
+     - ``frq_port``
+     - detailed route
+     - -23.1 (write-data outputs)
+     - -40.0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 7,578.8
+     - frq_port_flow
+   * - port-eco-2
+     - ``frq_port``
+     - ECO on port-route-2, not finished (DRT-1231, scan-enable net rerouted)
+     -
+     -
+     -
+     -
+     -
+     -
+     - frq_port_flow
+   * - top-place-4t
+     - ``gateway_frq``
+     - placement on the partition's early views (RTL of 8a9fcb5)
+     - -19.4
+     - -97.1
+     - -7.1 (SS, ideal)
+     - 0
+     -
+     - 11,562 (78,253 cells)
+     - gateway_frq_flow
+   * - top-clock-1t
+     - ``gateway_frq``
+     - clock tree on the early views
+     - -12.3
+     - -35.7
+     - -4.1 (FF)
+     -
+     -
+     - 13,099 (90,568 cells)
+     - gateway_frq_flow
+   * - top-groute-1t
+     - ``gateway_frq``
+     - global route on the early views
+     - -44.8
+     - -351.1
+     - +9.4 (FF)
+     - 0
+     -
+     - 13,202 (91,525 cells)
+     - gateway_frq_flow
+   * - top-route-1t
+     - ``gateway_frq``
+     - detailed route on the early views, not finished
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow

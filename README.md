@@ -8,17 +8,17 @@ The picture is the routed `frq_port` (69.3 x 153.6 um), with its link pins on th
 
 ## Status
 
-Both levels are written at full size and pipelined for 1.0 GHz, and both are placed by make on the designed floorplan within the timing target: the top at -1.7 ps WNS at SS with ideal clocks (run top-place-3), the partition routed with GDS. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, and CI is green. The top's clock tree, routing and GDS, flat timing across the hierarchy, and full sign-off runs are in progress. Nothing is signed off.
+Both levels are written at full size and pipelined for 1.0 GHz. On the frozen RTL the partition is routed without DRC violations (run port-route-2, setup -23.1 ps at SS on three write-data outputs, hold met), and its ECO stage, which is meant to close those outputs, has not yet finished a detailed route. The top has been through placement, scan, clock tree and global route on trial views of the partition (run top-groute-1t: no overflow, setup -44.8 ps at SS, hold met), and its detailed route was started. No level has a final database, GDS or `signoff run` on the frozen RTL, and flat timing has not run. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green. Nothing is signed off.
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
-The figures below come from commit ee58430's RTL and later flow scripts, from the runs named in `runs/runs.rst`.
+The figures below come from the runs named in `runs/runs.rst`: those named port-route-1 and top-place-3 from commit ee58430's RTL, those named port-route-2 and top-*t from the frozen RTL (8a9fcb5) with the flow scripts of commit 3f4d0a8.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock, top | 1.0 GHz, within about -50 ps at placement | -1.7 ps WNS, -1.9 ps TNS at SS, ideal clocks | top-place-3 | closed at placement; tree and routing not done |
-| Clock, partition | 1.0 GHz | routed: setup +12.6 ps at SS, hold -5.5 ps at FF; sign-off timing on an earlier route: setup -13.5 ps (5 endpoints), transmit outputs -42 ps, 29 to 49 pins over the slew limit | port-route-1, port-signoff-0 | open: ECO stage written, routed again after the last RTL change |
-| Cells as placed | about 208,000 | 292,547 synthesized (8 x 27,578 + 71,923); 77,647 placed at the top | synth-d4, top-place-3 | open: 40% over, see runs/sizing.rst |
+| Clock, top | 1.0 GHz, within about -50 ps at placement | -1.7 ps WNS at SS, ideal clocks (top-place-3); -44.8 ps WNS, -351 ps TNS at SS, hold +9.4 ps at FF after the tree and global route on the partition's early views (top-groute-1t) | top-place-3, top-groute-1t | closed at placement; detailed route, GDS and sign-off open |
+| Clock, partition | 1.0 GHz | routed on the frozen RTL: setup -23.1 ps, -40 ps TNS at SS (write-data outputs), hold +2.2 ps at FF; sign-off timing on an older route: setup -13.5 ps (5 endpoints), transmit outputs -42 ps, 29 to 49 pins over the slew limit | port-route-2, port-signoff-0 | open: the ECO stage has not finished a detailed route (scan-enable pins without access point) |
+| Cells as placed | about 208,000 | 292,547 synthesized (8 x 27,578 + 71,923); 8 x 40,516 routed in the partition and 91,525 at the top's global route, 415,653 in all | synth-d4, port-route-2, top-groute-1t | open: twice the estimate, see runs/sizing.rst |
 | `STREAM_QDEPTH` | 4 to 12, nearest 208,000 | 4 | synth-d4 | closed |
 | Response beats per 1,000 cycles | at least 1,900 | 1,998 | bench test=workload | closed on the bench |
 | Request beats per 1,000 cycles | at least 1,900 | 2,000 | bench test=workload | closed on the bench |
@@ -28,9 +28,9 @@ The figures below come from commit ee58430's RTL and later flow scripts, from th
 | Capture and launch branches | each within 30 ps | 5.9 ps and 6.2 ps at SS | own-clocks-port on port-route-1 | closed at the partition |
 | Receive data-minus-clock spread | 70 ps | 14.2 ps at SS, 5.6 ps at FF | own-clocks-port on port-route-1 | closed at the partition; flat figure open |
 | Transmit skew | within 80 ps of the falling txclk edge at SS and FF | -51.4 to +46.4 ps at SS, -25.7 to +23.1 ps at FF | own-clocks-port on port-route-1 | closed at the partition; flat figure open |
-| cclk insertion and skew, flat | 590 ps, 100 ps | partition alone 374 ps, 54 ps at SS | own-clocks-port on port-route-1 | open: top tree not finished |
-| SLVT share | at most 25% | 5.2% of `frq_port`, 6.8% of the top's placed cells | own-levels, top-place-3 | open: not measured on the final top |
-| Partition utilization | 58% at the floorplan | 57.5% placed, 73.5% final | own-levels | open: hold and slew repair |
+| cclk insertion and skew, flat | 590 ps, 100 ps | estimate on the early views at global route: mean 584 ps, latest 645.6 ps, spread 119 ps at SS | top-groute-1t | open: over both limits on the estimate; flat measurement needs the routed top |
+| SLVT share | at most 25% | 5.2% of `frq_port` (port-route-1), 5.2% of the top's cells at global route | own-levels, top-groute-1t | open: not measured on final layouts |
+| Partition utilization | 58% at the floorplan | 57.9% placed, 73.4% routed | check-floorplan, port-route-2 | open: hold and slew repair |
 | Channels | at most 10 um | 9.72 um | own-levels | closed |
 | Static IR | 3% per rail over both levels | not run |  | open |
 | Bench on the RTL | every run passes | 12 passed, 0 failed | make sim | closed |
@@ -39,14 +39,14 @@ The figures below come from commit ee58430's RTL and later flow scripts, from th
 
 ## Closed and open
 
-Closed: the interface and specification, the design review with its later rounds, both protocol models (`make model`), the reference model's tests, the RTL of both levels at full size, the queue depth, the bench (12 of 12 runs, both throughput goals, coverage above 90% at both levels, mutants at both levels), the four-state simulation (`make fourstate`), the partition's scan chains with their shift simulation (`make scan-shift-port`), the partition's routed database and GDS, its timing views with the forwarded clock's arc rewritten and checked against the flat partition, the top's placement within the timing target, and the project's own measurement scripts (`make own-checks`, each seen to fail on a bad input with `make own-checks-bad`).
+Closed: the interface and specification, the design review with its later rounds, both protocol models (`make model`), the reference model's tests, the RTL of both levels at full size, the queue depth, the bench (12 of 12 runs, both throughput goals, coverage above 90% at both levels, mutants at both levels), the four-state simulation (`make fourstate`), the partition's scan chains with their shift simulation (`make scan-shift-port`), the partition's routed database and GDS on the RTL before the freeze (port-route-1) and its routed database on the frozen RTL (port-route-2), its timing views with the forwarded clock's arc rewritten and checked against the flat partition, the top's placement within the timing target, and the project's own measurement scripts (`make own-checks`, each seen to fail on a bad input with `make own-checks-bad`).
 
 Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`). Neither is padded nor cut.
-- Top level. The clock tree, routing and GDS of `gateway_frq`, its scan shift simulation, flat timing across the hierarchy (the scripts exist and need the routed top), the flat cclk tree, and the IR drop of both levels.
-- Partition. The last RTL change (credit inputs behind the reset synchronizer) is being taken through the flow again. Sign-off timing on the previous route missed setup by 13.5 ps inside and 42 ps on transmit outputs, with slew over the limit on 29 to 49 pins; the new ECO stage is meant for these.
-- Sign-off. No whole `signoff run` has been made at either level. Equivalence, gate-level simulation, DRC, LVS, antenna and IR are not yet judged.
+- Top level. Detailed routing, ECO, final database and GDS of `gateway_frq` on the partition's final views, its scan shift simulation, flat timing across the hierarchy (the scripts exist and need the routed top), the flat cclk tree (over its limits on the trial's estimate), and the IR drop of both levels. The stage scripts for route, ECO and final are written and have not yet run to the end.
+- Partition. Routed on the frozen RTL with three write-data outputs short (-23.1 ps). The ECO stage's detailed route stopped on scan-enable pins without an access point (DRT-1231), and its retry reroutes the whole scan-enable net, so it has to be changed before the partition's final database, GDS, sign-off views and sign-off run can be made (runs/frq_port_flow.rst, port-eco-2).
+- Sign-off. No whole `signoff run` has been made at either level, in either mode. Equivalence, gate-level simulation, DRC, LVS, antenna and IR are not yet judged.
 - Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port, 1,409 response beats per 1,000 cycles in the review's cycle model) is open in `doc/design_review.rst`. R3-9 is fixed in the RTL (a `TIMEOUT` at or below `RSP_BOUND` acts as `RSP_BOUND`). R3-2 is covered by the pipeline model and by the bench (test=credits).
 - Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
 
