@@ -84,4 +84,4 @@ Detailed routing went from 13,679 violations to 0 in about 65 minutes on 8 threa
 
 The only setup misses after routing are write-data outputs behind ``u_admit.u_wd.rd_select_q[0]``, which drives 62 loads through one buffer (-23.1 ps on ``wd_data[123]``, 3 endpoints below zero). The ECO stage (run port-eco-2) splits such a net into groups along x from half the slew limit when it lies on a failing path, repairs slew, setup and hold, and reroutes 513 nets around 258 new or changed cells.
 
-The ECO did not finish. Its detailed route stopped three times on a scan-enable pin without an access point (DRT-1231), on ``u_slots.g_stream[0].g_slot[0].tag_q[1]_reg``, ``u_split.hq_space_q[0]_reg`` and ``u_tx_fifo.wr_data[80]_reg``. The retry destroys the wires of every net of that cell, and one of them is the scan-enable net, which reaches every cclk register, so each retry rerouted most of the partition (2,700 violations after the third optimization pass of the third attempt). The retry must leave the high-fanout nets alone, or move the cell by a site instead, before the stage is run again. The partition therefore has no final database, GDS, sign-off views or sign-off run on the frozen RTL yet.
+The ECO did not finish. Its detailed route stopped three times on a scan-enable pin without an access point (DRT-1231), on ``u_slots.g_stream[0].g_slot[0].tag_q[1]_reg``, ``u_split.hq_space_q[0]_reg`` and ``u_tx_fifo.wr_data[80]_reg``. The retry destroys the wires of every net of that cell, and one of them is the scan-enable net, which reaches every cclk register, so each retry rerouted most of the partition. The third retry ran all 64 optimization passes and stopped at 2,074 violations, and the stage then failed on writing the DRC report (ODB-0269), whose path reached the router inside braces, unsubstituted. The retry must leave the high-fanout nets alone, or move the cell by a site instead, and the report path must be substituted, before the stage is run again. The partition therefore has no final database, GDS, sign-off views or sign-off run on the frozen RTL yet.

@@ -128,12 +128,12 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - frq_port_flow
    * - port-eco-2
      - ``frq_port``
-     - ECO on port-route-2, not finished (DRT-1231, scan-enable net rerouted)
+     - ECO on port-route-2, failed (DRT-1231, scan-enable net rerouted)
      -
      -
      -
      -
-     -
+     - 2,074
      -
      - frq_port_flow
    * - top-place-4t
