@@ -25,7 +25,7 @@ define content_stamp
 endef
 
 .PHONY: port-synth port-floorplan port-place port-cts port-groute port-route port-eco port-final port-link port-views \
-  port-views-early port-all top-synth flow-stamp-force
+  port-views-early port-picture port-all top-synth flow-stamp-force
 flow-stamp-force:
 
 # synthesis
@@ -131,6 +131,13 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PORT_BUILD)/gds.log 2>&1 || { rm -f $@; exit 1; }
 
 port-final: $(PORT_BUILD)/final.gds
+
+# picture of the final layout for runs/
+runs/frq_port_layout.png: $(PORT_BUILD)/final.odb flow/frq_port/picture.tcl
+	$(PORT_ENV) PICTURE_SOURCE=$< PICTURE=$@ $(FLOW_OPENROAD) flow/frq_port/picture.tcl > $(PORT_BUILD)/picture.log 2>&1 || \
+	  { rm -f $@; exit 1; }
+
+port-picture: runs/frq_port_layout.png
 
 # link windows of the final layout, one corner a session
 $(PORT_BUILD)/reports/final_link_%.txt: $(PORT_BUILD)/final.odb flow/frq_port/report.tcl

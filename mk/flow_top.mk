@@ -11,7 +11,7 @@ TOP_ENV := TOP_BUILD=$(abspath $(TOP_DIR)) TOP_NETLIST=$(abspath $(TOP_NETLIST))
 TOP_SCRIPTS := flow/gateway_frq/setup.tcl flow/lib/asap7.tcl flow/lib/reports.tcl
 TOP_TIMED := $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_VIEW_LIBS)
 
-.PHONY: top-floorplan top-pdn top-place top-clock top-groute top-route top-final top-power-sources \
+.PHONY: top-floorplan top-pdn top-place top-clock top-groute top-route top-eco top-final top-power-sources \
   check-floorplan check-floorplan-top
 
 # A stage runs its script with the log beside its database, and on failure removes the database and shows
@@ -84,13 +84,23 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 
 top-route: $(TOP_DIR)/route.odb
 
+# ECO on the routed database: repairs judged on its own extraction, rerouted and extracted again
+$(TOP_DIR)/eco.inputs: flow-stamp-force | $(TOP_DIR)/route.odb
+	$(call content_stamp,$(TOP_DIR)/route.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/eco.tcl,)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
+	$(call top_stage,eco)
+	cat $(TOP_DIR)/eco.rpt
+
+top-eco: $(TOP_DIR)/eco.odb
+
 # fill, final database, DEF, netlist and SPEF, then the GDS with the partitions' own layout merged
 TOP_PORT_GDS := $(PORT_BUILD)/final.gds
 TOP_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef $(abspath $(TOP_VIEW_LEF))
 
-$(TOP_DIR)/final.inputs: flow-stamp-force | $(TOP_DIR)/route.odb
-	$(call content_stamp,$(TOP_DIR)/route.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/final.tcl,)
+$(TOP_DIR)/final.inputs: flow-stamp-force | $(TOP_DIR)/eco.odb
+	$(call content_stamp,$(TOP_DIR)/eco.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/final.tcl,)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.inputs
 	$(call top_stage,final)

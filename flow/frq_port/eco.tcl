@@ -33,7 +33,9 @@ foreach inst [$block getInsts] {
 # A net with many loads spread over a region can miss the slew limit at its far pins, on the resistance of the
 # routed wires alone, while its driver's pin is fast (the write-data select, 85 loads over 16 x 12 um, read
 # 375 ps at SS at its farthest input). Such a net's loads are taken in groups along x, each group behind a
-# buffer at its centre, and the buffers are repaired with the rest below.
+# buffer at its centre, and the buffers are repaired with the rest below. A net on a failing setup path is
+# split from half the limit, since its slow far pins also slow the gates behind them (the same select,
+# 62 loads behind one buffer, 213 ps at its farthest input and -23 ps on wd_data[123] after routing).
 global_route -start_incremental
 set slew_limit 300
 set group_size 16
@@ -43,7 +45,14 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 2 * $group_size} continue
   set loads {}
   set worst 0.0
+  set limit $slew_limit
   foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$iterm getName]] slack_max]
+      if {[string is double -strict $slack] && $slack < 0} {
+        set limit [expr {$slew_limit / 2}]
+      }
+    }
     if {![$iterm isInputSignal]} continue
     set pin [get_pins [$iterm getName]]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -51,7 +60,7 @@ foreach net [$block getNets] {
     lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] $pin]
   }
-  if {$worst <= $slew_limit} continue
+  if {$worst <= $limit} continue
   set loads [lsort -real -index 0 $loads]
   set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
@@ -77,6 +86,7 @@ foreach net [$block getNets] {
 # Hold keeps 10 ps at FF because flat timing at the top reads a few picoseconds less than the partition alone.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
+speed_up_clock_gates
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
 # only new and resized cells move
@@ -94,7 +104,15 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+# New and resized cells keep a site clear on each side, since one that abuts a routed cell can leave a pin of
+# that cell without an access point for the router.
+set changed_names {}
+foreach inst $changed {
+  lappend changed_names [$inst getName]
+}
+set_placement_padding -instances [get_cells $changed_names] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells $changed_names] -left 0 -right 0
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
@@ -120,7 +138,24 @@ foreach net $nets {
 puts [format "eco: %d cells new or changed, %d nets rerouted" [llength $changed] [llength $nets]]
 global_route -end_incremental -verbose
 
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# The router can still stop on a pin that has no access point (DRT-1231), on a net that the ECO did not touch.
+# Every net of that pin's cell then loses its wires too, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable router_log {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1}} message]} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $router_log -> name]} {
+    error $message
+  }
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: no access point on $name, its nets routed again"
+}
 check_antennas -report_file $report_dir/eco_antennas.txt
 write_db $build_dir/eco.odb
 

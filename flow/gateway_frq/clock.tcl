@@ -25,7 +25,11 @@ foreach iterm [concat $port_pins $sram_pins] {
 # The builder gives even an 11-register gate a two-level tree of its own behind a gate of the smallest
 # size, which put the order unit's slot registers 30 ps after the ungated registers in a trial. Gates of at
 # most 24 registers get no tree and drive their registers directly at four times the size. The builder
-# is given the nets to build, since it builds a tree below every gate otherwise.
+# is given the nets to build, since it builds a tree below every gate otherwise. Larger gates keep their
+# tree and take the SLVT gate of four times the size, because each gate's clock pin comes as much before
+# its registers as the gate and its tree take, and the enable has that much less time: the order unit's
+# candidate gates, 175 ps ahead of their registers behind an ICGx1 in RVT, missed their enable check by
+# 45 ps at global route in a trial.
 set gate_sizes [dict create]
 foreach pin [register_clock_pins cclk] {
   set gate [lindex [clock_root [sta::sta_to_db_pin $pin]] 1]
@@ -40,6 +44,7 @@ dict for {gate size} $gate_sizes {
     $gate swapMaster [[ord::get_db] findMaster [kit_cell ICGx4]]
     incr small
   } else {
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
   }
 }
@@ -370,8 +375,11 @@ detailed_placement
 
 # SRAMs on buffers of their own
 # A fakeram clock pin loads 25 fF, as much as a leaf's registers, and two regfile pins hung on a leaf came
-# 50 to 90 ps after its registers in a trial. Each SRAM gets a BUFx12 beside its clock pins, fed from the
-# net above the ungated leaf nearest to them, so that its pins arrive with that leaf's registers.
+# 50 to 90 ps after its registers in a trial, and 30 ps after them behind a BUFx12 fed from the net above
+# the leaf. Each SRAM gets a BUFx12 beside its clock pins, fed from the net above the nearest ungated leaf
+# or one further up, whichever puts its pins nearest the registers' mean with the buffer's own 30 ps.
+set register_mean [lindex [spread [arrivals [register_clock_pins cclk] slow]] 0]
+set sram_buffer_delay 30.0
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -409,15 +417,28 @@ foreach inst [instances_of_master {fakeram7_256x256 fakeregfile_128x64}] {
     }
   }
   set feed [[$chosen findITerm A] getNet]
-  foreach pin $pins {
-    connect_pin [$feed getName] $pin
+  set load [$chosen findITerm A]
+  set best_miss {}
+  for {set level 0} {$level < 3} {incr level} {
+    set miss [expr {abs([clock_arrival [iterm_pin $load] slow] + $sram_buffer_delay - $register_mean)}]
+    if {$best_miss ne {} && $miss >= $best_miss} break
+    set best_miss $miss
+    set feed [$load getNet]
+    set above [driver_of $feed]
+    if {$above eq {} || ![regexp {^BUF} [[$above getMaster] getName]]} break
+    set load [$above findITerm A]
   }
-  lappend sram_groups $pins [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  lappend sram_groups $pins [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] $feed
   puts [format "%s: fed from %s, %.1f um from the leaf %s" [$inst getName] [$feed getName] \
     [expr {$best / double($dbu)}] [$chosen getName]]
 }
+foreach {pins location feed} $sram_groups {
+  foreach pin $pins {
+    connect_pin [$feed getName] $pin
+  }
+}
 estimate_parasitics -placement
-foreach {pins location} $sram_groups {
+foreach {pins location feed} $sram_groups {
   insert_buffer -buffer_cell [kit_cell BUFx12] -load_pins $pins -location $location -buffer_name sram_clock \
     -net_name sram_clock
 }

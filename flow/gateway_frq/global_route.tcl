@@ -18,8 +18,28 @@ global_route -verbose -congestion_report_file $build_dir/global_congestion.rpt
 estimate_parasitics -global_routing
 report_slack_figures $build_dir/global_slack_before_repair.txt {slow fast}
 
-# repair on the global route's wires
+# partition trunk on the routed wires
+# The router puts the trunk's horizontal branches on M4 or M6, whose resistance differs by 40%, and the
+# eight partition pins, within 2.3 ps of each other on estimated wires, spread over 32 ps at SS in a trial.
+# Each pin more than half a delay buffer early gets delay buffers beside it.
 global_route -start_incremental
+set port_pins [lmap inst [instances_of_master frq_port] {get_pins [$inst getName]/cclk}]
+set port_times [arrivals $port_pins slow]
+set latest [tcl::mathfunc::max {*}$port_times]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach pin $port_pins time $port_times {
+  set count [expr {int(round(($latest - $time) / 20.0))}]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 1.5}]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell [kit_cell BUFx4] -load_pins $pin -location $location -buffer_name cclk_port_delay \
+      -net_name cclk_port_delay
+  }
+  puts [format "%s at %.1f ps, %d delay buffers toward %.1f ps" [get_full_name $pin] $time $count $latest]
+}
+detailed_placement
+
+# repair on the global route's wires
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10

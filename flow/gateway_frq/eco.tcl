@@ -1,0 +1,102 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing.tcl
+source $flow_dir/lib/reports.tcl
+
+read_db $build_dir/route.odb
+read_timing
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [get_lib_cells $kit_dont_use]
+unset_dont_use [get_lib_cells HB*]
+
+# routed wires
+# The extraction is read before the constraints, so that the port budgets count from the mean of the routed
+# tree, and again after them, since the constraints' output loads are timed wrongly until it is.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+set ::clock_tree_built 1
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_slack_figures $build_dir/eco_slack_before.txt {slow fast}
+report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electrical_before.txt
+
+# cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repairs
+# Hold keeps 10 ps at FF, as in the earlier stages, for the difference between the partitions' views and
+# flat timing.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+
+# only new and resized cells move
+set kept {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name]
+      && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "eco: %d cells new or changed, %d nets rerouted" [llength $changed] [llength $nets]]
+global_route -end_incremental -verbose
+
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/eco_antennas.txt
+write_db $build_dir/eco.odb
+
+# timing on the new extraction
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+report_slack_figures $build_dir/eco_slack.txt {slow fast}
+report_clock_figures $build_dir/eco_clock.txt {slow fast}
+report_worst_paths 50 $build_dir/eco_worst_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_electrical.txt
+
+set report [open $build_dir/eco.rpt w]
+foreach file {eco_slack_before eco_slack eco_clock} {
+  set handle [open $build_dir/$file.txt]
+  puts $report "$file\n[read $handle]"
+  close $handle
+}
+close $report

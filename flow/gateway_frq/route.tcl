@@ -1,0 +1,42 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing.tcl
+source $flow_dir/lib/reports.tcl
+
+# detailed routing starts only with setup nearly met at global route
+set wns_limit -50.0
+set handle [open $build_dir/global.rpt]
+if {![regexp {setup wns at SS (\S+) ps} [read $handle] -> wns]} {
+  error "no setup figure in $build_dir/global.rpt"
+}
+close $handle
+if {$wns < $wns_limit} {
+  error "setup WNS of $wns ps at global route is below $wns_limit ps"
+}
+
+set ::clock_tree_built 1
+open_stage global
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ASAP7's technology LEF has no antenna rules, so the check below finds nothing to repair
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $build_dir/route_antennas.txt
+write_db $build_dir/route.odb
+
+# timing on extracted wires, each corner reading its own SPEF
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_slack_figures $build_dir/route_slack.txt {slow fast}
+report_clock_figures $build_dir/route_clock.txt {slow fast}
+report_worst_paths 50 $build_dir/route_worst_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route_electrical.txt
+
+set report [open $build_dir/route.rpt w]
+foreach file {route_slack route_clock} {
+  set handle [open $build_dir/$file.txt]
+  puts $report "$file\n[read $handle]"
+  close $handle
+}
+close $report
