@@ -107,3 +107,32 @@ The clock stage (commit 06abbc5) builds the register tree with the partitions an
 The worst setup paths at global route end on the enables of the order unit's candidate clock gates (-44.8 ps from ``u_order.due_q[54]``, 13 cells), and then on the tag flags of channel 1 (-15 ps). The eight partition pins, within 2.3 ps of each other on estimated wires, spread over 32 ps once the router put the trunk's branches on M4 or M6. ``cclk flat`` counts each partition at its pin plus the middle of its view's insertion, so the flat tree is an estimate until flat timing runs on the routed top: its mean (584 ps) is within the specification's 590 ps, its latest sink (645.6 ps) is not, and its spread (119 ps) is over the 100 ps allowed.
 
 Detailed routing of the trial (run top-route-1t) was started on 4 threads and had not finished when these records were written. The global route stage was then given delay buffers at the early partition pins, and the clock stage a choice of feed for each SRAM's buffer, neither of which has run yet.
+
+Trial, continued (runs top-route-1t, top-clock-2t, top-groute-2t)
+-----------------------------------------------------------------
+
+Detailed routing of the trial (top-route-1t, 4 threads) was stopped in its first pass, at 80% with 52,669 violations after 80 minutes, when its session had grown to 28.7 GB while the partition's ECO held 14.6 GB of the machine's 47 GB. The route stage's script has therefore not run to the end on this machine. A top route needs about 30 GB, and is started only when no other route runs.
+
+The clock stage was run again with the large clock gates (more than 24 registers) at ICGx4 in SLVT, since the candidate gates' enables had missed their check by 45 ps at global route: behind an ICGx1 in RVT and a tree of their own, those gates' clock pins came 175 ps before their registers (top-clock-2t). The global route stage was run again with delay buffers at the early partition pins (top-groute-2t). Its first version crashed in ``insert_buffer`` (floating point exception in ``dpl::Opendp::pointOffMacro``) on a buffer placed 1.5 um below a partition in a session whose placer had not run, and runs now with the placer first and the buffers 4 um below the partitions.
+
+::
+
+    stage                  corner    setup_wns    setup_tns   hold_wns     hold_tns
+    clock (2t)             slow           -1.0         -1.0       10.2          0.0
+    clock (2t)             fast          213.5          0.0        5.4          0.0
+    global route (2t)      slow          -22.0       -260.6       12.3          0.0
+    global route (2t)      fast          193.0          0.0        6.6          0.0
+
+    corner group         sinks   mean_ps    min_ps    max_ps  skew_ps
+    clock (2t), estimated wires
+    slow   registers     14885     559.4     506.7     596.1     89.4
+    slow   ports             8     284.1     282.9     285.2      2.3
+    slow   port flops        8     554.3     520.2     588.3     68.1
+    slow   cclk flat     14920     559.4     506.7     596.2     89.5
+    global route (2t)
+    slow   registers     14885     592.6     531.3     652.3    121.1
+    slow   ports             8     365.6     350.1     388.7     38.6
+    slow   port flops        8     635.8     587.4     691.8    104.4
+    slow   cclk flat     14920     592.7     531.3     691.8    160.5
+
+On estimated wires the tree now meets the specification's 100 ps over the top's sinks and the partitions' view insertion at SS (89.5 ps), and setup is within 1 ps. On the global route's wires it does not. The partition pins come 80 ps later and 38.6 ps apart, because the router detours the trunk's horizontal branches around the corridor's buses: ``cclk_trunk_b``, whose two branches are 158 um long, took 296 um of guides, 135 um of them on M5, and its branches took 98 and 124 ps at SS. The delay buffers at the early pins were placed before repair, and repair and the incremental reroute undid most of their effect. They are now placed after repair, followed by a delay at the register tree's root until the registers' mean meets the partitions' flops. On the trial's routed database that took the pins to 31.1 ps apart and the register root 3 delay buffers later, so the flat tree spreads over 121 ps and its latest sink comes at 728 ps (midway between early and late). The insertion target of 590 ps is not met by this tree, since the trunk alone takes 390 ps on routed wires and the partitions' own trees 237 to 303 ps in their views.

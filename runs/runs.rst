@@ -168,11 +168,31 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-route-1t
      - ``gateway_frq``
-     - detailed route on the early views, not finished
+     - detailed route on the early views, stopped at 80% of the first pass (52,669 violations, 28.7 GB)
      -
      -
      -
      -
+     -
+     -
+     - gateway_frq_flow
+   * - top-clock-2t
+     - ``gateway_frq``
+     - clock tree on the early views, large gates at ICGx4 in SLVT
+     - -1.0
+     - -1.0
+     - +5.4 (FF)
+     -
+     -
+     - 13,071 (90,271 cells)
+     - gateway_frq_flow
+   * - top-groute-2t
+     - ``gateway_frq``
+     - global route on the early views, delay buffers at early partition pins
+     - -22.0
+     - -260.6
+     - +6.6 (FF)
+     - 0
      -
      -
      - gateway_frq_flow
