@@ -104,22 +104,14 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-# New and resized cells keep a site clear on each side, since one that abuts a routed cell can leave a pin of
-# that cell without an access point for the router.
-set changed_names {}
-foreach inst $changed {
-  lappend changed_names [$inst getName]
-}
-set_placement_padding -instances [get_cells $changed_names] -left 1 -right 1
 detailed_placement
-set_placement_padding -instances [get_cells $changed_names] -left 0 -right 0
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# guides of the new and changed nets
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -135,27 +127,19 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts [format "eco: %d cells new or changed, %d nets rerouted" [llength $changed] [llength $nets]]
+puts [format "eco: %d cells new or changed, %d nets on them" [llength $changed] [llength $nets]]
 global_route -end_incremental -verbose
 
-# The router can still stop on a pin that has no access point (DRT-1231), on a net that the ECO did not touch.
-# Every net of that pin's cell then loses its wires too, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable router_log {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1}} message]} {
-    break
+# Every wire is routed again on the guides. Routed incrementally, with only the touched nets cleared, the
+# router stopped four times on a scan enable pin without an access point (DRT-1231, on nets that the ECO had
+# not touched) and ended 64 iterations later with 2,074 violations.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  if {$attempt == 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $router_log -> name]} {
-    error $message
-  }
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: no access point on $name, its nets routed again"
 }
+detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.txt
 write_db $build_dir/eco.odb
 
