@@ -85,3 +85,18 @@ Detailed routing went from 13,679 violations to 0 in about 65 minutes on 8 threa
 The only setup misses after routing are write-data outputs behind ``u_admit.u_wd.rd_select_q[0]``, which drives 62 loads through one buffer (-23.1 ps on ``wd_data[123]``, 3 endpoints below zero). The ECO stage (run port-eco-2) splits such a net into groups along x from half the slew limit when it lies on a failing path, repairs slew, setup and hold, and reroutes 513 nets around 258 new or changed cells.
 
 The ECO did not finish. Its detailed route stopped three times on a scan-enable pin without an access point (DRT-1231), on ``u_slots.g_stream[0].g_slot[0].tag_q[1]_reg``, ``u_split.hq_space_q[0]_reg`` and ``u_tx_fifo.wr_data[80]_reg``. The retry destroys the wires of every net of that cell, and one of them is the scan-enable net, which reaches every cclk register, so each retry rerouted most of the partition. The third retry ran all 64 optimization passes and stopped at 2,074 violations, and the stage then failed on writing the DRC report (ODB-0269), whose path reached the router inside braces, unsubstituted. The retry must leave the high-fanout nets alone, or move the cell by a site instead, and the report path must be substituted, before the stage is run again. The partition therefore has no final database, GDS, sign-off views or sign-off run on the frozen RTL yet.
+
+ECO rerun and first sign-off run (runs port-eco-3, port-signoff-1)
+------------------------------------------------------------------
+
+The ECO was run again with every wire routed again on the existing guides (commit 634db11), since the incremental route had stopped on DRT-1231. It routed with 0 violations, and the final database, GDS and the three timing views were made from it.
+
+::
+
+    stage   corner    setup_wns    setup_tns   hold_wns     hold_tns
+    eco     slow            2.7          0.0       19.6          0.0
+    eco     fast          161.1          0.0        8.6          0.0
+    final   slow            4.2          0.0       20.5          0.0
+    final   fast          160.2          0.0        8.7          0.0
+
+The whole ``signoff run`` on this layout (both modes, every corner) gave SIGNOFF FAIL. Placement, grid, routing, DRC, LVS, corners, clocks, electrical, sdc, constrained and exceptions passed. The ECO had named a buffer and its net alike (``far_slew11900``), so the final netlist does not read in yosys, and gatesim, equiv, rtl, structure, crossings, power and IR could not run. The same clash left two nets without parasitics. Output setup missed by 2.69 ps at SS on ``tx_data[79]`` (2 of 326 endpoints), the transmit bits sitting late in their window. The ECO script now names buffers and nets apart and chooses the delay cell ahead of the forwarding gate for the window's centre. It has not been run again. Every failing item is in ``signoff/pending``.

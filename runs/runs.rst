@@ -196,3 +196,23 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - port-eco-3
+     - ``frq_port``
+     - ECO rerouted on the guides, final, GDS, views
+     - +2.7
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     -
+     - frq_port_flow
+   * - port-signoff-1
+     - ``frq_port``
+     - ``signoff run``, both modes: FAIL
+     - -2.69 (tx_data[79] output setup)
+     - 0
+     - +9.1 (SS)
+     -
+     - 0 (DRC and LVS pass)
+     -
+     - frq_port_flow

@@ -4,6 +4,13 @@ source [file dirname [info script]]/timing.tcl
 read_corners
 read_db $build_dir/route.odb
 set block [ord::get_db_block]
+
+# The forwarding gate's tied enable is cut before the first timing update, so that the rising rxclk edge reaches
+# txclk for the transmit window below, and restored after it.
+set forward [$block findInst u_txclk.u_txclk_fwd.u_cell]
+set enable [$forward findITerm ENA]
+set tie_net [$enable getNet]
+$enable disconnect
 set_dont_use $kit_dont_use
 unset_dont_use [get_lib_cells HB*]
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -28,6 +35,52 @@ set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# transmit window
+# The delay cell ahead of the forwarding gate was chosen at the tree on placement estimates, for a mean late
+# offset of -11 ps at both corners. Sign-off timing, one corner a session, then put the bits late in the window
+# at SS (tx_data[79], setup -2.7 ps and hold +9.1 ps), where the routed wires read a mean of -8.0 ps for that
+# cell. The window's centre therefore lies near -14 ps in these offsets, and the cell is chosen again for that
+# mean at SS. FF has over 50 ps of room and does not decide. Swapping the master keeps the extracted nets.
+delete_generated_clock [get_clocks txclk]
+foreach iterm [[[$forward findITerm CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set delay_inst [$iterm getInst]
+  }
+}
+if {![regexp {^(BUF|HB)} [[$delay_inst getMaster] getName]]} {
+  error "no delay cell ahead of the forwarding gate, found [$delay_inst getName]"
+}
+set db [ord::get_db]
+set target -14.0
+set trials [open $report_dir/eco_forward_delay.txt w]
+set chosen {}
+foreach cell {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 HB1xp67} {
+  foreach flavour {SL L R} {
+    set master ${cell}_ASAP7_75t_$flavour
+    $delay_inst swapMaster [$db findMaster $master]
+    set error 0.0
+    set line [format "%-22s" $master]
+    foreach corner {slow fast} {
+      lassign [transmit_offsets $corner] mean low high
+      if {$corner eq "slow"} {
+        set error [expr {abs($mean - $target)}]
+      }
+      append line [format "  %s mean %+6.1f from %+6.1f to %+6.1f ps" $corner $mean $low $high]
+    }
+    puts $trials $line
+    if {$chosen eq {} || $error < $best_error} {
+      set chosen $master
+      set best_error $error
+    }
+  }
+}
+puts $trials "chosen: $chosen"
+close $trials
+$delay_inst swapMaster [$db findMaster $chosen]
+$enable connect $tie_net
+create_generated_clock -name txclk -source [get_ports rxclk] -divide_by 1 -invert [get_ports txclk]
+set_propagated_clock [get_clocks txclk]
 
 # far-pin slew
 # A net with many loads spread over a region can miss the slew limit at its far pins, on the resistance of the
@@ -75,7 +128,7 @@ foreach net [$block getNets] {
       lappend pins [lindex $load 2]
     }
     insert_buffer -buffer_cell [kit_cell BUFx4f] -load_pins $pins -location [list $x $y] \
-      -buffer_name far_slew -net_name far_slew
+      -buffer_name far_slew_buffer -net_name far_slew_net
     incr split
   }
   puts [format "eco: %s, %d loads at up to %.0f ps, split over %d buffers" [$net getName] [llength $loads] \

@@ -18,8 +18,53 @@ global_route -verbose -congestion_report_file $build_dir/global_congestion.rpt
 estimate_parasitics -global_routing
 report_slack_figures $build_dir/global_slack_before_repair.txt {slow fast}
 
-# repair on the global route's wires
+# register root on the routed wires
+# The router detours the trunk's horizontal branches around the corridor's buses (cclk_trunk_b took 296 um
+# of guides, half of them on M5, for 158 um), so the partition pins come some 70 ps later than on estimated
+# wires and about 35 ps apart at SS. The register tree's root is delayed until the registers' mean meets
+# the partitions' flops, counted at their pins plus the middle of the view's insertion, ahead of repair so
+# that repair sees the clocks as they stay. Delay buffers at the early partition pins were tried in two
+# trials and left the pins 31 and 42 ps apart and 50 ps later once the incremental route had taken them.
+# The placer is run first, since inserting a buffer by a macro crashed in a session whose placer had not
+# yet read the rows.
 global_route -start_incremental
+detailed_placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_pins [lmap inst [instances_of_master frq_port] {get_pins [$inst getName]/cclk}]
+set view_offset [expr {([view_insertion slow min] + [view_insertion slow max]) / 2}]
+set port_mean [expr {[lindex [spread [arrivals $port_pins slow]] 0] + $view_offset}]
+set register_mean [lindex [spread [arrivals [register_clock_pins cclk] slow]] 0]
+set count [expr {max(0, int(round(($port_mean - $register_mean) / 22.0)))}]
+foreach iterm [[[$block findBTerm cclk] getNet] getITerms] {
+  if {[[$iterm getInst] getName] eq "cclk_trunk_root"} continue
+  set location [lmap value [[$iterm getInst] getLocation] {expr {$value / double($dbu)}}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell [kit_cell BUFx4] -load_pins [iterm_pin $iterm] -location $location \
+      -buffer_name cclk_register_delay -net_name cclk_register_delay
+  }
+}
+puts [format "registers at %.1f ps and partition flops at %.1f ps: %d delay buffers at the register root" \
+  $register_mean $port_mean $count]
+estimate_parasitics -global_routing
+
+# aclk follows the cclk registers, whose CSR paths it meets in the same cycle
+set register_mean [lindex [spread [arrivals [register_clock_pins cclk] slow]] 0]
+set aclk_mean [lindex [spread [arrivals [register_clock_pins aclk] slow]] 0]
+set count [expr {max(0, int(round(($register_mean - $aclk_mean) / 22.0)))}]
+foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
+  set location [lmap value [[$iterm getInst] getLocation] {expr {$value / double($dbu)}}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell [kit_cell BUFx4] -load_pins [iterm_pin $iterm] -location $location \
+      -buffer_name aclk_delay -net_name aclk_delay
+  }
+}
+puts [format "aclk registers at %.1f ps against %.1f ps: %d delay buffers at their root" $aclk_mean \
+  $register_mean $count]
+detailed_placement
+estimate_parasitics -global_routing
+
+# repair on the global route's wires
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
@@ -27,53 +72,6 @@ detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build_dir/global_congestion_repair.rpt
 check_placement -verbose
 global_connect
-
-# partition trunk and register root on the routed wires
-# The router detours the trunk's horizontal branches around the corridor's buses (cclk_trunk_b took 296 um
-# of guides, half of them on M5, for 158 um), and the eight partition pins, within 2.3 ps of each other on
-# estimated wires, spread over 38 ps and came 80 ps later at SS in a trial. After repair, so that it moves
-# them no more, each pin more than half a delay buffer early gets delay buffers 4 um below it, and then
-# the register tree's root is delayed until the registers' mean meets the partitions' flops, counted at
-# their pins plus the middle of the view's insertion. The placer is run first, since inserting a buffer by
-# a macro crashed in a session whose placer had not yet read the rows.
-proc delay_buffers {pin count location name} {
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell [kit_cell BUFx4] -load_pins $pin -location $location -buffer_name $name \
-      -net_name $name
-  }
-}
-
-estimate_parasitics -global_routing
-global_route -start_incremental
-detailed_placement
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set port_pins [lmap inst [instances_of_master frq_port] {get_pins [$inst getName]/cclk}]
-set port_times [arrivals $port_pins slow]
-set latest [tcl::mathfunc::max {*}$port_times]
-foreach pin $port_pins time $port_times {
-  set count [expr {int(round(($latest - $time) / 20.0))}]
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 4.0}]]
-  delay_buffers $pin $count $location cclk_port_delay
-  puts [format "%s at %.1f ps, %d delay buffers toward %.1f ps" [get_full_name $pin] $time $count $latest]
-}
-estimate_parasitics -global_routing
-
-set block [ord::get_db_block]
-set view_offset [expr {([view_insertion slow min] + [view_insertion slow max]) / 2}]
-set port_mean [expr {[lindex [spread [arrivals $port_pins slow]] 0] + $view_offset}]
-set register_mean [lindex [spread [arrivals [register_clock_pins cclk] slow]] 0]
-set count [expr {max(0, int(round(($port_mean - $register_mean) / 22.0)))}]
-foreach iterm [[[$block findBTerm cclk] getNet] getITerms] {
-  if {[[$iterm getInst] getName] ne "cclk_trunk_root"} {
-    set location [lmap value [[$iterm getInst] getLocation] {expr {$value / double($dbu)}}]
-    delay_buffers [iterm_pin $iterm] $count $location cclk_register_delay
-  }
-}
-puts [format "registers at %.1f ps and partition flops at %.1f ps: %d delay buffers at the register root" \
-  $register_mean $port_mean $count]
-detailed_placement
-global_route -end_incremental -verbose
 
 write_db $build_dir/global.odb
 

@@ -45,7 +45,7 @@ Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`). Neither is padded nor cut.
 - Top level. Detailed routing, ECO, final database and GDS of `gateway_frq` on the partition's final views, its scan shift simulation, flat timing across the hierarchy (the scripts exist and need the routed top), the flat cclk tree (over its limits on the trial's estimate), and the IR drop of both levels. The stage scripts for route, ECO and final are written and have not yet run to the end.
-- Partition. Routed on the frozen RTL with three write-data outputs short (-23.1 ps). The ECO stage's detailed route stopped on scan-enable pins without an access point (DRT-1231), and its retry reroutes the whole scan-enable net, so it has to be changed before the partition's final database, GDS, sign-off views and sign-off run can be made (runs/frq_port_flow.rst, port-eco-2).
+- Partition. The ECO rerouted on the guides closed the routed partition (port-eco-3: setup +2.7 ps at SS, hold +8.6 ps at FF, 0 violations), and the final database, GDS and views exist. Its first whole sign-off run (port-signoff-1) failed: DRC and LVS pass, but the final netlist has a buffer and a net of the same name, which stops seven checks, and two transmit outputs miss by 2.69 ps (`signoff/pending`). The ECO script is changed for both and not yet rerun.
 - Sign-off. No whole `signoff run` has been made at either level, in either mode. Equivalence, gate-level simulation, DRC, LVS, antenna and IR are not yet judged.
 - Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port, 1,409 response beats per 1,000 cycles in the review's cycle model) is open in `doc/design_review.rst`. R3-9 is fixed in the RTL (a `TIMEOUT` at or below `RSP_BOUND` acts as `RSP_BOUND`). R3-2 is covered by the pipeline model and by the bench (test=credits).
 - Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
