@@ -8,7 +8,7 @@ The picture is the routed `frq_port` (69.3 x 153.6 um), with its link pins on th
 
 ## Status
 
-Both levels are written at full size and pipelined for 1.0 GHz. On the frozen RTL the partition is routed without DRC violations (run port-route-2, setup -23.1 ps at SS on three write-data outputs, hold met), and its ECO stage, which is meant to close those outputs, has not yet finished a detailed route. The top has been through placement, scan, clock tree and global route on trial views of the partition (run top-groute-1t: no overflow, setup -44.8 ps at SS, hold met), and its detailed route was started. No level has a final database, GDS or `signoff run` on the frozen RTL, and flat timing has not run. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green. Nothing is signed off.
+Both levels are written at full size and pipelined for 1.0 GHz. On the frozen RTL the partition is routed, closed by its ECO stage (run port-eco-3: setup +2.7 ps at SS, hold +8.6 ps at FF, no DRC violation) and taken to its final database, GDS and timing views. Its first whole `signoff run` failed on seven checks that could not read the final netlist and on 2.69 ps of transmit output setup (port-signoff-1, `signoff/pending`). The top has been through placement, scan, clock tree and global route on trial views of the partition (run top-groute-1t: no overflow, setup -44.8 ps at SS, hold met), and its detailed route was started. The top has no final database, GDS or `signoff run`, and flat timing has not run. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green. Nothing is signed off.
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -46,7 +46,7 @@ Open, with the reason where it is known:
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`). Neither is padded nor cut.
 - Top level. Detailed routing, ECO, final database and GDS of `gateway_frq` on the partition's final views, its scan shift simulation, flat timing across the hierarchy (the scripts exist and need the routed top), the flat cclk tree (over its limits on the trial's estimate), and the IR drop of both levels. The stage scripts for route, ECO and final are written and have not yet run to the end.
 - Partition. The ECO rerouted on the guides closed the routed partition (port-eco-3: setup +2.7 ps at SS, hold +8.6 ps at FF, 0 violations), and the final database, GDS and views exist. Its first whole sign-off run (port-signoff-1) failed: DRC and LVS pass, but the final netlist has a buffer and a net of the same name, which stops seven checks, and two transmit outputs miss by 2.69 ps (`signoff/pending`). The ECO script is changed for both and not yet rerun.
-- Sign-off. No whole `signoff run` has been made at either level, in either mode. Equivalence, gate-level simulation, DRC, LVS, antenna and IR are not yet judged.
+- Sign-off. The partition has had one whole `signoff run` (FAIL, items in `signoff/pending`); the top has had none. Equivalence, gate-level simulation, DRC, LVS, antenna and IR are not yet judged.
 - Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port, 1,409 response beats per 1,000 cycles in the review's cycle model) is open in `doc/design_review.rst`. R3-9 is fixed in the RTL (a `TIMEOUT` at or below `RSP_BOUND` acts as `RSP_BOUND`). R3-2 is covered by the pipeline model and by the bench (test=credits).
 - Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
 
