@@ -136,3 +136,43 @@ The clock stage was run again with the large clock gates (more than 24 registers
     slow   cclk flat     14920     592.7     531.3     691.8    160.5
 
 On estimated wires the tree now meets the specification's 100 ps over the top's sinks and the partitions' view insertion at SS (89.5 ps), and setup is within 1 ps. On the global route's wires it does not. The partition pins come 80 ps later and 38.6 ps apart, because the router detours the trunk's horizontal branches around the corridor's buses: ``cclk_trunk_b``, whose two branches are 158 um long, took 296 um of guides, 135 um of them on M5, and its branches took 98 and 124 ps at SS. The delay buffers at the early pins were placed before repair, and repair and the incremental reroute undid most of their effect. They are now placed after repair, followed by a delay at the register tree's root until the registers' mean meets the partitions' flops. On the trial's routed database that took the pins to 31.1 ps apart and the register root 3 delay buffers later, so the flat tree spreads over 121 ps and its latest sink comes at 728 ps (midway between early and late). The insertion target of 590 ps is not met by this tree, since the trunk alone takes 390 ps on routed wires and the partitions' own trees 237 to 303 ps in their views.
+
+First pass on the partition's final views (runs top-place-5, top-clock-3, top-groute-3, top-groute-4)
+-----------------------------------------------------------------------------------------------------
+
+The top was built again in ``build/gateway_frq`` from its floorplan on the views that the partition's final layout of run port-eco-3 gave (``make port-views``), with the stage scripts of commit e2555d0. The partition's later ECO (port-eco-4) changes no pin and no LEF shape, only cells inside it, so these stages stand on its views; the top's route and later stages read the views of port-eco-4.
+
+::
+
+    stage                  corner    setup_wns    setup_tns   hold_wns     hold_tns
+    place (5)              slow          -29.7       -234.4       -7.2      -2090.3
+    place (5)              fast          167.9          0.0      -10.4      -3740.9
+    clock (3)              slow           -3.3        -11.5        3.5          0.0
+    clock (3)              fast          209.4          0.0       -5.4        -67.7
+    global route (3)       slow          -46.8       -399.8       12.7          0.0
+    global route (3)       fast          208.4          0.0      -19.7       -312.4
+    global route (4)       slow          -37.3       -134.8       12.7          0.0
+    global route (4)       fast          208.4          0.0       -1.6         -1.6
+
+    global route (4)   cells 92013, 13251 um2, slvt 4797 (5.2%), overflow 0 (17.2% of M2 to M7 used)
+
+    corner group         sinks   mean_ps    min_ps    max_ps  skew_ps
+    clock (3), estimated wires
+    slow   registers     14885     548.5     496.4     595.6     99.1
+    slow   ports             8     299.8     298.5     301.0      2.5
+    slow   port flops        8     566.3     527.8     604.8     76.9
+    slow   cclk flat     14920     548.5     496.4     604.8    108.3
+    global route (4)
+    slow   registers     14885     635.2     575.1     690.8    115.7
+    slow   srams            19     671.5     657.3     691.0     33.7
+    slow   ports             8     402.3     386.9     420.3     33.3
+    slow   aclk             98     640.3     636.4     643.2      6.7
+    slow   port flops        8     668.9     616.2     724.0    107.8
+    slow   cclk flat     14920     635.3     575.1     724.0    148.9
+    fast   cclk flat     14920     398.5     362.2     498.9    136.6
+
+In top-groute-3 the delay buffers at the register root and at the aclk root went in after repair, and hold at FF was left at -19.7 ps on 73 aclk-to-cclk CSR paths (``u_csr.u_slave.write_data[6]_reg`` to ``pool_cap[15]_reg``), since the aclk root took its 2 buffers only then. With the buffers ahead of repair (top-groute-4) hold repair saw the clocks as they stay, and one endpoint is left at -1.6 ps, for the ECO stage. The worst setup paths end on the enables of the order unit's candidate clock gates (-37.3 ps from ``check_stream[0]_reg``, 18 cells) and on the fabric request valid of channel 0 (-28.3 ps from ``g_channel[0].answer_tag[1]_reg``); seven endpoints miss.
+
+The clock tree meets neither flat limit on routed wires. On the tree stage's estimated wires the flat cclk spreads over 108.3 ps with a mean of 548.5 ps; on the global route's wires every sink comes some 87 ps later (mean 635.3 ps, latest 724.0 ps) and the spread is 148.9 ps, against 590 ps and 100 ps. The trunk to the partition pins grows from 300 to 402 ps, and the partitions' own trees add 229 to 304 ps in their views, so the partitions' flops are the late end of the flat tree.
+
+The top's scan chains were stitched on top-place-5 (19 chains: 8 of 9,273 cclk registers through a partition each, 8 of 2,438 through each partition's rxclk registers, 2 of 7,437 top cclk registers and 1 of 98 aclk registers). ``make scan-shift-top`` shifts 256 bits through every chain of the stitched top netlist with the partition's stitched netlist in each copy, at 100 MHz in Verilator, and passed: 108,660 registers on the chains, all of those in the netlist.

@@ -216,3 +216,43 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 0 (DRC and LVS pass)
      -
      - frq_port_flow
+   * - top-place-5
+     - ``gateway_frq``
+     - placement on the partition's final views of port-eco-3 (RTL of 8a9fcb5)
+     - -29.7
+     - -234.4
+     - -10.4 (FF, ideal)
+     - 0
+     -
+     - 11,562 (78,289 cells)
+     - gateway_frq_flow
+   * - top-clock-3
+     - ``gateway_frq``
+     - clock tree on the final views of port-eco-3
+     - -3.3
+     - -11.5
+     - -5.4 (FF)
+     -
+     -
+     - 13,073 (90,310 cells)
+     - gateway_frq_flow
+   * - top-groute-3
+     - ``gateway_frq``
+     - global route on the final views, delay buffers at the register root after repair
+     - -46.8
+     - -399.8
+     - -19.7 (FF)
+     - 0
+     -
+     - 13,249 (91,996 cells)
+     - gateway_frq_flow
+   * - top-groute-4
+     - ``gateway_frq``
+     - global route on the final views, delay buffers at the register root ahead of repair
+     - -37.3
+     - -134.8
+     - -1.6 (FF)
+     - 0
+     -
+     - 13,251 (92,013 cells)
+     - gateway_frq_flow
