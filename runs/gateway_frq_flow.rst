@@ -171,7 +171,7 @@ The top was built again in ``build/gateway_frq`` from its floorplan on the views
     slow   cclk flat     14920     635.3     575.1     724.0    148.9
     fast   cclk flat     14920     398.5     362.2     498.9    136.6
 
-In top-groute-3 the delay buffers at the register root and at the aclk root went in after repair, and hold at FF was left at -19.7 ps on 73 aclk-to-cclk CSR paths (``u_csr.u_slave.write_data[6]_reg`` to ``pool_cap[15]_reg``), since the aclk root took its 2 buffers only then. With the buffers ahead of repair (top-groute-4) hold repair saw the clocks as they stay, and one endpoint is left at -1.6 ps, for the ECO stage. The worst setup paths end on the enables of the order unit's candidate clock gates (-37.3 ps from ``check_stream[0]_reg``, 18 cells) and on the fabric request valid of channel 0 (-28.3 ps from ``g_channel[0].answer_tag[1]_reg``); seven endpoints miss.
+In top-groute-3 the delay buffers at the register root and at the aclk root went in after repair, and hold at FF was left at -19.7 ps (TNS -312.4 ps) on aclk-to-cclk CSR paths (``u_csr.u_slave.write_data[6]_reg`` to ``pool_cap[15]_reg``), since the aclk root took its 2 buffers only then. With the buffers ahead of repair (top-groute-4) hold repair saw the clocks as they stay, and one endpoint is left at -1.6 ps, for the ECO stage. The worst setup paths end on the enables of the order unit's candidate clock gates (-37.3 ps from ``check_stream[0]_reg``, 18 cells) and on the fabric request valid of channel 0 (-28.3 ps from ``g_channel[0].answer_tag[1]_reg``); seven endpoints miss.
 
 The clock tree meets neither flat limit on routed wires. On the tree stage's estimated wires the flat cclk spreads over 108.3 ps with a mean of 548.5 ps; on the global route's wires every sink comes some 87 ps later (mean 635.3 ps, latest 724.0 ps) and the spread is 148.9 ps, against 590 ps and 100 ps. The trunk to the partition pins grows from 300 to 402 ps, and the partitions' own trees add 229 to 304 ps in their views, so the partitions' flops are the late end of the flat tree.
 
