@@ -133,11 +133,11 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.lyt
 port-final: $(PORT_BUILD)/final.gds
 
 # picture of the final layout for runs/
-runs/frq_port_layout.png: $(PORT_BUILD)/final.odb flow/frq_port/picture.tcl
+runs/frq_port_final.png: $(PORT_BUILD)/final.odb flow/frq_port/picture.tcl
 	$(PORT_ENV) PICTURE_SOURCE=$< PICTURE=$@ $(FLOW_OPENROAD) flow/frq_port/picture.tcl > $(PORT_BUILD)/picture.log 2>&1 || \
 	  { rm -f $@; exit 1; }
 
-port-picture: runs/frq_port_layout.png
+port-picture: runs/frq_port_final.png
 
 # link windows of the final layout, one corner a session
 $(PORT_BUILD)/reports/final_link_%.txt: $(PORT_BUILD)/final.odb flow/frq_port/report.tcl

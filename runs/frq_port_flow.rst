@@ -100,3 +100,34 @@ The ECO was run again with every wire routed again on the existing guides (commi
     final   fast          160.2          0.0        8.7          0.0
 
 The whole ``signoff run`` on this layout (both modes, every corner) gave SIGNOFF FAIL. Placement, grid, routing, DRC, LVS, corners, clocks, electrical, sdc, constrained and exceptions passed. The ECO had named a buffer and its net alike (``far_slew11900``), so the final netlist does not read in yosys, and gatesim, equiv, rtl, structure, crossings, power and IR could not run. The same clash left two nets without parasitics. Output setup missed by 2.69 ps at SS on ``tx_data[79]`` (2 of 326 endpoints), the transmit bits sitting late in their window. The ECO script now names buffers and nets apart and chooses the delay cell ahead of the forwarding gate for the window's centre. It has not been run again. Every failing item is in ``signoff/pending``.
+
+ECO with names apart and the forwarding delay rechosen, and sign-off (runs port-eco-4, port-signoff-2)
+------------------------------------------------------------------------------------------------------
+
+The ECO was run again with the script of commit e2555d0 on port-route-2, 8 threads, about 72 minutes: buffers and nets named apart, the delay cell ahead of the forwarding gate chosen for a mean transmit offset of -14 ps at SS (``BUFx3_ASAP7_75t_R``, -12.6 ps on the routed wires, in place of ``BUFx2_ASAP7_75t_L`` at -8.0 ps; the trials are in ``build/frq_port/reports/eco_forward_delay.txt``), 254 hold buffers, 259 cells new or changed, and every wire routed again on the guides, from 13,000 violations in the first pass to 0. The LEF written from it is the same file as that of port-eco-3 (equal SHA-256), so the top's floorplan stands.
+
+::
+
+    stage   corner    setup_wns    setup_tns   hold_wns     hold_tns
+    eco     slow            2.7          0.0       19.6          0.0
+    eco     fast          161.1          0.0        8.6          0.0
+    final   slow            4.2          0.0       20.5          0.0
+    final   fast          160.2          0.0        8.7          0.0
+
+    final: 40,774 cells and 1,694 taps, 7,605.2 um2, 73.6% of the core with taps;
+           LVT 44.0%, RVT 50.6%, SLVT 5.4% of the cells (3.0% of the area)
+
+    corner   group   sinks   mean_ps    min_ps    max_ps  skew_ps
+    slow     cclk       9273     325.4     294.3     353.9     59.5
+    slow     rxclk      2438     237.5     224.7     247.1     22.4
+    slow     capture     132     226.2     224.7     227.7      3.0
+    slow     launch      133     227.4     225.5     233.8      8.3
+    fast     cclk       9273     182.2     163.6     202.7     39.1
+    fast     rxclk      2438     134.2     128.9     141.2     12.3
+
+    link windows, one corner a session (make port-link)
+    slow: transmit setup slack 2.3 ps, hold 4.3 ps; bits -28.6 to +7.5 ps of txclk (max paths)
+          receive spread 7.6 ps, setup slack 409.8 ps, hold 63.3 ps
+    fast: transmit setup slack 20.8 ps, hold 31.8 ps; receive spread 5.6 ps
+
+``signoff run signoff/frq_port.toml --record`` on this layout, both modes and every corner, first failed only on the pending rows of the failures that it no longer found, and after those rows were removed gave SIGNOFF PASS frq_port (26 checks passed; port-signoff-2): setup slack +2.26 ps, hold +4.33 ps, 46,671 timed endpoints, 5.08 mW. Its notes that bear on the result: LVS traced metal and vias to the cells' pins, since the kit has no LVS deck; equivalence rests on 20,000 random cycles for 4 of 35,390 compare points; IR is static, fed at the partition's 29 M6 pin shapes of each rail; the DRC deck ran on 36 of the die's 112 windows, and 18,076 markers in 13 rules that stock blocks also break are not judged. The figures are in ``runs/signoff.csv``. The transmit window is met with 2.3 ps at SS, and the bits spread over 36 ps of the 140 ps that it allows.

@@ -256,3 +256,23 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      - 13,251 (92,013 cells)
      - gateway_frq_flow
+   * - port-eco-4
+     - ``frq_port``
+     - ECO with names apart and the forwarding delay rechosen, final, GDS, views
+     - +2.7
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     - 7,605.2 (40,774 cells)
+     - frq_port_flow
+   * - port-signoff-2
+     - ``frq_port``
+     - ``signoff run --record``, both modes: SIGNOFF PASS
+     - +2.26
+     - 0
+     - +4.33 (SS)
+     -
+     - 0 (DRC and LVS pass)
+     -
+     - frq_port_flow
