@@ -104,7 +104,7 @@ The whole ``signoff run`` on this layout (both modes, every corner) gave SIGNOFF
 ECO with names apart and the forwarding delay rechosen, and sign-off (runs port-eco-4, port-signoff-2)
 ------------------------------------------------------------------------------------------------------
 
-The ECO was run again with the script of commit e2555d0 on port-route-2, 8 threads, about 72 minutes: buffers and nets named apart, the delay cell ahead of the forwarding gate chosen for a mean transmit offset of -14 ps at SS (``BUFx3_ASAP7_75t_R``, -12.6 ps on the routed wires, in place of ``BUFx2_ASAP7_75t_L`` at -8.0 ps; the trials are in ``build/frq_port/reports/eco_forward_delay.txt``), 254 hold buffers, 259 cells new or changed, and every wire routed again on the guides, from 13,000 violations in the first pass to 0. The LEF written from it is the same file as that of port-eco-3 (equal SHA-256), so the top's floorplan stands.
+The ECO was run again with the script of commit e2555d0 on port-route-2, 8 threads, about 72 minutes: buffers and nets named apart, the delay cell ahead of the forwarding gate chosen for a mean transmit offset of -14 ps at SS (``BUFx3_ASAP7_75t_R``, -12.6 ps on the routed wires, in place of ``BUFx2_ASAP7_75t_L`` at -8.0 ps; the trials are in ``build/frq_port/reports/eco_forward_delay.txt``), 254 hold buffers, 259 cells new or changed, and every wire routed again on the guides, from 13,654 violations after the first pass to 0 after the eighth. The LEF written from it is the same file as that of port-eco-3 (equal SHA-256), so the top's floorplan stands.
 
 ::
 
