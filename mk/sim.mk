@@ -15,7 +15,7 @@ SIM_JOBS ?= 4
 SIM_VERILATOR = verilator --binary --timing -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style --top-module gateway_frq_tb
 
-.PHONY: sim sim-build sim-depth
+.PHONY: sim sim-build sim-depth sim-txedge-bad
 
 sim-build: $(SIM_DIR)/obj/Vgateway_frq_tb
 
@@ -70,3 +70,23 @@ sim-depth: $(SIM_RTL) $(SIM_TB)
 		done; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# The transmit launch register of a copy of the RTL is moved to the falling rxclk edge. The host model's edge
+# assertion, the check behind the multicycle paths to the transmit pins, must fire on test=latency.
+SIM_BAD_DIR := $(SIM_DIR)/txedge_bad
+
+sim-txedge-bad: $(SIM_RTL) $(SIM_TB)
+	@rm -rf $(SIM_BAD_DIR) && mkdir -p $(SIM_BAD_DIR)
+	cp -r rtl $(SIM_BAD_DIR)/rtl
+	sed -i 's/posedge rxclk/negedge rxclk/' $(SIM_BAD_DIR)/rtl/port/frq_port_tx_launch.sv
+	@grep -q 'negedge rxclk' $(SIM_BAD_DIR)/rtl/port/frq_port_tx_launch.sv || { echo "sim-txedge-bad: the launch edge was not moved"; exit 1; }
+	@$(SIM_VERILATOR) -Mdir $(SIM_BAD_DIR)/obj $(addprefix $(SIM_BAD_DIR)/,$(SIM_RTL)) $(SIM_CELLS) $(SIM_TB) \
+		> $(SIM_BAD_DIR)/build.log 2>&1 || { tail -n 40 $(SIM_BAD_DIR)/build.log; exit 1; }
+	@log=$(SIM_BAD_DIR)/latency.log; \
+	$(SIM_BAD_DIR)/obj/Vgateway_frq_tb +test=latency +seed=2 +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	grep -e '^ERROR' -e 'BENCH' $$log | head -n 3; \
+	if grep -q 'transmit pins change away from the falling txclk edge' $$log; then \
+		echo "sim-txedge-bad: the launch on the falling rxclk edge fails, as it must"; \
+	else \
+		echo "sim-txedge-bad: the edge assertion did not fire"; exit 1; \
+	fi
