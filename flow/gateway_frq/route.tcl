@@ -17,8 +17,12 @@ set ::clock_tree_built 1
 open_stage global
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# ASAP7's technology LEF has no antenna rules, so the check below finds nothing to repair
-detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The router's passes can be capped (TOP_ROUTE_PASSES) to have a database in a fixed time: each pass over
+# the whole top takes 35 to 50 minutes while tens of thousands of violations remain. Its report is written
+# after every pass, so that the violations can be located while it runs.
+# ASAP7's technology LEF has no antenna rules, so the check below finds nothing to repair.
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter [setting TOP_ROUTE_PASSES 64]
 check_antennas -report_file $build_dir/route_antennas.txt
 write_db $build_dir/route.odb
 
