@@ -2,8 +2,10 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing.tcl
 source $flow_dir/lib/reports.tcl
 
+# A pass whose route still has violations skips the ECO, whose reroute would run the router's passes again
+# (TOP_FINAL_FROM=route).
 set ::clock_tree_built 1
-open_stage eco
+open_stage [setting TOP_FINAL_FROM eco]
 
 # Fill without decaps, which can break spacing to the routed wires. Every threshold flavour is offered so
 # that each gap takes the implant of its neighbours.
