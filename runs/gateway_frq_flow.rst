@@ -176,3 +176,19 @@ In top-groute-3 the delay buffers at the register root and at the aclk root went
 The clock tree meets neither flat limit on routed wires. On the tree stage's estimated wires the flat cclk spreads over 108.3 ps with a mean of 548.5 ps; on the global route's wires every sink comes some 87 ps later (mean 635.3 ps, latest 724.0 ps) and the spread is 148.9 ps, against 590 ps and 100 ps. The trunk to the partition pins grows from 300 to 402 ps, and the partitions' own trees add 229 to 304 ps in their views, so the partitions' flops are the late end of the flat tree.
 
 The top's scan chains were stitched on top-place-5 (19 chains: 8 of 9,273 cclk registers through a partition each, 8 of 2,438 through each partition's rxclk registers, 2 of 7,437 top cclk registers and 1 of 98 aclk registers). ``make scan-shift-top`` shifts 256 bits through every chain of the stitched top netlist with the partition's stitched netlist in each copy, at 100 MHz in Verilator, and passed: 108,660 registers on the chains, all of those in the netlist.
+
+Detailed route (runs top-route-2, top-route-3)
+----------------------------------------------
+
+The first detailed route on top-groute-4 (top-route-2, 8 threads, uncapped) left 72,923 violations after its first pass (49 minutes, 29.8 GB) and 58,535 at 40% of its second, when it was stopped, since at that rate it would not have ended within the working day. It was started again with 12 threads and the passes capped at three (top-route-3, ``TOP_ROUTE_PASSES=3``, run with the stage's environment by hand, since the partition's views had changed under the earlier stages), with the violations written after every pass. The first pass ended at the same 72,923, and the second at 28,542.
+
+::
+
+    violations after the second pass (route_drc.rpt-1.rpt, 25,710 listed)
+    region                                       count
+    x 180 to 420 um, y 110 to 160 um             21,726
+    rest of the die                               3,984
+
+    in that region, by layer: M2 6,780, M4 6,301, M3 5,464, M5 982, V3 758, V4 537, M6 443
+
+Five sixths of the violations lie in a band 50 um high directly below the south edges of the middle partitions (``u_port2`` to ``u_port5``, whose edges are at y = 152 um), over the densest part of the hub's logic. Each partition has about 600 core pins on M3 and M5 along its 69 um south edge, and the floorplan keeps standard cells only 1 um away from a partition, so every one of those wires has to escape through rows that are already full of the port stages' cells and their pins, on the same layers. The global route counts the band's capacity in whole gcells and leaves M4 to M7 unadjusted, so it showed no overflow there. The next pass needs a wider keep-out below the partitions' pin edges (about 5 um, so that the pins fan out before the rows begin), a lower placement density or a global-route adjustment on M2 to M5 in that band only, and a global route judged on that band before the detailed router is started.
