@@ -191,4 +191,4 @@ The first detailed route on top-groute-4 (top-route-2, 8 threads, uncapped) left
 
     in that region, by layer: M2 6,780, M4 6,301, M3 5,464, M5 982, V3 758, V4 537, M6 443
 
-Five sixths of the violations lie in a band 50 um high directly below the south edges of the middle partitions (``u_port2`` to ``u_port5``, whose edges are at y = 159.6 um), in the upper part of the 60 um corridor, over the densest part of the hub's logic. Each partition has about 600 core pins on M3 and M5 along its 69 um south edge, and the floorplan keeps rows only 2 um away from a partition (the macros' keep-out), so every one of those wires has to escape through rows that are already full of the port stages' cells and their pins, on the same layers. The global route counts the band's capacity in whole gcells and leaves M4 to M7 unadjusted, so it showed no overflow there. The next pass needs a wider keep-out below the partitions' pin edges (about 5 um, so that the pins fan out before the rows begin), a lower placement density or a global-route adjustment on M2 to M5 in that band only, and a global route judged on that band before the detailed router is started.
+Five sixths of the violations lie in a band 50 um high directly below the south edges of the middle partitions (``u_port2`` to ``u_port5``, whose edges are at y = 159.6 um), in the upper part of the 60 um corridor, over the densest part of the hub's logic. Each partition has 746 core pins (424 on M3, 322 on M5) along its 69 um south edge, and the floorplan keeps rows only 2 um away from a partition (the macros' keep-out), so every one of those wires has to escape through rows that are already full of the port stages' cells and their pins, on the same layers. The global route counts the band's capacity in whole gcells and leaves M4 to M7 unadjusted, so it showed no overflow there. The next pass needs a wider keep-out below the partitions' pin edges (about 5 um, so that the pins fan out before the rows begin), a lower placement density or a global-route adjustment on M2 to M5 in that band only, and a global route judged on that band before the detailed router is started.
