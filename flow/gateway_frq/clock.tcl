@@ -91,7 +91,7 @@ proc trunk_connect {net input x y x0 y0 name} {
   if {abs($x - $x0) + abs($y - $y0) > 100 * $dbu} {
     set repeater [trunk_buffer ${name}_repeat [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}]]
     [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_repeat]
+    set net [odb::dbNet_create $block ${name}_repeat_net]
     [$repeater findITerm Y] connect $net
   }
   $input connect $net
@@ -108,7 +108,7 @@ proc trunk {pins name} {
   set children [list [trunk [lrange $pins 0 [expr {$half - 1}]] ${name}0] [trunk [lrange $pins $half end] ${name}1]]
   set x [expr {([lindex $children 0 1] + [lindex $children 1 1]) / 2}]
   set inst [trunk_buffer cclk_trunk_$name $x $trunk_y]
-  set net [odb::dbNet_create $block cclk_trunk_$name]
+  set net [odb::dbNet_create $block cclk_trunk_${name}_net]
   [$inst findITerm Y] connect $net
   set index 0
   foreach child $children {
@@ -140,7 +140,7 @@ proc delay_pins {pins count} {
   set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell [kit_cell BUFx4] -load_pins $pins -location $location \
-      -buffer_name clock_delay -net_name clock_delay
+      -buffer_name clock_delay -net_name clock_delay_net
   }
 }
 
@@ -440,7 +440,7 @@ foreach {pins location feed} $sram_groups {
 estimate_parasitics -placement
 foreach {pins location feed} $sram_groups {
   insert_buffer -buffer_cell [kit_cell BUFx12] -load_pins $pins -location $location -buffer_name sram_clock \
-    -net_name sram_clock
+    -net_name sram_clock_net
 }
 detailed_placement
 estimate_parasitics -placement

@@ -7,6 +7,22 @@ source $flow_dir/lib/reports.tcl
 set ::clock_tree_built 1
 open_stage [setting TOP_FINAL_FROM eco]
 
+# nets named like an instance
+# Databases built before the clock and route stages named their nets apart have buffers and nets of one name,
+# which a netlist reader refuses, so such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {![$net rename ${name}_net]} {
+      error "net $name can't be renamed"
+    }
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Fill without decaps, which can break spacing to the routed wires. Every threshold flavour is offered so
 # that each gap takes the implant of its neighbours.
 set fillers {}

@@ -41,7 +41,7 @@ foreach iterm [[[$block findBTerm cclk] getNet] getITerms] {
   set location [lmap value [[$iterm getInst] getLocation] {expr {$value / double($dbu)}}]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell [kit_cell BUFx4] -load_pins [iterm_pin $iterm] -location $location \
-      -buffer_name cclk_register_delay -net_name cclk_register_delay
+      -buffer_name cclk_register_delay -net_name cclk_register_delay_net
   }
 }
 puts [format "registers at %.1f ps and partition flops at %.1f ps: %d delay buffers at the register root" \
@@ -56,7 +56,7 @@ foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
   set location [lmap value [[$iterm getInst] getLocation] {expr {$value / double($dbu)}}]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell [kit_cell BUFx4] -load_pins [iterm_pin $iterm] -location $location \
-      -buffer_name aclk_delay -net_name aclk_delay
+      -buffer_name aclk_delay -net_name aclk_delay_net
   }
 }
 puts [format "aclk registers at %.1f ps against %.1f ps: %d delay buffers at their root" $aclk_mean \
