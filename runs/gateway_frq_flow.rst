@@ -180,7 +180,7 @@ The top's scan chains were stitched on top-place-5 (19 chains: 8 of 9,273 cclk r
 Detailed route (runs top-route-2, top-route-3)
 ----------------------------------------------
 
-The first detailed route on top-groute-4 (top-route-2, 8 threads, uncapped) left 72,923 violations after its first pass (49 minutes, 29.8 GB) and 58,535 at 40% of its second, when it was stopped, since at that rate it would not have ended within the working day. It was started again with 12 threads and the router's last pass numbered 3 (top-route-3, ``TOP_ROUTE_PASSES=3``, run with the stage's environment by hand, since the partition's views had changed under the earlier stages), with the violations written after every pass. Its four passes ended at 72,923 (the same as before), 28,542, 29,112 and 8,710 violations, in 97 minutes and at most 32 GB.
+The first detailed route on top-groute-4 (top-route-2, 8 threads, uncapped) left 72,923 violations after its first pass (49 minutes, 29.8 GB) and 58,535 at 40% of its second, when it was stopped, since at that rate it would not have ended within the working day. It was started again with 12 threads and the router's last pass numbered 3 (top-route-3, ``TOP_ROUTE_PASSES=3``, run with the stage's environment by hand, since the partition's views had changed under the earlier stages), with the violations written after every pass. Its four passes ended at 72,923 (the same as before), 28,542, 29,112 and 8,710 violations, in 97 minutes with a peak of 36.4 GB.
 
 ::
 
