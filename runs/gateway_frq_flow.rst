@@ -192,3 +192,27 @@ The first detailed route on top-groute-4 (top-route-2, 8 threads, uncapped) left
     in that region, by layer: M2 6,780, M4 6,301, M3 5,464, M5 982, V3 758, V4 537, M6 443
 
 Five sixths of the violations lie in a band 50 um high directly below the south edges of the middle partitions (``u_port2`` to ``u_port5``, whose edges are at y = 159.6 um), in the upper part of the 60 um corridor, over the densest part of the hub's logic. Each partition has 746 core pins (424 on M3, 322 on M5) along its 69 um south edge, and the floorplan keeps rows only 2 um away from a partition (the macros' keep-out), so every one of those wires has to escape through rows that are already full of the port stages' cells and their pins, on the same layers. The global route counts the band's capacity in whole gcells and leaves M4 to M7 unadjusted, so it showed no overflow there. The next pass needs a wider keep-out below the partitions' pin edges (about 5 um, so that the pins fan out before the rows begin), a lower placement density or a global-route adjustment on M2 to M5 in that band only, and a global route judged on that band before the detailed router is started.
+
+After the fourth pass, 8,543 of the 8,710 violations lie in that band, and 167 elsewhere on the die, so the rest of the top routes clean with this floorplan.
+
+First final layout (run top-final-1)
+------------------------------------
+
+The final stage was run from the routed database of top-route-3, without the ECO (``TOP_FINAL_FROM=route``), since the ECO's reroute would have run the router's passes over the whole top again on a route that still has violations. The route's own extraction could not be read for the clock nets, because the clock and global route stages had given the trunk, delay and SRAM clock buffers the names of their nets; the final stage renames such nets (422 of them), and the two stages now name them apart. The final database, netlist, extraction and GDS were written with the stage's commands by hand, as for the route, and the GDS has the partition's final GDS of port-eco-4 merged into each of the eight copies.
+
+::
+
+    stage    corner    setup_wns    setup_tns   hold_wns     hold_tns
+    final    slow         -102.8      -3775.9       -1.7         -2.8
+    final    fast          204.7          0.0      -56.5      -3555.4
+
+    corner group         sinks   mean_ps    min_ps    max_ps  skew_ps
+    slow   registers     14885     609.4     549.5     679.8    130.3
+    slow   srams            19     642.5     620.7     665.8     45.2
+    slow   ports             8     429.1     410.3     456.5     46.2
+    slow   port flops        8     695.6     639.6     760.2    120.6
+    slow   cclk flat     14920     609.5     549.5     760.2    210.8
+
+The worst setup paths end on the order unit's candidate clock gates (-102.8 ps from ``check_stream[1]_reg``, 16 cells) and on the port stage registers behind ``u_port6`` (-88.9 ps from ``u_port6/wd_data[75]`` through 3 cells), whose partition flops are clocked 86 ps after the top's registers on average. The partition pins spread over 46 ps at SS on the routed trunk, against 33 ps at global route.
+
+The project's own clock measurement on this layout (``make own-clocks-top``, flat, each partition's SPEF under its instance) passes every per-port figure in every copy at SS and FF: rxclk insertion at most 267.9 ps and skew 26.6 ps, capture and launch branches within 9.2 ps, receive spread at most 11.8 ps, and transmit changes from -57.7 to +37.8 ps of the falling txclk edge at SS. The flat cclk tree fails both of its limits: its latest sink comes at 836.0 ps and its sinks spread over 250.9 ps at SS (582.5 ps and 218.9 ps at FF), against 590 ps and 100 ps.

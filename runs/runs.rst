@@ -276,3 +276,33 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 0 (DRC and LVS pass)
      -
      - frq_port_flow
+   * - top-route-2
+     - ``gateway_frq``
+     - detailed route on top-groute-4, 8 threads, stopped in the second pass (58,535 violations at 40%)
+     -
+     -
+     -
+     -
+     - 72,923 after the first pass
+     -
+     - gateway_frq_flow
+   * - top-route-3
+     - ``gateway_frq``
+     - detailed route on top-groute-4, 12 threads, four router passes
+     -
+     -
+     -
+     -
+     - 8,710
+     -
+     - gateway_frq_flow
+   * - top-final-1
+     - ``gateway_frq``
+     - final database, netlist, extraction and GDS from top-route-3, no ECO
+     - -102.8
+     - -3,775.9
+     - -56.5 (FF)
+     -
+     - 8,710 (route)
+     - 13,251 (92,013 cells)
+     - gateway_frq_flow
