@@ -1,4 +1,4 @@
-include = "signoff/gateway_frq.limits.toml"
+include = ["signoff/gateway_frq.limits.toml", "flow/gateway_frq/power_sources.toml"]
 design = "designs/gateway_frq.json"
 patience = 4
 
