@@ -216,3 +216,42 @@ The final stage was run from the routed database of top-route-3, without the ECO
 The worst setup paths end on the order unit's candidate clock gates (-102.8 ps from ``check_stream[1]_reg``, 16 cells) and on the port stage registers behind ``u_port6`` (-88.9 ps from ``u_port6/wd_data[75]`` through 3 cells), whose partition flops are clocked 86 ps after the top's registers on average. The partition pins spread over 46 ps at SS on the routed trunk, against 33 ps at global route.
 
 The project's own clock measurement on this layout (``make own-clocks-top``, flat, each partition's SPEF under its instance) passes every per-port figure in every copy at SS and FF: rxclk insertion at most 267.9 ps and skew 26.6 ps, capture and launch branches within 9.2 ps, receive spread at most 11.8 ps, and transmit changes from -57.7 to +37.8 ps of the falling txclk edge at SS. The flat cclk tree fails both of its limits: its latest sink comes at 836.0 ps and its sinks spread over 250.9 ps at SS (582.5 ps and 218.9 ps at FF), against 590 ps and 100 ps.
+
+Flat timing and level figures on the first final layouts
+--------------------------------------------------------
+
+``make own-flat`` times the whole block flat (the top's final netlist and SPEF with each partition's final netlist and SPEF under its instance) in both modes at SS and FF, and the top on the partition views beside it. The flat run is worse than the views on cclk by up to 85 ps, because the partitions' own trees, which the views fold into their arcs, sit on top of a trunk that the route made slower than the tree stage assumed.
+
+::
+
+    mode   corner  clock   check     flat     views   worst flat endpoint
+    func   SS      cclk    setup   -187.6    -102.8   u_port7/g_queue[0].u_queue.ch1_data[2]_reg/D
+    func   SS      cclk    hold     -36.3      -1.8   fab_rq1_data[3]
+    func   SS      aclk    setup     97.2      97.2   axil_rdata[29]_reg/D
+    func   FF      cclk    hold     -62.3     -46.2   fab_rq1_data[3]
+    func   FF      aclk    hold      -5.2      -5.2   u_csr.read_addr[2]_reg/D
+    shift  SS      cclk    hold      -1.8      -1.8   fab_rq0_data[124]_reg/SI
+    shift  FF      cclk    hold     -58.6     -46.2   u_port3/u_admit.u_rq.rd_select_q[0]_reg/D
+
+    func   SS      setup TNS  -19,928.4 ps flat, -3,775.9 ps on the views
+
+Every rxclk and txclk check passes flat (the transmit outputs are timed in func only). ``make own-levels`` on both final layouts: 418,205 cells as placed (8 x 40,774 + 92,013, +101.1% from about 208,000, which fails its 10% band), SLVT 5.4% in total, the partition at 57.5% of its core when placed and 73.2% on its final layout, and 7 channels of 9.72 um between the partitions.
+
+First sign-off run of the top (run top-signoff-1)
+-------------------------------------------------
+
+``signoff run signoff/gateway_frq.toml`` on top-final-1, both modes and every corner, 10 cores. The results below are those that the run had printed when this record was written; every failing item is in ``signoff/pending``.
+
+::
+
+    PASS  lock, design, bench (24 items), equiv (final netlist against the synthesized one),
+          coverage, gatesim (24 items), mutants, placement
+    OPEN  size         65,839 cells of the top's own logic against at most 48,000 (pending)
+    FAIL  structure    75 constant outputs and 79 unread inputs not listed under [[allow]]
+    FAIL  crossings    10 unlisted crossings, all of them resets into synchronizers
+    FAIL  rtl          2,380 of 14,786 registers' next states not proved against the RTL
+    FAIL  lvs          372 shorts, VDD to VSS among them
+    FAIL  grid         fed/VDD, fed/VSS: the configuration did not include the bump sites
+    FAIL  drc          13 of 16 items, in the band below the middle partitions' pin edges
+
+The structure, crossings, rtl and grid failures are in the configuration and the synthesis, and do not depend on the route. The configuration now includes the bump sites and the two core resets' crossings: a run of grid alone then passes (7 of 7), and a run of crossings alone finds only the eight link resets, whose synchronizers sit inside the partition. A run of ir with the bump sites finds VSS at 3.24% of the supply at an SRAM of channel 1's tag table, over the 3% allowed, and cannot analyse VDD, because the first of its bump sites lies on no VDD wire. The rtl check fails where synthesis merged the eight equal port reset registers and removed constant bits of the free pools' links, which leaves 322 registers of the RTL without a partner; the equivalence of the final netlist with the synthesized one and the gate-level bench both pass. LVS and DRC fail on the route's remaining violations.

@@ -306,3 +306,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 8,710 (route)
      - 13,251 (92,013 cells)
      - gateway_frq_flow
+   * - top-signoff-1
+     - ``gateway_frq``
+     - ``signoff run`` on top-final-1, both modes: FAIL (structure, crossings, rtl, lvs, grid, drc; size open)
+     -
+     -
+     -
+     -
+     - 13 of 16 DRC items fail, 372 LVS shorts
+     -
+     - gateway_frq_flow

@@ -59,3 +59,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# reset crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst.meta_reg"]
+reason = "the core reset is asynchronous and enters a two-stage synchronizer in cclk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axil_aresetn"]
+to = ["u_axil_rst.meta_reg"]
+reason = "the AXI4-Lite reset is asynchronous and enters a two-stage synchronizer in aclk"

@@ -4,35 +4,37 @@ Gateway-FRQ is the CXL fabric requester of a memory-pooling switch. It takes CXL
 
 <img src="runs/frq_port_final.png" alt="frq_port routed" height="320">
 
-The picture is the routed `frq_port` (69.3 x 153.6 um), with its link pins on the north edge and its core pins on the south edge.
+<img src="runs/gateway_frq_final.png" alt="gateway_frq routed" height="320">
+
+The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with its link pins on the north edge and its core pins on the south edge, and the first routed `gateway_frq` (630.5 x 315.1 um, run top-final-1), with the eight partitions in a row along the north edge, the SRAMs and the hub in the south band and the fabric pins on the west and east edges.
 
 ## Status
 
-Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is frozen. The partition `frq_port` is routed, closed by its ECO stage and signed off: `signoff run` gave SIGNOFF PASS frq_port in both modes and every corner on its final layout (run port-signoff-2 on port-eco-4, commit b1469fb, recorded in `runs/signoff.csv`). The top `gateway_frq` has been placed, stitched, clock-tree synthesized and globally routed on the partition's final views (run top-groute-4: no overflow, setup -37.3 ps at SS, hold -1.6 ps at FF), and its scan shift simulation passes through all 19 chains. Its detailed route is the open step: the first pass over the whole top left 72,923 violations and fell by a fifth in the second (top-route-2, stopped). The top has no final database, GDS or `signoff run` yet, and flat timing has not run. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green. Only the partition is signed off.
+Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is frozen. The partition `frq_port` is routed, closed by its ECO stage and signed off: `signoff run` gave SIGNOFF PASS frq_port in both modes and every corner on its final layout (run port-signoff-2 on port-eco-4, commit b1469fb, recorded in `runs/signoff.csv`). The top `gateway_frq` has its first routed database and GDS, with the eight partitions merged (runs top-route-3 and top-final-1), but it is not closed: the router was stopped after four passes with 8,710 violations, nearly all in a band below the middle partitions' pin edges, the ECO was not run, and timing misses by -102.8 ps (setup, SS) and -56.5 ps (hold, FF) on the partition views. Its first `signoff run` failed, and every failing item is in `signoff/pending` (top-signoff-1). Flat timing, the flat clock figures and the level figures have run on both final layouts. The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green. Only the partition is signed off.
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
-The figures below come from the runs named in `runs/runs.rst`: those named port-route-1 and top-place-3 from commit ee58430's RTL, the others from the frozen RTL (8a9fcb5), with the flow scripts of commit 3f4d0a8 for the runs named *t and of commit 298ba25 for port-eco-4, port-signoff-2 and the top's runs on the final views.
+The figures below come from the runs named in `runs/runs.rst`: those named port-route-1 and top-place-3 from commit ee58430's RTL, the others from the frozen RTL (8a9fcb5), with the flow scripts of commit 3f4d0a8 for the runs named *t, of commit e2555d0 for port-eco-4, port-signoff-2 and the top's runs on the final views through global route, with the route stage of commit 982c22d for top-route-3 and the final stage of commit 03ff864 for top-final-1, on which the top's sign-off run and the own measurements were made.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock, top | 1.0 GHz, within about -50 ps at placement | -29.7 ps WNS at SS, ideal clocks (top-place-5); -37.3 ps WNS, -134.8 ps TNS at SS and hold -1.6 ps at FF after the tree and global route on the partition's final views (top-groute-4) | top-place-5, top-groute-4 | closed at placement; detailed route, GDS and sign-off open |
+| Clock, top | 1.0 GHz, within about -50 ps at placement | -29.7 ps WNS at SS, ideal clocks (top-place-5); -37.3 ps at SS and hold -1.6 ps at FF at global route (top-groute-4); on the first final layout, without ECO, -102.8 ps setup at SS and -56.5 ps hold at FF on the partition views, -187.6 ps and -62.3 ps flat | top-place-5, top-groute-4, top-final-1, own-flat | closed at placement; open on the final layout |
 | Clock, partition | 1.0 GHz | sign-off: setup +2.26 ps, hold +4.33 ps over both modes and every corner, 46,671 endpoints | port-signoff-2 | closed, SIGNOFF PASS |
-| Cells as placed | about 208,000 | 292,547 synthesized (8 x 27,578 + 71,923); 8 x 40,774 in the final partition and 92,013 at the top's global route, 418,205 in all | synth-d4, port-eco-4, top-groute-4 | open: twice the estimate, see runs/sizing.rst |
+| Cells as placed | about 208,000 | 292,547 synthesized (8 x 27,578 + 71,923); 418,205 on the final layouts (8 x 40,774 + 92,013) | synth-d4, own-levels on port-eco-4 and top-final-1 | open: twice the estimate, see runs/sizing.rst |
 | `STREAM_QDEPTH` | 4 to 12, nearest 208,000 | 4 | synth-d4 | closed |
 | Response beats per 1,000 cycles | at least 1,900 | 1,998 | bench test=workload | closed on the bench |
 | Request beats per 1,000 cycles | at least 1,900 | 2,000 | bench test=workload | closed on the bench |
 | Header latency | at most 7 cycles from the FIFO read | 6 cycles; 9 of the 11 allowed from the pins | bench test=latency | closed on the bench |
 | Freed tag reused | next cycle | 5 cycles pin to pin | bench test=tags | closed on the bench |
-| rxclk insertion and skew | 350 ps, 80 ps | 266.9 ps, 26.6 ps at SS; 151.8 ps, 14.3 ps at FF | own-clocks-port on port-eco-4 | closed at the partition |
-| Capture and launch branches | each within 30 ps | 3.5 ps and 9.2 ps at SS, 3.9 ps and 7.4 ps at FF | own-clocks-port on port-eco-4 | closed at the partition |
-| Receive data-minus-clock spread | 70 ps | 11.7 ps at SS, 6.3 ps at FF | own-clocks-port on port-eco-4 | closed at the partition; flat figure open |
-| Transmit skew | within 80 ps of the falling txclk edge at SS and FF | -57.7 to +37.7 ps at SS, -30.2 to +19.2 ps at FF | own-clocks-port on port-eco-4 | closed at the partition; flat figure open |
-| cclk insertion and skew, flat | 590 ps, 100 ps | at the top's global route, partitions counted at their pins plus their views' insertion: mean 635.3 ps, latest 724.0 ps, spread 148.9 ps at SS | top-groute-4 | open: over both limits; flat measurement needs the routed top |
-| SLVT share | at most 25% | 5.4% of `frq_port`'s cells (port-eco-4), 5.2% of the top's cells at global route (top-groute-4) | final report, top-groute-4 | open: total on final layouts not measured |
-| Partition utilization | 58% at the floorplan | 57.9% placed, 73.6% with taps on the final layout | check-floorplan, port-eco-4 | open: hold and slew repair took it above the floorplan's figure |
-| Channels | at most 10 um | 9.72 um | own-levels | closed |
-| Static IR | 3% per rail over both levels | not run |  | open |
+| rxclk insertion and skew | 350 ps, 80 ps | 267.9 ps, 26.6 ps at SS; 152.2 ps, 14.3 ps at FF, flat in every copy | own-clocks-top on top-final-1 | closed |
+| Capture and launch branches | each within 30 ps | 3.5 ps and 9.2 ps at SS, 3.9 ps and 7.4 ps at FF, flat in every copy | own-clocks-top on top-final-1 | closed |
+| Receive data-minus-clock spread | 70 ps | 11.8 ps at SS, 6.4 ps at FF, flat in every copy | own-clocks-top on top-final-1 | closed on the first final layout |
+| Transmit skew | within 80 ps of the falling txclk edge at SS and FF | -57.7 to +37.8 ps at SS, -30.2 to +19.3 ps at FF, flat in every copy | own-clocks-top on top-final-1 | closed on the first final layout |
+| cclk insertion and skew, flat | 590 ps, 100 ps | latest sink 836.0 ps, spread 250.9 ps at SS; 582.5 ps and 218.9 ps at FF | own-clocks-top on top-final-1 | open: over both limits |
+| SLVT share | at most 25% | 5.4% of the partition, 5.2% of the top, 5.4% in total (22,445 of 418,205 cells) | own-levels on port-eco-4 and top-final-1 | closed |
+| Partition utilization | 58% at the floorplan | 57.5% placed, 73.2% of the core on the final layout (no fill or taps) | own-levels on port-eco-4 | open: hold and slew repair took it above the floorplan's figure |
+| Channels | at most 10 um | 9.72 um (7 channels) | own-levels on top-final-1 | closed |
+| Static IR | 3% per rail over both levels | partition 0.33% on VDD and 0.35% on VSS; top VSS 3.24%, VDD not analysed (a bump site off its straps) | port-signoff-2, top grid-and-ir run | open |
 | Bench on the RTL | every run passes | 12 passed, 0 failed | make sim | closed |
 | Coverage | 90% of lines and branches | top 99.7% and 98.9%, partition 100% and 98.7% | `make check-coverage` on 8a9fcb5 | closed, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 and 19, partition 27 and 18 | `make check-mutants` on fc26452 | closed |
@@ -44,8 +46,8 @@ Closed: the interface and specification, the design review with its later rounds
 Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`). Neither is padded nor cut.
-- Top level. Detailed routing, final database and GDS of `gateway_frq`, flat timing across the hierarchy (the scripts exist and need the routed top), the flat cclk tree (over both limits at global route) and the top's IR drop. The router's first pass over the whole top left 72,923 violations (top-route-2), which is why the route stage can cap its passes and the final stage can skip the ECO for a first pass.
-- Sign-off. The top has had no `signoff run`. The partition's run passed with these notes: LVS traces metal and vias to the cells' pins (the kit has no LVS deck), equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.
+- Top level. The first routed database and GDS of `gateway_frq` are not closed. The router was stopped after four passes with 8,710 violations, 8,543 of them in a band below the south edges of the middle partitions, where each partition's 746 core pins must escape through rows only 2 um away (runs/gateway_frq_flow.rst, top-route-3). The next pass needs a wider keep-out below the partitions' pin edges and a global route judged on that band, then the ECO stage. Timing misses on the final layout in both modes, flat and on the views, and the flat cclk tree misses its insertion and skew limits, since the routed trunk reaches the partition pins late and the partitions' own trees come on top.
+- Sign-off. The top's first `signoff run` (top-signoff-1) failed; its failing items, with figures, are in `signoff/pending`. The partition's run passed with these notes: LVS traces metal and vias to the cells' pins (the kit has no LVS deck), equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.
 - Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port, 1,409 response beats per 1,000 cycles in the review's cycle model) is open in `doc/design_review.rst`. R3-9 is fixed in the RTL (a `TIMEOUT` at or below `RSP_BOUND` acts as `RSP_BOUND`). R3-2 is covered by the pipeline model and by the bench (test=credits).
 - Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
 
