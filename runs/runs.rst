@@ -308,10 +308,10 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-signoff-1
      - ``gateway_frq``
-     - ``signoff run`` on top-final-1, both modes: FAIL (structure, crossings, rtl, lvs, grid, drc; size open)
-     -
-     -
-     -
+     - ``signoff run`` on top-final-1, both modes: FAIL (structure, crossings, rtl, lvs, grid, drc, slack, electrical; size open)
+     - -102.8
+     - -3,776
+     - -45.9 (FF)
      -
      - 13 of 16 DRC items fail, 372 LVS shorts
      -
