@@ -257,4 +257,4 @@ First sign-off run of the top (run top-signoff-1)
     FAIL  slack        setup -102.8 ps at SS (192 endpoints), hold -45.9 ps at FF (289 endpoints)
     FAIL  electrical   821 pins over the slew limit at SS (worst 2.79 ns), 10 over their capacitance
 
-The structure, crossings, rtl and grid failures are in the configuration and the synthesis, and do not depend on the route. The configuration now includes the bump sites and the two core resets' crossings: a run of grid alone then passes (7 of 7), and a run of crossings alone finds only the eight link resets, whose synchronizers sit inside the partition. A run of ir with the bump sites finds VSS at 3.24% of the supply at an SRAM of channel 1's tag table, over the 3% allowed, and cannot analyse VDD, because the first of its bump sites lies on no VDD wire. The rtl check fails where synthesis merged the eight equal port reset registers and removed constant bits of the free pools' links, which leaves 322 registers of the RTL without a partner; the equivalence of the final netlist with the synthesized one and the gate-level bench both pass. LVS and DRC fail on the route's remaining violations.
+When this record was written, after 105 minutes, the run was still in its timing audit of shift mode, and routing, power, ir, clocks, sdc, constrained, exceptions, levels and record had not reported; they are open, not passed. The structure, crossings, rtl and grid failures are in the configuration and the synthesis, and do not depend on the route. The configuration now includes the bump sites and the two core resets' crossings: a run of grid alone then passes (7 of 7), and a run of crossings alone finds only the eight link resets, whose synchronizers sit inside the partition. A run of ir with the bump sites finds VSS at 3.24% of the supply at an SRAM of channel 1's tag table, over the 3% allowed, and cannot analyse VDD, because the first of its bump sites lies on no VDD wire. The rtl check fails where synthesis merged the eight equal port reset registers and removed constant bits of the free pools' links, which leaves 322 registers of the RTL without a partner; the equivalence of the final netlist with the synthesized one and the gate-level bench both pass. LVS and DRC fail on the route's remaining violations.
