@@ -10,7 +10,7 @@ The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with i
 
 ## Status
 
-Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is frozen. The partition `frq_port` is routed, closed by its ECO stage and signed off: `signoff run` gave SIGNOFF PASS frq_port in both modes and every corner on its final layout (run port-signoff-2 on port-eco-4, commit b1469fb, recorded in `runs/signoff.csv`). The top `gateway_frq` has its first routed database and GDS, with the eight partitions merged (runs top-route-3 and top-final-1), but it is not closed: the router was stopped after four passes with 8,710 violations, nearly all in a band below the middle partitions' pin edges, the ECO was not run, and timing misses by -102.8 ps (setup, SS) and -56.5 ps (hold, FF) on the partition views. Its first `signoff run` failed, and every failing item that it had reported is in `signoff/pending` (top-signoff-1); its routing, power, ir, clocks, sdc, constrained, exceptions and levels checks had not reported when these records were written and count as open. Flat timing, the flat clock figures and the level figures have run on both final layouts. The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green. Only the partition is signed off.
+Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is frozen. The partition `frq_port` is routed, closed by its ECO stage and signed off: `signoff run` gave SIGNOFF PASS frq_port in both modes and every corner on its final layout (run port-signoff-2 on port-eco-4, commit b1469fb, recorded in `runs/signoff.csv`). The top `gateway_frq` has its first routed database and GDS, with the eight partitions merged (runs top-route-3 and top-final-1), but it is not closed: the router was stopped after four passes with 8,710 violations, nearly all in a band below the middle partitions' pin edges, the ECO was not run, and timing misses by -102.8 ps (setup, SS) and -56.5 ps (hold, FF) on the partition views. Its first `signoff run` failed, and every failing item that it had reported is in `signoff/pending` (top-signoff-1); its routing, power, ir, clocks, sdc, constrained, exceptions and levels checks had not reported when these records were written and count as open. Flat timing, the flat clock figures and the level figures have run on both final layouts. The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run was on commit d77b79d; later commits change records, the pending list and the top's crossing entries only). Only the partition is signed off.
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
