@@ -87,11 +87,23 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 top-route: $(TOP_DIR)/route.odb
 
 # ECO on the routed database: repairs judged on its own extraction, rerouted and extracted again
+# The repairs and the incremental global route (eco.tcl) write eco_groute.odb; the detailed route
+# (eco_route.tcl) starts from it in a session of its own, and again, up to four times, while it exits with 3
+# after listing pins without an access point.
 $(TOP_DIR)/eco.inputs: flow-stamp-force | $(TOP_DIR)/route.odb
-	$(call content_stamp,$(TOP_DIR)/route.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/eco.tcl,)
+	$(call content_stamp,$(TOP_DIR)/route.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/eco.tcl flow/gateway_frq/eco_lib.tcl \
+	  flow/gateway_frq/eco_route.tcl,)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
+	rm -f $(TOP_DIR)/eco_access.txt $(TOP_DIR)/eco_groute.odb
 	$(call top_stage,eco,,$(TOP_ROUTE_THREADS))
+	for attempt in 1 2 3 4; do \
+	  $(TOP_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/gateway_frq/eco_route.tcl \
+	    > $(TOP_DIR)/eco_route.log 2>&1; status=$$?; \
+	  cp $(TOP_DIR)/eco_route.log $(TOP_DIR)/eco_route_$$attempt.log; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then rm -f $@; tail -20 $(TOP_DIR)/eco_route.log; exit 1; fi
 	cat $(TOP_DIR)/eco.rpt
 
 top-eco: $(TOP_DIR)/eco.odb

@@ -586,3 +586,33 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 8 DRC markers, 8 LVS shorts
      -
      - gateway_frq_flow
+   * - top-eco-5
+     - ``gateway_frq``
+     - ECO on top-route-5 with hold cells in front of the endpoints that repair left (45 cells, none left short) and the router started again in the same session after DRT-1231: stopped on further scan-enable pins, 20,135 violations at 30% of the third attempt's first pass; stopped for memory
+     - -44.3
+     -
+     - -44.9 (FF, before the hold cells)
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - top-eco-6
+     - ``gateway_frq``
+     - ECO on top-route-5, the router in sessions of its own from the same database, the named pins' nets unrouted: four attempts named six SE pins of SDFHx1 flops in turn; the fourth passed its first pass's pin access but reached 42,338 violations at 80% of that pass and was stopped
+     - -44.3
+     -
+     -
+     -
+     - 42,338 (first pass, 80%)
+     -
+     - gateway_frq_flow
+   * - top-groute-9
+     - ``gateway_frq``
+     - global route stage of commit 5d6def7 (fourth pass) from top-clock-5: first route without overflow, repair to -97.7 ps on 2 endpoints and 2,012 hold buffers; the incremental route after repair left an overflow of 1 on M2 beside the partition trunk and stopped the stage (GRT-0116)
+     - -97.7
+     -
+     -
+     - 1 (M2)
+     -
+     -
+     - gateway_frq_flow

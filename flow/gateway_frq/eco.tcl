@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing.tcl
 source $flow_dir/lib/reports.tcl
+source [file dirname [info script]]/eco_lib.tcl
 
 read_db $build_dir/route.odb
 read_timing
@@ -10,16 +11,7 @@ set_dont_use [get_lib_cells $kit_dont_use]
 unset_dont_use [get_lib_cells HB*]
 
 # routed wires
-# The extraction is read before the constraints, so that the port budgets count from the mean of the routed
-# tree, and again after them, since the constraints' output loads are timed wrongly until it is.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
-set ::clock_tree_built 1
-read_constraints
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
+read_extraction_and_constraints $build_dir/route.spef
 report_slack_figures $build_dir/eco_slack_before.txt {slow fast}
 report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electrical_before.txt
 
@@ -101,6 +93,41 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
+# Endpoints that repair_timing leaves short of hold at FF (RSZ-0064: u_port4/rs0_data[235] at -44.9 ps in
+# top-eco-4) get hold cells in front of the endpoint, one at a time, while the endpoint's setup slack at SS
+# covers the shortfall with 20 ps to spare; at most six an endpoint. An endpoint without that setup slack is
+# left, and stays in the reports.
+proc mend_hold {scene cell} {
+  set mended 0
+  set left 0
+  # paths are read to names first: a path found before an insertion is not valid after it
+  set names [lmap path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 500 \
+      -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
+  foreach name [lsort -unique $names] {
+    set pin [get_pins $name]
+    for {set count 0} {$count < 6} {incr count} {
+      set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0] slack]
+      if {$hold >= 0} {
+        break
+      }
+      set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+      if {$setup < -$hold + 20} {
+        puts [format "eco: hold at %s left at %.1f ps, setup slack %.1f ps" $name $hold $setup]
+        incr left
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend_net \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      incr mended
+    }
+  }
+  puts "eco: $mended hold cells put in front of endpoints that repair_timing left, $left endpoints left"
+}
+mend_hold fast HB4xp67_ASAP7_75t_R
+
 # The passthrough flops keep the cells and places that the floorplan gave them in their fence, each in the row
 # of its pins; a resized one is given its cell back here. (Marking them dont_touch stops repair_design when it
 # buffers a net that one of them loads, RSZ-3006.)
@@ -139,12 +166,6 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-# In three runs of this stage on top-route-5 the router found no access point on the scan-enable pins of
-# pt_out[276]_reg and pt_out[508]_reg (DRT-1231) in its first pass and stopped: as it was, with the passthrough
-# flops' cells given back, and with the swapped cells held in place and a free site kept beside every new cell
-# while it was placed, so that no new or changed cell abutted a passthrough flop (reported below). The router
-# stops the same way when it is run again on top-route-5's database with nothing changed, so the cause lies in
-# its pin access on a routed database, not in this stage's changes; this is open.
 detailed_placement
 foreach inst $kept {
   $inst setPlacementStatus PLACED
@@ -186,27 +207,6 @@ foreach net $nets {
 puts [format "eco: %d cells new or changed, %d nets rerouted" [llength $changed] [llength $nets]]
 global_route -end_incremental -verbose
 
-# The passes are capped: violations that the routing stage left where it stalled (top-route-4 held 154 for
-# its last passes) are not cleared by more passes here, and each pass over them costs minutes.
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter [setting TOP_ECO_PASSES 8]
-check_antennas -report_file $build_dir/eco_antennas.txt
-write_db $build_dir/eco.odb
-
-# timing on the new extraction
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
-report_slack_figures $build_dir/eco_slack.txt {slow fast}
-report_clock_figures $build_dir/eco_clock.txt {slow fast}
-report_worst_paths 50 $build_dir/eco_worst_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_electrical.txt
-
-set report [open $build_dir/eco.rpt w]
-foreach file {eco_slack_before eco_slack eco_clock} {
-  set handle [open $build_dir/$file.txt]
-  puts $report "$file\n[read $handle]"
-  close $handle
-}
-close $report
+# The detailed router runs in a process of its own (eco_route.tcl) on this database, so that it can be run
+# again from the same start.
+write_db $build_dir/eco_groute.odb

@@ -156,7 +156,10 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $build_dir/global_congestion_repair.rpt
+# An incremental route may leave a little overflow where repair put cells (one M2 gcell beside the partition
+# trunk in top-groute-9 stopped the stage here); it is allowed in the two incremental routes, and a full
+# route below clears it or stops the stage.
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build_dir/global_congestion_repair.rpt
 
 # second balance on the rerouted trunk
 # The incremental route reroutes the trunk's nets around the repaired cells, and in top-groute-6 the
@@ -170,7 +173,30 @@ balance_register_root
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $build_dir/global_congestion_balance.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build_dir/global_congestion_balance.rpt
+
+# The router gives its overflow only in its log: the last congestion table's total row is read from this
+# stage's log, and with any overflow the whole design is routed again, as at the start of the stage, which
+# stops the stage if the overflow stays.
+proc last_overflow {} {
+  global build_dir
+  set log_file [setting TOP_GROUTE_LOG $build_dir/global_route.log]
+  if {![file exists $log_file]} {
+    error "no log $log_file to read the global route's overflow from"
+  }
+  set handle [open $log_file]
+  set rows [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} [read $handle]]
+  close $handle
+  if {![llength $rows]} {
+    error "no congestion table in $log_file"
+  }
+  return [lindex $rows end]
+}
+set overflow [last_overflow]
+puts "overflow after the incremental routes: $overflow"
+if {$overflow > 0} {
+  global_route -verbose -congestion_report_file $build_dir/global_congestion_final.rpt
+}
 check_placement -verbose
 global_connect
 
