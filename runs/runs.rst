@@ -616,3 +616,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - top-signoff-2b
+     - ``gateway_frq``
+     - ``signoff run --only routing,placement,macros,antenna,levels,size`` on top-final-2r: placement, macros and levels pass, antenna not applicable; routing (no open, 59 violations at the regfile corner, 15 shorts) and size (66,052 cells against 48,000) fail
+     -
+     -
+     -
+     -
+     - 59 (routing check)
+     -
+     - gateway_frq_flow
