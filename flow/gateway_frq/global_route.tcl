@@ -151,33 +151,8 @@ proc balance_register_root {} {
 }
 balance_register_root
 
-# repair on the global route's wires
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-detailed_placement
-# An incremental route may leave a little overflow where repair put cells (one M2 gcell beside the partition
-# trunk in top-groute-9 stopped the stage here); it is allowed in the two incremental routes, and a full
-# route below clears it or stops the stage.
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build_dir/global_congestion_repair.rpt
-
-# second balance on the rerouted trunk
-# The incremental route reroutes the trunk's nets around the repaired cells, and in top-groute-6 the
-# partition pins came 53 ps later than when the root was balanced, so that the partitions' flops were
-# 59 ps after the registers at SS and 85 ps at FF. The registers' paths into the partitions then missed
-# hold by up to 61 ps, which hold repair left, and the partitions' outputs missed setup by up to 101 ps.
-estimate_parasitics -global_routing
-global_route -start_incremental
-detailed_placement
-balance_register_root
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build_dir/global_congestion_balance.rpt
-
 # The router gives its overflow only in its log: the last congestion table's total row is read from this
-# stage's log, and with any overflow the whole design is routed again, as at the start of the stage, which
-# stops the stage if the overflow stays.
+# stage's log.
 proc last_overflow {} {
   global build_dir
   set log_file [setting TOP_GROUTE_LOG $build_dir/global_route.log]
@@ -192,11 +167,43 @@ proc last_overflow {} {
   }
   return [lindex $rows end]
 }
-set overflow [last_overflow]
-puts "overflow after the incremental routes: $overflow"
-if {$overflow > 0} {
-  global_route -verbose -congestion_report_file $build_dir/global_congestion_final.rpt
+
+# An incremental route may leave a little overflow where repair put cells: one M2 gcell beside the partition
+# trunk stopped top-groute-9 here, and with the overflow allowed, the parasitics of the next step could not be
+# estimated (EST-0005, top-groute-10). Overflow is therefore allowed in the incremental route only to read it,
+# and any overflow is cleared at once by routing the whole top again, as at the start of the stage, which
+# stops the stage if the overflow stays.
+proc end_incremental_route {report} {
+  global build_dir
+  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build_dir/$report.rpt
+  set overflow [last_overflow]
+  puts "overflow after the incremental route: $overflow"
+  if {$overflow > 0} {
+    global_route -verbose -congestion_report_file $build_dir/${report}_full.rpt
+  }
 }
+
+# repair on the global route's wires
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+end_incremental_route global_congestion_repair
+
+# second balance on the rerouted trunk
+# The incremental route reroutes the trunk's nets around the repaired cells, and in top-groute-6 the
+# partition pins came 53 ps later than when the root was balanced, so that the partitions' flops were
+# 59 ps after the registers at SS and 85 ps at FF. The registers' paths into the partitions then missed
+# hold by up to 61 ps, which hold repair left, and the partitions' outputs missed setup by up to 101 ps.
+estimate_parasitics -global_routing
+global_route -start_incremental
+detailed_placement
+balance_register_root
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+end_incremental_route global_congestion_balance
+
 check_placement -verbose
 global_connect
 
