@@ -626,3 +626,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 59 (routing check)
      -
      - gateway_frq_flow
+   * - top-groute-10
+     - ``gateway_frq``
+     - as top-groute-9 with the incremental routes' overflow allowed: the same overflow of 1 on M2 after repair; the second balance (partition flops at 598.2 ps, registers at 575.4 ps at SS, 1 delay buffer at the register root) stopped on EST-0005, since the route with overflow left nothing to estimate from
+     - -97.7
+     -
+     -
+     - 1 (M2)
+     -
+     -
+     - gateway_frq_flow
