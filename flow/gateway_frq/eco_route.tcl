@@ -60,6 +60,20 @@ dict for {pin times} $listed {
   }
 }
 
+# With TOP_ECO_REROUTE_ALL=1 every signal and clock net loses its wires and the router routes the whole top
+# again from the global route's guides, as the route stage does, instead of rerouting the ECO's nets on the
+# routed database.
+if {[setting TOP_ECO_REROUTE_ALL 0]} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires of all $count routed signal and clock nets removed"
+}
+
 # The passes are capped: violations that the routing stage left where it stalled (top-route-4 held 154 for
 # its last passes) are not cleared by more passes here, and each pass over them costs minutes.
 if {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter [setting TOP_ECO_PASSES 8]} \
