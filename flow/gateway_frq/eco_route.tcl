@@ -62,8 +62,10 @@ dict for {pin times} $listed {
 
 # With TOP_ECO_REROUTE_ALL=1 every signal and clock net loses its wires and the router routes the whole top
 # again from the global route's guides, as the route stage does, instead of rerouting the ECO's nets on the
-# routed database.
+# routed database; it then runs as many passes as the route stage (TOP_ECO_FULL_PASSES).
+set passes [setting TOP_ECO_PASSES 8]
 if {[setting TOP_ECO_REROUTE_ALL 0]} {
+  set passes [setting TOP_ECO_FULL_PASSES 16]
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -76,7 +78,7 @@ if {[setting TOP_ECO_REROUTE_ALL 0]} {
 
 # The passes are capped: violations that the routing stage left where it stalled (top-route-4 held 154 for
 # its last passes) are not cleared by more passes here, and each pass over them costs minutes.
-if {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter [setting TOP_ECO_PASSES 8]} \
+if {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $passes} \
     message]} {
   if {![string match *DRT-1231* $message] || ![file exists $log_file]} {
     error "eco: the router stopped: $message"
