@@ -89,8 +89,11 @@ top-route: $(TOP_DIR)/route.odb
 # ECO on the routed database: repairs judged on its own extraction, rerouted and extracted again
 # The repairs and the incremental global route (eco.tcl) write eco_groute.odb; the detailed route
 # (eco_route.tcl) starts from it in a session of its own, and again while it exits with 3 after listing pins
-# without an access point: three times on the routed database, and a fourth time with the whole top routed
-# again from the ECO's guides (top-eco-6 named further pins in every attempt on the routed database).
+# without an access point: TOP_ECO_ROUTED_ATTEMPTS times on the routed database, then once with the whole top
+# routed again from the ECO's guides. On top-route-5 every attempt on the routed database named further pins
+# (top-eco-6), and the full route got past them (top-eco-7), so by default only one attempt is made on the
+# routed database.
+TOP_ECO_ROUTED_ATTEMPTS ?= 1
 $(TOP_DIR)/eco.inputs: flow-stamp-force | $(TOP_DIR)/route.odb
 	$(call content_stamp,$(TOP_DIR)/route.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/eco.tcl flow/gateway_frq/eco_lib.tcl \
 	  flow/gateway_frq/eco_route.tcl,)
@@ -98,8 +101,8 @@ $(TOP_DIR)/eco.inputs: flow-stamp-force | $(TOP_DIR)/route.odb
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 	rm -f $(TOP_DIR)/eco_access.txt $(TOP_DIR)/eco_groute.odb
 	$(call top_stage,eco,,$(TOP_ROUTE_THREADS))
-	for attempt in 1 2 3 4; do \
-	  full=$$([ $$attempt -eq 4 ] && echo 1 || echo 0); \
+	for attempt in $$(seq 1 $$(($(TOP_ECO_ROUTED_ATTEMPTS) + 1))); do \
+	  full=$$([ $$attempt -gt $(TOP_ECO_ROUTED_ATTEMPTS) ] && echo 1 || echo 0); \
 	  $(TOP_ENV) TOP_ECO_REROUTE_ALL=$$full openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/gateway_frq/eco_route.tcl \
 	    > $(TOP_DIR)/eco_route.log 2>&1; status=$$?; \
 	  cp $(TOP_DIR)/eco_route.log $(TOP_DIR)/eco_route_$$attempt.log; \
