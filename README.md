@@ -10,7 +10,7 @@ The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with i
 
 ## Status
 
-Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is frozen. The partition `frq_port` is routed, closed by its ECO stage and signed off: `signoff run` gave SIGNOFF PASS frq_port in both modes and every corner on its final layout (run port-signoff-2 on port-eco-4, commit b1469fb, recorded in `runs/signoff.csv`). The top `gateway_frq` is routed and has GDS, but it is not closed. Its third pass routed with 59 violations left, all in one spot of about 6 x 11 um at the top corner of a channel 1 regfile (top-route-5, 16 passes), and its final layout and GDS were made from that route without ECO (top-final-2r), since the ECO stage's detailed router stops with no access point on scan flops' scan-enable pins (DRT-1231) in every run on that route (top-eco-1 to top-eco-6). On that layout the sign-off command's checks were run group by group (top-signoff-2): equiv, rtl, structure, crossings, grid, power, ir, parasitics, corners, constrained, sdc and exceptions pass; LVS finds 8 shorts, all among signal nets at that corner (the first pass had 372, VDD to VSS among them); setup misses by 124.5 ps at SS (675 of 37,040 endpoints, the worst at the order unit's candidate clock gate) and hold by 44.9 ps at FF, on the registers' paths into partition inputs; 844 pins are over the slew limit at SS, the worst on `test_mode`, which the ECO stage buffers. The clock tree misses sign-off's clock checks only narrowly now (one port register 8 ps over the port skew limit, 10 clock pins over the slew limit at TT); flat timing misses by 591.3 ps at SS through one buffer over its capacitance limit, whose slow edge the partition views cannot show, since their input checks are scalars. The DRC deck finds 8 markers (4 rules), all at the same regfile corner, where the first pass had hundreds across a band; the routing check (top-signoff-2b) finds no open net and the same 59 violations at that corner, and placement, macros and levels pass. The summed IR drop now meets 3% on both rails (2.37% on VDD, 1.87% on VSS). The flat cclk tree is still late and spread (864.4 ps and 198.3 ps at SS against 590 ps and 100 ps), because the partition trunk's routed nets are detoured; the global route stage has been changed for it and for the regfile corner (trials at first global route brought the partition pins from 73 to 41.7 ps apart), but that stage has not yet run to its end with the changes: top-groute-9 and top-groute-10 stopped on an overflow of 1 on M2 in the incremental route after repair, which the stage now clears with a full route (runs/gateway_frq_flow.rst). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run was on commit c787035, in 30 minutes beside an ECO route and the global route stage; the later commits change the top's global route and ECO stages, which CI does not run, README and runs/). Only the partition is signed off.
+Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is frozen. The partition `frq_port` is routed, closed by its ECO stage and signed off: `signoff run` gave SIGNOFF PASS frq_port in both modes and every corner on its final layout (run port-signoff-2 on port-eco-4, commit b1469fb, recorded in `runs/signoff.csv`). The top `gateway_frq` is routed and has GDS, but it is not closed. Its third pass routed with 59 violations left, all in one spot of about 6 x 11 um at the top corner of a channel 1 regfile (top-route-5, 16 passes), and its final layout and GDS were made from that route without ECO (top-final-2r), since the ECO stage's detailed router stops with no access point on scan flops' scan-enable pins (DRT-1231) in every run on that route (top-eco-1 to top-eco-6). On that layout the sign-off command's checks were run group by group (top-signoff-2): equiv, rtl, structure, crossings, grid, power, ir, parasitics, corners, constrained, sdc and exceptions pass; LVS finds 8 shorts, all among signal nets at that corner (the first pass had 372, VDD to VSS among them); setup misses by 124.5 ps at SS (675 of 37,040 endpoints, the worst at the order unit's candidate clock gate) and hold by 44.9 ps at FF, on the registers' paths into partition inputs; 844 pins are over the slew limit at SS, the worst on `test_mode`, which the ECO stage buffers. The clock tree misses sign-off's clock checks only narrowly now (one port register 8 ps over the port skew limit, 10 clock pins over the slew limit at TT); flat timing misses by 591.3 ps at SS through one buffer over its capacitance limit, whose slow edge the partition views cannot show, since their input checks are scalars. The DRC deck finds 8 markers (4 rules), all at the same regfile corner, where the first pass had hundreds across a band; the routing check (top-signoff-2b) finds no open net and the same 59 violations at that corner, and placement, macros and levels pass. The summed IR drop now meets 3% on both rails (2.37% on VDD, 1.87% on VSS). The flat cclk tree is still late and spread (864.4 ps and 198.3 ps at SS against 590 ps and 100 ps), because the partition trunk's routed nets are detoured; the global route stage has been changed for it and for the regfile corner (trials at first global route brought the partition pins from 73 to 41.7 ps apart), but that stage has not yet run to its end with the changes: top-groute-9 and top-groute-10 stopped on an overflow of 1 on M2 in the incremental route after repair, which the stage now clears with a full route (runs/gateway_frq_flow.rst). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run was on commit c787035, in 30 minutes beside an ECO route and the global route stage; the later commits change the top's global route and ECO stages and the ECO's make rule, which CI does not run, README, runs/ and the pending list). Only the partition is signed off.
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
