@@ -638,11 +638,11 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-eco-7
      - ``gateway_frq``
-     - the ECO database of top-eco-6 routed again in full from its guides (16 passes, 8 threads): first pass without a DRT-1231 stop, 56,028 violations after it; not ended when recorded
+     - the ECO database of top-eco-6 routed again in full from its guides (16 passes, 8 threads): first pass without a DRT-1231 stop, 56,028 violations after it and 9,395 after the second; not ended when recorded
      -
      -
      -
      -
-     - 56,028 (first pass)
+     - 9,395 (second pass)
      -
      - gateway_frq_flow
