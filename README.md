@@ -46,7 +46,7 @@ Closed: the interface and specification, the design review with its later rounds
 Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`). Neither is padded nor cut.
-- Top level. The third pass's route (top-route-5) left 59 violations in one spot at the top corner of channel 1's inner regfile column, where the regfiles' pins begin and the hub's wires turn past the macro; the global route stage now keeps a third of M2 to M6 free at that corner, which has not yet been routed. The ECO stage's router stops with no access point on scan flops' scan-enable pins (DRT-1231), also when run again on the routed database with nothing changed, so the router's pin access on a routed database, not the ECO's changes, is the cause; reusing the stored access points did not help. Started again with the named pins' nets unrouted, in the same session (top-eco-5) or in a new one from the same database (top-eco-6), it named further SE pins of SDFHx1 flops each time (six in four attempts), and its violations grew to 42,338 in the first pass of the fourth attempt, so the stage does not yet give a layout. Rerouting the whole top from the ECO's guides (`TOP_ECO_REROUTE_ALL=1`), which costs as much as the route stage, is the way left, and the stage now takes it when its one attempt on the routed database stops on DRT-1231: on top-route-5's ECO database (top-eco-7) it got through its first pass without a DRT-1231 stop (56,028 violations after it, 9,395 after its second), and it had not ended when this README was written. The ECO now also puts hold cells in front of the endpoints that repair leaves (45 cells on top-route-5, none left short on its estimated wires). The third pass's final layout is therefore without ECO (top-final-2r): setup -124.5 ps at SS, hold -44.9 ps at FF (sign-off) with the partition flops 91 ps after the registers at FF, and 844 pins over the slew limit at SS. The partition trunk's routed nets are detoured, which puts the partition pins 120 ps apart at SS and the flat cclk tree at 864.4 ps and 198.3 ps spread; the global route stage now ends the corridor's layer reservation below the trunk and gives the trunk double width and spacing (41.7 ps apart in a trial at first global route), and delays the trunk's root when the partitions come first. Those changes have not yet run through a whole global route stage: top-groute-8 was stopped for memory in hold repair, and top-groute-9 and top-groute-10 stopped on an overflow of 1 on M2 beside the trunk in the incremental route after repair; the stage now clears such an overflow with a full route.
+- Top level. The third pass's route (top-route-5) left 59 violations in one spot at the top corner of channel 1's inner regfile column, where the regfiles' pins begin and the hub's wires turn past the macro; the global route stage now keeps a third of M2 to M6 free at that corner, which has not yet been routed. The ECO stage's router stops with no access point on scan flops' scan-enable pins (DRT-1231), also when run again on the routed database with nothing changed, so the router's pin access on a routed database, not the ECO's changes, is the cause; reusing the stored access points did not help. Started again with the named pins' nets unrouted, in the same session (top-eco-5) or in a new one from the same database (top-eco-6), it named further SE pins of SDFHx1 flops each time (six in four attempts), and its violations grew to 42,338 in the first pass of the fourth attempt, so the stage does not yet give a layout. Rerouting the whole top from the ECO's guides (`TOP_ECO_REROUTE_ALL=1`), which costs as much as the route stage, is the way left, and the stage now takes it when its one attempt on the routed database stops on DRT-1231: on top-route-5's ECO database (top-eco-7) it got through its first pass without a DRT-1231 stop (56,028 violations after it, 67 after its fifth pass), and it had not ended when this README was written. The ECO now also puts hold cells in front of the endpoints that repair leaves (45 cells on top-route-5, none left short on its estimated wires). The third pass's final layout is therefore without ECO (top-final-2r): setup -124.5 ps at SS, hold -44.9 ps at FF (sign-off) with the partition flops 91 ps after the registers at FF, and 844 pins over the slew limit at SS. The partition trunk's routed nets are detoured, which puts the partition pins 120 ps apart at SS and the flat cclk tree at 864.4 ps and 198.3 ps spread; the global route stage now ends the corridor's layer reservation below the trunk and gives the trunk double width and spacing (41.7 ps apart in a trial at first global route), and delays the trunk's root when the partitions come first. Those changes have not yet run through a whole global route stage: top-groute-8 was stopped for memory in hold repair, and top-groute-9 and top-groute-10 stopped on an overflow of 1 on M2 beside the trunk in the incremental route after repair; the stage now clears such an overflow with a full route, which in top-groute-11 left no overflow and balanced the registers and partition flops within 1.4 ps at SS before the second repair; that run had not ended when this README was written.
 - Sign-off. The top's sign-off on the third pass ran as separate groups (top-signoff-2 on top-final-2r). Equiv, rtl, structure, crossings, grid, power, ir, parasitics, corners, constrained, sdc and exceptions pass; lvs (8 signal shorts at the regfile corner), drc (8 markers in 4 spacing rules at that corner, the deck on 410 of 2,048 windows), slack, electrical and clocks (one port register 8 ps over the port skew limit, 10 of 15,001 clock pins over the slew limit at TT, against 317 on the first final layout) fail, with their figures in `signoff/pending`. Routing, placement, macros, levels and size ran on the same layout as top-signoff-2b: placement, macros and levels pass, antenna does not apply (the kit has no antenna rules), routing finds no open among 99,903 nets and fails on the 59 violations at the regfile corner (15 shorts), and size counts 66,052 cells against the 48,000 allowed. Gatesim did not run on this layout. The partition's run passed with these notes: LVS traces metal and vias to the cells' pins (the kit has no LVS deck), equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.
 - Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port) is open in `doc/design_review.rst`. The bench's workload with each request's stream drawn at random (`make sim-random-streams`, outside CI) gives 1,371 response and 1,907 request beats per 1,000 cycles at seed 1 against the goal of 1,900 (run sim-random-1), and 1,880 response beats with the queues at depth 8; the twelve runs of `make sim` meet the goal with the host model's own stream choice. R3-9 is fixed in the RTL (a `TIMEOUT` at or below `RSP_BOUND` acts as `RSP_BOUND`). R3-2 is covered by the pipeline model and by the bench (test=credits).
 - Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
