@@ -638,7 +638,7 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-eco-7
      - ``gateway_frq``
-     - the ECO database of top-eco-6 routed again in full from its guides (16 passes, 8 threads): first pass without a DRT-1231 stop; 56,028, 9,395, 7,741, 363 and 67 violations after its first five passes; not ended when recorded
+     - the ECO database of top-eco-6 routed again in full from its guides (16 passes, 8 threads): first pass without a DRT-1231 stop; 56,028, 9,395, 7,741, 363 and 67 violations after its first five passes; stopped in its sixth pass (13 violations at 40%) by the session's end, no database
      -
      -
      -
@@ -648,11 +648,31 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-groute-11
      - ``gateway_frq``
-     - global route stage with an incremental route's overflow cleared by a full route: the overflow of 1 after repair was cleared (full route, 18 minutes); second balance with registers at 581.8 ps and partition flops at 580.4 ps at SS; not ended when recorded
+     - global route stage with an incremental route's overflow cleared by a full route: the overflow of 1 after repair was cleared (full route, 18 minutes); second balance with registers at 581.8 ps and partition flops at 580.4 ps at SS; stopped in the second repair by the session's end (before it: -275.5 ps at SS, hold -84.1 ps at FF), no database
      -
      -
      -
      - 0 (after the full route)
+     -
+     -
+     - gateway_frq_flow
+   * - top-eco-8
+     - ``gateway_frq``
+     - top-eco-7 again from the same ECO database on 12 threads; not ended when recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - top-groute-12
+     - ``gateway_frq``
+     - top-groute-11 again on 3 threads; not ended when recorded
+     -
+     -
+     -
+     -
      -
      -
      - gateway_frq_flow
