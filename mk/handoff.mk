@@ -12,7 +12,7 @@ HANDOFF_TOP_SPEF ?= $(TOP_DIR)/final.spef
 TOP_VIEWS_SDC ?= constraints/gateway_frq_views.sdc
 HANDOFF_DATASHEET ?= doc/port_datasheet.rst
 
-.PHONY: handoff handoff-port handoff-top
+.PHONY: handoff handoff-port handoff-top handoff-check-bad
 
 # A copy is replaced only when its content differs from its source.
 define handoff_copy
@@ -67,3 +67,21 @@ handoff-top: $(foreach file,$(HANDOFF_TOP_FILES),$(HANDOFF_TOP)/$(word 1,$(subst
   $(foreach role,$(HANDOFF_ROLES),$(HANDOFF_TOP)/gateway_frq_$(role).lib)
 
 handoff: handoff-port handoff-top
+
+# The model check must fail on a bad input: the slow model with fab_rq0_valid's rising delay 20 ps later,
+# against the direct figures of the good one.
+HANDOFF_BAD := $(HANDOFF_TOP)/bad
+
+handoff-check-bad:
+	@test -f $(HANDOFF_TOP)/gateway_frq_slow.lib || { echo "run make handoff first"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD)
+	cp $(HANDOFF_TOP)/check_slow_direct.txt $(HANDOFF_BAD)/
+	$(FLOW_PYTHON) -c 'import sys; t = open(sys.argv[1]).read(); \
+	  start = t.index("values(", t.index("cell_rise", t.index("pin(\"fab_rq0_valid\")"))) + 8; end = t.index("\"", start); \
+	  shifted = ",".join("%.5f" % (float(value) + 20) for value in t[start:end].split(",")); \
+	  open(sys.argv[2], "w").write(t[:start] + shifted + t[end:])' \
+	  $(HANDOFF_TOP)/gateway_frq_slow.lib $(HANDOFF_BAD)/gateway_frq_slow.lib
+	@if VIEW=slow CHECK=model VIEW_DIR=$(HANDOFF_BAD) $(HANDOFF_STA) flow/gateway_frq/view_check.tcl > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/check.log; echo "the model check passed a model with an arc 20 ps late"; exit 1; fi
+	@grep -A9 '^slow' $(HANDOFF_BAD)/check.log
+	@echo "the model check failed on its bad input, as it must"
