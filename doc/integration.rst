@@ -93,31 +93,84 @@ The block is supplied from bump sites on M9, about 25 um apart over the SRAM gro
 Hand-off views
 --------------
 
-Make builds every view from a clean checkout. Only the SDC files are committed.
+``make handoff`` collects the hand-off set of both levels into ``build/handoff/frq_port`` and ``build/handoff/gateway_frq`` (``HANDOFF_DIR`` moves the folder). It takes the final databases as they stand and starts no flow stage, so ``make port-all`` and ``make top-final`` must have run first, and a missing file stops it. ``PORT_BUILD`` and ``TOP_DIR`` on make's command line point it at other builds. A copy is replaced only when its content differs from its source, and the top's abstract and timing models are written again only when the content of their inputs changes. Only the SDC files are committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``gateway_frq``
+   * - File
+     - Level
+     - Content
+     - Made by
+   * - ``frq_port.gds``
      - ``frq_port``
-   * - GDS
-     - ``build/gateway_frq/final.gds``
-     - ``build/frq_port/final.gds``
-   * - LEF
-     - to be fixed with the hand-off target
-     - ``build/frq_port/views/frq_port.lef``
-   * - Liberty, slow, typical and fast
-     - to be fixed with the hand-off target
-     - ``build/frq_port/views/frq_port_slow.lib``, ``_typical.lib``, ``_fast.lib``
-   * - synthesized netlist
-     - ``build/synth/gateway_frq.v``
-     - ``build/synth/frq_port.v``
-   * - final netlist and SPEF
-     - to be fixed with the hand-off target
-     - to be fixed with the hand-off target
-   * - SDC, functional and shift
-     - ``constraints/gateway_frq_func.sdc``, ``constraints/gateway_frq_shift.sdc``
-     - ``constraints/frq_port_func.sdc``, ``constraints/frq_port_shift.sdc``
+     - final layout with fill
+     - ``make port-final``, copied
+   * - ``frq_port.lef``
+     - ``frq_port``
+     - abstract with every occupied layer blocked over the outline
+     - ``make port-views`` (``write_abstract_lef``), copied
+   * - ``frq_port_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``frq_port``
+     - timing views at SS, TT and FF, ``txclk`` as an inverting arc from ``rxclk``
+     - ``make port-views``, one corner a session, each checked against the flat partition, copied
+   * - ``frq_port.v``, ``frq_port.spef``
+     - ``frq_port``
+     - final netlist and its extraction
+     - ``make port-final``, copied
+   * - ``frq_port_func.sdc``, ``frq_port_shift.sdc``
+     - ``frq_port``
+     - constraints of both modes
+     - committed, copied
+   * - ``gateway_frq.gds``
+     - ``gateway_frq``
+     - final layout with the partitions' layout merged (the SRAM cells stay empty, since the PDK's SRAMs have no layout)
+     - ``make top-final``, copied
+   * - ``gateway_frq.lef``
+     - ``gateway_frq``
+     - abstract with every occupied layer blocked over the outline, with the ``VDD`` and ``VSS`` pins
+     - ``make handoff``, ``write_abstract_lef`` on the final database
+   * - ``gateway_frq_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``gateway_frq``
+     - timing models at SS, TT and FF, functional mode
+     - ``make handoff``, one corner a session, each checked against the directly timed block
+   * - ``gateway_frq.v``, ``gateway_frq.spef``
+     - ``gateway_frq``
+     - final netlist and its extraction, with the partitions as instances of ``frq_port``
+     - ``make top-final``, copied
+   * - ``gateway_frq_func.sdc``, ``gateway_frq_shift.sdc``
+     - ``gateway_frq``
+     - constraints of both modes
+     - committed, copied
+   * - ``port_datasheet.rst``
+     - ``gateway_frq``
+     - per-port receive window and transmit skew at SS and FF
+     - ``make own-datasheet``, copied
 
-The partition's Liberty views are written one corner a session, from an SDC without ``set_driving_cell``, so that no view carries another corner's delays or a driver's delay in its arcs.
+The Liberty views of both levels are written one corner a session, because with several corners loaded the fast view gets the slow corner's delays. They are written from an SDC without ``set_driving_cell``, because ``write_timing_model`` counts the driver's delay into every arc. The tool sets port delays, loads and derates aside by itself, so the views carry no margin, and the integrator applies its own uncertainty and derates. Input checks are scalars and clock-to-output arcs are late arrivals, so a slow edge at an input and early hold paths at an output are seen only in flat timing.
+
+The top's models are made from its final database and SPEF with every partition as its timing view of the same corner, and with ``constraints/gateway_frq_views.sdc``, which reads the functional constraints without the input drivers and without the ``hN_txclk`` generated clocks. With those clocks in place, the model related each ``hN_txclk`` pin to itself. Without them, each ``hN_txclk`` is rewritten as the inverting combinational arc from ``hN_rxclk`` that the forwarding path is, as in the partition's view, so that the switch's own generated clock on that pin finds its master. The SRAMs have only a typical view, so the SRAM paths in every model are estimates. Scan shift has no model.
+
+Each top model is compared at once with the block timed directly at the same corner, on the same SPEF and with the same partition views, on arcs that the switch times against: a fabric output's clock-to-output, a fabric input's setup and hold, an AXI4-Lite output, the falling ``h0_txclk`` edge, one transmit bit, and one receive bit's setup and hold. The rule removes the model and fails when any arc is more than 5 ps apart. ``make handoff-check-bad`` moves one arc of the slow model 20 ps later and must see the check fail. Run handoff-1 gave the figures below, and its record in runs/ has every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock-to-output, ``fab_rq0_valid`` direct / model (ps)
+     - Falling ``h0_txclk`` direct / model (ps)
+     - Worst difference (ps)
+   * - SS
+     - 746.6 / 744.9
+     - 334.3 / 334.0
+     - 1.7
+   * - TT
+     - 557.6 / 556.0
+     - 241.6 / 241.3
+     - 1.6
+   * - FF
+     - 448.8 / 447.3
+     - 189.5 / 189.3
+     - 1.5
+
+Run handoff-1 was made on the third pass's final layout of the top without ECO (top-final-2r) and the partition's final layout (port-eco-4). That layout is not signed off, so this hand-off set is a preliminary one.
