@@ -16,11 +16,7 @@ if {$check eq "direct"} {
   read_db $::env(VIEW_SOURCE)
   read_spef $::env(VIEW_SPEF)
 } else {
-  set model $view_dir/gateway_frq_$view.lib
-  if {[info exists ::env(VIEW_LIB)]} {
-    set model $::env(VIEW_LIB)
-  }
-  read_liberty $model
+  read_liberty $view_dir/gateway_frq_$view.lib
   set wrapper $view_dir/check_top.v
   set handle [open $wrapper w]
   puts $handle "module check_top (cclk, aclk, h0_rxclk, scan_en, test_mode, fab_rq0_valid, fab_rs0_valid, axil_rvalid,"
