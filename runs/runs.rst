@@ -658,7 +658,17 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-eco-8
      - ``gateway_frq``
-     - top-eco-7 again from the same ECO database on 12 threads; not ended when recorded
+     - top-eco-7 again from the same ECO database on 12 threads, then the final stage (top-final-3e): routed with no violation, but 334 repeaters of the ECO's repair_design are HB1xp67 on routed wires of up to 80 fF, since the ECO estimated no parasitics for its new nets
+     - -1,132.0
+     - -708,131.4
+     - -107.8
+     -
+     - 0
+     -
+     - gateway_frq_flow
+   * - top-groute-12
+     - ``gateway_frq``
+     - top-groute-11 again on 3 threads; not ended when recorded
      -
      -
      -
@@ -666,9 +676,9 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
-   * - top-groute-12
+   * - top-eco-9
      - ``gateway_frq``
-     - top-groute-11 again on 3 threads; not ended when recorded
+     - ECO on top-route-5 with its changed nets estimated from placement and delay cells for hold only, the whole top rerouted from its guides, then the final stage; not ended when recorded
      -
      -
      -

@@ -8,12 +8,21 @@ read_timing
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells $kit_dont_use]
-unset_dont_use [get_lib_cells HB*]
 
 # routed wires
 read_extraction_and_constraints $build_dir/route.spef
 report_slack_figures $build_dir/eco_slack_before.txt {slow fast}
 report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electrical_before.txt
+
+# Nets that the repairs add or change have no extraction, and with no estimate the resizer takes them as
+# bare pins (EST-0027): repair_design then drove up to 80 fF with HB1xp67 repeaters, 650 ps a stage once
+# routed (top-eco-8). Placement estimates are made first and the extraction read over them, so that the
+# routed nets keep their extraction and the changed ones are estimated from placement.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route.spef
+}
 
 # cells as routed
 set routed [dict create]
@@ -91,6 +100,9 @@ chain_port_net test_mode
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
+
+# the delay cells serve hold only
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
 # Endpoints that repair_timing leaves short of hold at FF (RSZ-0064: u_port4/rs0_data[235] at -44.9 ps in
