@@ -33,7 +33,6 @@ foreach inst [$block getInsts] {
 # repairs
 # Hold keeps 10 ps at FF, as in the earlier stages, for the difference between the partitions' views and
 # flat timing.
-global_route -start_incremental
 
 # test_mode reaches a dozen gates and the eight partitions across the die straight from its pin, with
 # 1.6 ns of slew at SS in top-groute-7, and repair_design leaves that net alone, even with a wire length
@@ -178,6 +177,29 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+
+# The incremental global route starts only now: while it runs, the resizer estimates the nets that it
+# changes from their global routes, which are not yet rerouted, and stops (GRT-0703, top-eco-9). The nets
+# that the repairs made or changed are marked for it by connecting one of their pins again.
+global_route -start_incremental
+foreach net $nets {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 detailed_placement
 foreach inst $kept {
   $inst setPlacementStatus PLACED
@@ -200,16 +222,6 @@ foreach inst $changed {
 puts "eco: $abutting new or changed cells abut a passthrough flop"
 global_connect
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
-    }
-  }
-}
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
