@@ -1,7 +1,7 @@
 Gateway-FRQ integration notes
 =============================
 
-Gateway-FRQ is delivered as one hard block, ``gateway_frq``, with the eight ``frq_port`` partitions hardened inside it. The switch places two of them. Its outline follows from the synthesized partition (69.336 x 153.63 um) and is 630.504 x 315.09 um (see Gateway-FRQ specification, Die outline). It is fixed at RTL freeze. Its ports, beat formats, registers and resets are given in Gateway-FRQ interface, and its implementation in Gateway-FRQ specification. The block has not been through a routed run yet, so no timing, power or IR figure in these notes is measured.
+Gateway-FRQ is delivered as one hard block, ``gateway_frq``, with the eight ``frq_port`` partitions hardened inside it. The switch places two of them. Its outline follows from the synthesized partition (69.336 x 153.63 um) and is 630.504 x 315.09 um (see Gateway-FRQ specification, Die outline). It is fixed at RTL freeze. Its ports, beat formats, registers and resets are given in Gateway-FRQ interface, and its implementation in Gateway-FRQ specification. The block is routed but not yet signed off (see the README), so the timing, power and IR figures that these notes give are those of its latest routed layout, each with the run that made it.
 
 Clocks
 ------
@@ -66,19 +66,7 @@ Each link controller connects to the span of 275 pins above its partition on the
 Per-port data sheet
 ^^^^^^^^^^^^^^^^^^^
 
-The link controller owners take the receive window and the transmit skew of each port from the table below. It is filled from the project's measurement scripts on the final layout, at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). Neither the scripts nor a routed layout exist yet, so the figures are not yet measured. The partition's port budgets in its sign-off configuration leave 10 ps on each side of the receive window and of the transmit window for the top's wires above the partition.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Receive setup at pins, SS / FF (ps)
-     - Receive hold at pins, SS / FF (ps)
-     - Transmit skew to falling ``hN_txclk``, SS / FF (ps)
-   * - ``h0`` to ``h7``
-     - not yet measured
-     - not yet measured
-     - not yet measured
+The link controller owners take the receive window and the transmit skew of each port from Gateway-FRQ port data sheet, which ``make own-datasheet`` writes from the project's measurement scripts at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). It is made from flat timing of the whole block once the top's final layout exists, and from the routed partition alone before that, and it names its source in its first line. The partition's port budgets in its sign-off configuration leave 10 ps on each side of the receive window and of the transmit window for the top's wires above the partition.
 
 Passthrough, CSRs and scan
 --------------------------
