@@ -668,21 +668,21 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-groute-12
      - ``gateway_frq``
-     - top-groute-11 again on 3 threads; not ended when recorded
-     -
-     -
-     -
-     -
+     - top-groute-11 again on 3 threads, to its end: flat cclk 661.1 ps and 144.9 ps spread at SS; setup misses at the passthrough outputs and one fabric output, under the route stage's -100 ps gate
+     - -227.7
+     - -1,324.7
+     - -4.4
+     - 0
      -
      -
      - gateway_frq_flow
    * - top-eco-9
      - ``gateway_frq``
-     - ECO on top-route-5 with its changed nets estimated from placement and delay cells for hold only, the whole top rerouted from its guides, then the final stage; not ended when recorded
-     -
-     -
-     -
-     -
-     -
+     - ECO on top-route-5 with its changed nets estimated from placement and delay cells for hold only (setup +0.03 ps and no hold endpoint left on those estimates), the whole top rerouted from its guides with no violation left, then the final stage (top-final-3f): the ECO's new nets routed far heavier than estimated
+     - -651.1
+     - -335,143.5
+     - -26.9
+     - 0
+     - 0
      -
      - gateway_frq_flow
