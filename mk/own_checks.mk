@@ -12,6 +12,7 @@ OWN_PORT_VIEW_fast ?= $(PORT_BUILD)/views/frq_port_fast.lib
 OWN_PORT_SIGNOFF ?= build/signoff/frq_port
 OWN_TOP_SIGNOFF ?= build/signoff/gateway_frq
 OWN_DATASHEET ?= doc/port_datasheet.rst
+OWN_RUN ?=
 
 OWN_PORT_LOGIC := $(OWN_BUILD)/frq_port_logic.v
 OWN_NETLISTS := PORT_NETLIST=$(OWN_PORT_LOGIC) PORT_SPEF=$(OWN_PORT_SPEF) \
@@ -54,7 +55,8 @@ own-clocks-top: $(OWN_PORT_LOGIC)
 # per-port data sheet, flat once the top's routed netlist exists, else from the partition alone
 own-datasheet:
 	@level=$$(test -f $(OWN_TOP_NETLIST) && echo gateway_frq || echo frq_port); \
-	  $(FLOW_PYTHON) scripts/timing/datasheet.py --level $$level --dir $(OWN_BUILD)/clocks --out $(OWN_DATASHEET)
+	  $(FLOW_PYTHON) scripts/timing/datasheet.py --level $$level --dir $(OWN_BUILD)/clocks --out $(OWN_DATASHEET) \
+	    $(if $(OWN_RUN),--run $(OWN_RUN))
 
 # threshold share, cells as placed, partition utilization and channels
 own-levels:

@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--level", required=True, choices=["frq_port", "gateway_frq"])
     parser.add_argument("--dir", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--run", default="", help="name of the layout's run, for the sheet's text")
     args = parser.parse_args()
 
     corners = {corner: read_figures(args.dir / f"{args.level}_func_{corner}.tsv") for corner in ("SS", "FF")}
@@ -91,6 +92,8 @@ def main():
             raise SystemExit(f"FAIL port {label}: no figure {missing}")
         rows.append([label] + cells + ["yes" if met else "no"])
 
+    if args.run:
+        scope = f"{scope} They were measured on the final layout of run {args.run}."
     lines = [HEADER.format(source=source), TEXT.format(scope=scope).rstrip("\n")]
     for row in rows:
         lines.append(f"   * - {row[0]}")
