@@ -678,11 +678,31 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-eco-9
      - ``gateway_frq``
-     - ECO on top-route-5 with its changed nets estimated from placement and delay cells for hold only (setup +0.03 ps and no hold endpoint left on those estimates), the whole top rerouted from its guides with no violation left, then the final stage (top-final-3f): the ECO's new nets routed far heavier than estimated
+     - ECO on top-route-5 with its changed nets estimated from placement and delay cells for hold only (setup +0.03 ps and no hold endpoint left on those estimates), the whole top rerouted from its guides with no violation reported, then the final stage (top-final-3f): 433 of the ECO's nets had no guide and are open (top-signoff-3)
      - -651.1
      - -335,143.5
      - -26.9
      - 0
      - 0
+     -
+     - gateway_frq_flow
+   * - top-signoff-3
+     - ``gateway_frq``
+     - sign-off checks on top-final-3f in groups: equiv, rtl, structure, crossings, grid, placement, power, ir, macros, levels and corners pass; routing finds no rule violation but 433 open nets; decks killed for memory, no result
+     - -651.1
+     - -334,667.6
+     - -20.1
+     -
+     - 0
+     -
+     - gateway_frq_flow
+   * - top-eco-10
+     - ``gateway_frq``
+     - ECO stage with the route stage's global routes loaded and estimated under the extraction, and a check that every net has a guide; not ended when recorded
+     -
+     -
+     -
+     -
+     -
      -
      - gateway_frq_flow

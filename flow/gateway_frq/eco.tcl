@@ -16,10 +16,14 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electr
 
 # Nets that the repairs add or change have no extraction, and with no estimate the resizer takes them as
 # bare pins (EST-0027): repair_design then drove up to 80 fF with HB1xp67 repeaters, 650 ps a stage once
-# routed (top-eco-8). Placement estimates are made first and the extraction read over them, so that the
-# routed nets keep their extraction and the changed ones are estimated from placement.
+# routed (top-eco-8). The route stage's global routes are loaded and estimated, and the extraction is read
+# over them, so that routed nets keep their extraction and the resizer routes and estimates each net that it
+# changes. (Placement estimates under an open incremental route stopped on GRT-0703, and with the incremental
+# route started after the repairs, 433 of their nets got no guide and stayed open, top-eco-9.)
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route.spef
 }
@@ -189,17 +193,7 @@ foreach inst $changed {
   }
 }
 
-# The incremental global route starts only now: while it runs, the resizer estimates the nets that it
-# changes from their global routes, which are not yet rerouted, and stops (GRT-0703, top-eco-9). The nets
-# that the repairs made or changed are marked for it by connecting one of their pins again.
 global_route -start_incremental
-foreach net $nets {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
 detailed_placement
 foreach inst $kept {
   $inst setPlacementStatus PLACED
@@ -230,6 +224,20 @@ foreach net $nets {
 }
 puts [format "eco: %d cells new or changed, %d nets rerouted" [llength $changed] [llength $nets]]
 global_route -end_incremental -verbose
+
+# every net with two or more pins needs a guide, since the detailed router leaves a net without one open
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets without a global route guide, among them [lrange $unguided 0 4]"
+}
 
 # The detailed router runs in a process of its own (eco_route.tcl) on this database, so that it can be run
 # again from the same start.
