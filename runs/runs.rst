@@ -698,7 +698,7 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-eco-10
      - ``gateway_frq``
-     - ECO stage with the route stage's global routes loaded and estimated under the extraction, and a check that every net has a guide; not ended when recorded
+     - ECO stage with the route stage's global routes loaded and estimated under the extraction, and a check that every net has a guide: crashed in insert_buffer's legalization, and with the legalizer initialized stopped in repair_design (RSZ-0074: the loaded guides do not join every pin); no layout
      -
      -
      -

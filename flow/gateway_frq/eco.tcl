@@ -28,6 +28,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route.spef
 }
 
+# The legalizer must know the rows before the first insert_buffer, which legalizes its buffer at once while
+# global routes are loaded; without it, insert_buffer crashed in legalCellPos (top-eco-10). The routed
+# placement is legal, so nothing moves.
+detailed_placement
+
 # cells as routed
 set routed [dict create]
 foreach inst [$block getInsts] {

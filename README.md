@@ -12,13 +12,13 @@ The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with i
 
 Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is frozen. The partition `frq_port` is routed, closed by its ECO stage and signed off: `signoff run` gave SIGNOFF PASS frq_port in both modes and every corner on its final layout (run port-signoff-2 on port-eco-4, commit b1469fb, recorded in `runs/signoff.csv`). The top `gateway_frq` is routed and has GDS, but it is not closed, and only the partition is signed off.
 
-The top's third pass has two final layouts, and neither is whole. The one without ECO (top-final-2r) has 59 route violations in one spot of about 6 x 11 um at the top corner of a channel 1 regfile, which give 8 signal shorts in LVS, and sign-off timing of -124.5 ps setup at SS and -44.9 ps hold at FF (top-signoff-2). The ECO'd one (top-final-3f) was routed again in full from the ECO's guides, because the detailed router stops on the routed database with no access point on scan flops' scan-enable pins (DRT-1231). The router reported no violation, and sign-off's routing check finds no rule violation or short, but 433 nets that the ECO made had no global route guide and were left open. Its sign-off timing (setup -651.1 ps at SS, hold -20.1 ps at FF, 528 pins over the slew limit at SS, top-signoff-3) rests partly on those nets. The ECO stage now lets the resizer route every net that it changes and fails on a net without a guide; it has not yet produced a layout (top-eco-10). On top-final-3f, equiv, rtl, structure, crossings, grid, placement, power, ir, macros, levels and corners pass; size, routing, parasitics, slack and electrical fail; the DRC and LVS run was killed for memory and has no result, and gatesim was not run on this layout.
+The top's third pass has two final layouts, and neither is whole. The one without ECO (top-final-2r) has 59 route violations in one spot of about 6 x 11 um at the top corner of a channel 1 regfile, which give 8 signal shorts in LVS, and sign-off timing of -124.5 ps setup at SS and -44.9 ps hold at FF (top-signoff-2). The ECO'd one (top-final-3f) was routed again in full from the ECO's guides, because the detailed router stops on the routed database with no access point on scan flops' scan-enable pins (DRT-1231). The router reported no violation, and sign-off's routing check finds no rule violation or short, but 433 nets that the ECO made had no global route guide and were left open. Its sign-off timing (setup -651.1 ps at SS, hold -20.1 ps at FF, 528 pins over the slew limit at SS, top-signoff-3) rests partly on those nets. The ECO stage now fails on a net without a guide. Its next change, to let the resizer route every net that it changes from the route stage's guides, stopped in repair_design, since those guides do not join every pin (RSZ-0074, top-eco-10), so the stage gives no layout yet. On top-final-3f, equiv, rtl, structure, crossings, grid, placement, power, ir, macros, levels and corners pass; size, routing, parasitics, slack and electrical fail; the DRC and LVS run was killed for memory and has no result, and gatesim was not run on this layout.
 
 The flat cclk tree is late and spread (865.4 ps and 200.6 ps at SS on top-final-3f, against 590 ps and 100 ps), because the partition trunk's routed nets are detoured. The global route stage's trunk changes ran to their end in top-groute-12 (661.1 ps and 144.9 ps at SS on its estimate), but left setup at -227.7 ps at the passthrough outputs, under the route stage's gate of -100 ps, so a fourth pass has not been routed. Flat timing misses by 1,247.8 ps at SS on top-final-3f, where the ECO's nets drive partition inputs with slow edges that the partition views, whose input checks are scalars, cannot show. The summed IR drop meets 3% on both rails (2.37% on VDD, 1.83% on VSS). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run was on commit CIRUN_PLACEHOLDER).
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
-The figures below come from the runs named in `runs/runs.rst`: those named port-route-1 and top-place-3 from commit ee58430's RTL, the others from the frozen RTL (8a9fcb5), with the flow scripts of commit 3f4d0a8 for the runs named *t, of commit e2555d0 for port-eco-4, port-signoff-2 and the top's first runs on the final views through global route, with the route stage of commit 982c22d for top-route-3 and the final stage of commit 03ff864 for top-final-1, on which the top's sign-off runs and the own measurements were made. The top's second pass (top-place-7, top-clock-4, top-groute-6) ran the synthesis and scripts of commit 89377a0 with the global route region of commit 7966d45. The third pass (top-clock-5, top-groute-7, top-route-4, top-route-5, top-final-2r) ran from top-place-7 with the clock stage of commit 9165c49, the global route stage of commit d375531, and the route and final stages of commit c5fea39; its sign-off checks (top-signoff-2) and own measurements ran on top-final-2r with the sign-off configuration of that commit, its files pointed at that layout. The global route stage of commit 5d6def7 and later (partition trunk, regfile corners) has not yet produced a layout, so `make top-final` from this commit starts a fourth pass at global route. The ECO runs top-eco-5 (an uncommitted version of the stage that restarted the router in the same session) and top-eco-6 (the split stage of commit a92ce88) ran on top-route-5, and the checks of top-signoff-2b on top-final-2r with the sign-off configuration of commit 66375f6 pointed at that layout; top-groute-9 and top-groute-10 ran the global route stages of commits 5d6def7 and a92ce88. This session's runs used the ECO stage of commit bcdbd64 (top-eco-9), the ECO route stage of commit 77c43fb and the final stage of commit 03ff864 (top-final-3f), the sign-off configuration of commit 8f7c409 pointed at that layout (top-signoff-3), the own measurements of commit be8e35c on it, and the global route stage of commit 6b87072 (top-groute-12). The ECO stage of commit 8043d93 and later has not yet produced a layout.
+The figures below come from the runs named in `runs/runs.rst`: those named port-route-1 and top-place-3 from commit ee58430's RTL, the others from the frozen RTL (8a9fcb5), with the flow scripts of commit 3f4d0a8 for the runs named *t, of commit e2555d0 for port-eco-4, port-signoff-2 and the top's first runs on the final views through global route, with the route stage of commit 982c22d for top-route-3 and the final stage of commit 03ff864 for top-final-1, on which the top's sign-off runs and the own measurements were made. The top's second pass (top-place-7, top-clock-4, top-groute-6) ran the synthesis and scripts of commit 89377a0 with the global route region of commit 7966d45. The third pass (top-clock-5, top-groute-7, top-route-4, top-route-5, top-final-2r) ran from top-place-7 with the clock stage of commit 9165c49, the global route stage of commit d375531, and the route and final stages of commit c5fea39; its sign-off checks (top-signoff-2) and own measurements ran on top-final-2r with the sign-off configuration of that commit, its files pointed at that layout. The global route stage of commit 5d6def7 and later (partition trunk, regfile corners) has not yet produced a layout, so `make top-final` from this commit starts a fourth pass at global route. The ECO runs top-eco-5 (an uncommitted version of the stage that restarted the router in the same session) and top-eco-6 (the split stage of commit a92ce88) ran on top-route-5, and the checks of top-signoff-2b on top-final-2r with the sign-off configuration of commit 66375f6 pointed at that layout; top-groute-9 and top-groute-10 ran the global route stages of commits 5d6def7 and a92ce88. This session's runs used the ECO stage of commit bcdbd64 (top-eco-9), the ECO route stage of commit 77c43fb and the final stage of commit 03ff864 (top-final-3f), the sign-off configuration of commit 8f7c409 pointed at that layout (top-signoff-3), the own measurements of commit be8e35c on it, and the global route stage of commit 6b87072 (top-groute-12). The ECO stage of commit 8043d93 and later has not yet produced a layout (top-eco-10 ran it with the legalizer fix of the commit that records it).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -50,7 +50,7 @@ Closed: the interface and specification, the design review with its later rounds
 Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`). Neither is padded nor cut.
-- Top level, route. The third pass's route (top-route-5) left 59 violations at the top corner of channel 1's inner regfile column. The ECO stage cannot route on that database: the detailed router stops with no access point on scan flops' scan-enable pins (DRT-1231), also with nothing changed, so the stage reroutes the whole top from the ECO's guides, which ended with no violation in top-eco-8 and top-eco-9. Top-eco-8 estimated no parasitics for the nets that its repairs made, so repair_design drove long wires with HB1xp67 delay cells (setup -1,132.0 ps). Top-eco-9 estimated them from placement and started the incremental global route after the repairs, and 433 of its nets got no guide and were left open (top-final-3f). The stage now loads the route stage's global routes so that the resizer routes what it changes, and fails on any net without a guide; it has not yet been run through to a layout (top-eco-10).
+- Top level, route. The third pass's route (top-route-5) left 59 violations at the top corner of channel 1's inner regfile column. The ECO stage cannot route on that database: the detailed router stops with no access point on scan flops' scan-enable pins (DRT-1231), also with nothing changed, so the stage reroutes the whole top from the ECO's guides, which ended with no violation in top-eco-8 and top-eco-9. Top-eco-8 estimated no parasitics for the nets that its repairs made, so repair_design drove long wires with HB1xp67 delay cells (setup -1,132.0 ps). Top-eco-9 estimated them from placement and started the incremental global route after the repairs, and 433 of its nets got no guide and were left open (top-final-3f). The stage now fails on any net without a guide. Loading the route stage's guides as global routes, so that the resizer routes what it changes, stopped in repair_design (RSZ-0074: the guides do not join every pin, top-eco-10), so the stage gives no layout yet; a full global route after the repairs is the next attempt.
 - Top level, clock and fourth pass. The partition trunk's routed nets are detoured, so the flat cclk tree is at 865.4 ps and 200.6 ps spread at SS. The global route stage's trunk changes (top-groute-12) bring it to 661.1 ps and 144.9 ps on the estimate, still over 590 ps and 100 ps, and leave setup at -227.7 ps at the passthrough outputs (`pt_out[318]`, `pt_out[496]`) and -112.9 ps at `fab_rq1_data[171]`, which stops the route stage at its gate of -100 ps; their cause has not been read.
 - Top level, timing. On top-final-2r, without ECO, setup misses by 124.5 ps at SS and hold by 44.9 ps at FF (sign-off on the views) and by 591.3 ps and 56.3 ps flat. On top-final-3f the figures rest partly on open nets. Flat timing is the measure for paths into partition inputs with slow edges, which the views cannot show (runs/gateway_frq_flow.rst).
 - Sign-off. The top's checks ran as separate groups on both final layouts (top-signoff-2 on top-final-2r, top-signoff-3 on top-final-3f), with the figures of the latest in `signoff/pending`. On top-final-3f the deck run (DRC and LVS) was killed for memory beside the other groups, and gatesim was not run; on top-final-2r LVS found 8 signal shorts and DRC 8 markers, both at the regfile corner. The partition's run passed with these notes: LVS traces metal and vias to the cells' pins (the kit has no LVS deck), equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.
