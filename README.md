@@ -12,7 +12,7 @@ The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with i
 
 Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is frozen. The partition `frq_port` is routed, closed by its ECO stage and signed off: `signoff run` gave SIGNOFF PASS frq_port in both modes and every corner on its final layout (run port-signoff-2 on port-eco-4, commit b1469fb, recorded in `runs/signoff.csv`). The top `gateway_frq` is routed and has GDS, but it is not closed, and only the partition is signed off.
 
-The top's third pass has two final layouts, and neither is whole. The one without ECO (top-final-2r) has 59 route violations in one spot of about 6 x 11 um at the top corner of a channel 1 regfile, which give 8 signal shorts in LVS, and sign-off timing of -124.5 ps setup at SS and -44.9 ps hold at FF (top-signoff-2). The ECO'd one (top-final-3f) was routed again in full from the ECO's guides, because the detailed router stops on the routed database with no access point on scan flops' scan-enable pins (DRT-1231). The router reported no violation, and sign-off's routing check finds no rule violation or short, but 433 nets that the ECO made had no global route guide and were left open. Its sign-off timing (setup -651.1 ps at SS, hold -20.1 ps at FF, 528 pins over the slew limit at SS, top-signoff-3) rests partly on those nets. The ECO stage now fails on a net without a guide. Its next change, to let the resizer route every net that it changes from the route stage's guides, stopped in repair_design, since those guides do not join every pin (RSZ-0074, top-eco-10), so the stage gives no layout yet. On top-final-3f, equiv, rtl, structure, crossings, grid, placement, power, ir, macros, levels and corners pass; size, routing, parasitics, slack and electrical fail; the DRC and LVS run was killed for memory and has no result, and gatesim was not run on this layout.
+The top's third pass has two final layouts, and neither is whole. The one without ECO (top-final-2r) has 59 route violations in one spot of about 6 x 11 um at the top corner of a channel 1 regfile, which give 8 signal shorts in LVS, and sign-off timing of -124.5 ps setup at SS and -44.9 ps hold at FF (top-signoff-2). The ECO'd one (top-final-3f) was routed again in full from the ECO's guides, because the detailed router stops on the routed database with no access point on scan flops' scan-enable pins (DRT-1231). The router reported no violation, and sign-off's routing check finds no rule violation or short, but 433 nets that the ECO made had no global route guide and were left open. Its sign-off timing (setup -651.1 ps at SS, hold -20.1 ps at FF, 528 pins over the slew limit at SS, top-signoff-3) rests partly on those nets. The ECO stage now fails on a net without a guide. Its next change, to let the resizer route every net that it changes from the route stage's guides, stopped in repair_design, since those guides do not join every pin (RSZ-0074, top-eco-10), so the stage gives no layout yet. On top-final-3f, equiv, rtl, structure, crossings, grid, placement, power, ir, macros, levels, corners, sdc, constrained and exceptions pass; size, routing, parasitics, slack, electrical and clocks (one port register 8.8 ps over the port skew limit, 10 clock pins over the slew limit at TT) fail; the DRC and LVS run was killed for memory and has no result, and gatesim was not run on this layout.
 
 The flat cclk tree is late and spread (865.4 ps and 200.6 ps at SS on top-final-3f, against 590 ps and 100 ps), because the partition trunk's routed nets are detoured. The global route stage's trunk changes ran to their end in top-groute-12 (661.1 ps and 144.9 ps at SS on its estimate), but left setup at -227.7 ps at the passthrough outputs, under the route stage's gate of -100 ps, so a fourth pass has not been routed. Flat timing misses by 1,247.8 ps at SS on top-final-3f, where the ECO's nets drive partition inputs with slow edges that the partition views, whose input checks are scalars, cannot show. The summed IR drop meets 3% on both rails (2.37% on VDD, 1.83% on VSS). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run was on commit 27d7b2b, in 27 minutes beside the ECO stage; the later commits change the ECO stage, which CI does not run, README and runs/).
 
