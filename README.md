@@ -18,7 +18,7 @@ The flat cclk tree is late and spread (865.4 ps and 200.6 ps at SS on top-final-
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
-The figures below come from the runs named in `runs/runs.rst`: those named port-route-1 and top-place-3 from commit ee58430's RTL, the others from the frozen RTL (8a9fcb5), with the flow scripts of commit 3f4d0a8 for the runs named *t, of commit e2555d0 for port-eco-4, port-signoff-2 and the top's first runs on the final views through global route, with the route stage of commit 982c22d for top-route-3 and the final stage of commit 03ff864 for top-final-1, on which the top's sign-off runs and the own measurements were made. The top's second pass (top-place-7, top-clock-4, top-groute-6) ran the synthesis and scripts of commit 89377a0 with the global route region of commit 7966d45. The third pass (top-clock-5, top-groute-7, top-route-4, top-route-5, top-final-2r) ran from top-place-7 with the clock stage of commit 9165c49, the global route stage of commit d375531, and the route and final stages of commit c5fea39; its sign-off checks (top-signoff-2) and own measurements ran on top-final-2r with the sign-off configuration of that commit, its files pointed at that layout. The global route stage of commit 5d6def7 and later (partition trunk, regfile corners) has not yet produced a layout, so `make top-final` from this commit starts a fourth pass at global route. The ECO runs top-eco-5 (an uncommitted version of the stage that restarted the router in the same session) and top-eco-6 (the split stage of commit a92ce88) ran on top-route-5, and the checks of top-signoff-2b on top-final-2r with the sign-off configuration of commit 66375f6 pointed at that layout; top-groute-9 and top-groute-10 ran the global route stages of commits 5d6def7 and a92ce88. This session's runs used the ECO stage of commit bcdbd64 (top-eco-9), the ECO route stage of commit 77c43fb and the final stage of commit 03ff864 (top-final-3f), the sign-off configuration of commit 8f7c409 pointed at that layout (top-signoff-3), the own measurements of commit be8e35c on it, and the global route stage of commit 6b87072 (top-groute-12). The ECO stage of commit 8043d93 and later has not yet produced a layout (top-eco-10 ran it with the legalizer fix of the commit that records it).
+The figures below come from the runs named in `runs/runs.rst`: those named port-route-1 and top-place-3 from commit ee58430's RTL, the others from the frozen RTL (8a9fcb5), with the flow scripts of commit 3f4d0a8 for the runs named *t, of commit e2555d0 for port-eco-4, port-signoff-2 and the top's first runs on the final views through global route, with the route stage of commit 982c22d for top-route-3 and the final stage of commit 03ff864 for top-final-1, on which the top's sign-off runs and the own measurements were made. The top's second pass (top-place-7, top-clock-4, top-groute-6) ran the synthesis and scripts of commit 89377a0 with the global route region of commit 7966d45. The third pass (top-clock-5, top-groute-7, top-route-4, top-route-5, top-final-2r) ran from top-place-7 with the clock stage of commit 9165c49, the global route stage of commit d375531, and the route and final stages of commit c5fea39; its sign-off checks (top-signoff-2) and own measurements ran on top-final-2r with the sign-off configuration of that commit, its files pointed at that layout. The global route stage of commit 5d6def7 and later (partition trunk, regfile corners) has not yet produced a layout, so `make top-final` from this commit starts a fourth pass at global route. The ECO runs top-eco-5 (an uncommitted version of the stage that restarted the router in the same session) and top-eco-6 (the split stage of commit a92ce88) ran on top-route-5, and the checks of top-signoff-2b on top-final-2r with the sign-off configuration of commit 66375f6 pointed at that layout; top-groute-9 and top-groute-10 ran the global route stages of commits 5d6def7 and a92ce88. The latest runs used the ECO stage of commit bcdbd64 (top-eco-9), the ECO route stage of commit 77c43fb and the final stage of commit 03ff864 (top-final-3f), the sign-off configuration of commit 8f7c409 pointed at that layout (top-signoff-3), the own measurements of commit be8e35c on it, and the global route stage of commit 6b87072 (top-groute-12). The ECO stage of commit 8043d93 and later has not yet produced a layout (top-eco-10 ran it with the legalizer fix of the commit that records it).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
