@@ -67,7 +67,8 @@ top-clock: $(TOP_DIR)/clock.odb
 
 # global route, judged before the detailed router is started
 $(TOP_DIR)/global.inputs: flow-stamp-force | $(TOP_DIR)/clock.odb
-	$(call content_stamp,$(TOP_DIR)/clock.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/global_route.tcl,)
+	$(call content_stamp,$(TOP_DIR)/clock.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/global_route.tcl \
+	  flow/gateway_frq/groute_lib.tcl,)
 
 $(TOP_DIR)/global.odb: $(TOP_DIR)/global.inputs
 	$(call top_stage,global_route)
@@ -87,15 +88,15 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 top-route: $(TOP_DIR)/route.odb
 
 # ECO on the routed database: repairs judged on its own extraction, rerouted and extracted again
-# The repairs and the incremental global route (eco.tcl) write eco_groute.odb; the detailed route
+# The repairs and a global route of the nets that they changed (eco.tcl) write eco_groute.odb; the detailed route
 # (eco_route.tcl) starts from it in a session of its own, and again while it exits with 3 after listing pins
 # without an access point: TOP_ECO_ROUTED_ATTEMPTS times on the routed database, then once with the whole top
 # routed again from the ECO's guides. On top-route-5 every attempt on the routed database named further pins
-# (top-eco-6), and the full route got past them (top-eco-7), so by default only one attempt is made on the
-# routed database.
-TOP_ECO_ROUTED_ATTEMPTS ?= 1
+# (top-eco-6) and the full route got past them (top-eco-7, top-eco-9), so by default the whole top is routed
+# again at once.
+TOP_ECO_ROUTED_ATTEMPTS ?= 0
 $(TOP_DIR)/eco.inputs: flow-stamp-force | $(TOP_DIR)/route.odb
-	$(call content_stamp,$(TOP_DIR)/route.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/eco.tcl flow/gateway_frq/eco_lib.tcl \
+	$(call content_stamp,$(TOP_DIR)/route.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/eco.tcl flow/gateway_frq/eco_lib.tcl flow/gateway_frq/groute_lib.tcl \
 	  flow/gateway_frq/eco_route.tcl,)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs

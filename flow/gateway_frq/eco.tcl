@@ -16,22 +16,15 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electr
 
 # Nets that the repairs add or change have no extraction, and with no estimate the resizer takes them as
 # bare pins (EST-0027): repair_design then drove up to 80 fF with HB1xp67 repeaters, 650 ps a stage once
-# routed (top-eco-8). The route stage's global routes are loaded and estimated, and the extraction is read
-# over them, so that routed nets keep their extraction and the resizer routes and estimates each net that it
-# changes. (Placement estimates under an open incremental route stopped on GRT-0703, and with the incremental
-# route started after the repairs, 433 of their nets got no guide and stayed open, top-eco-9.)
+# routed (top-eco-8). Placement estimates are made first and the extraction read over them, so that the
+# routed nets keep their extraction and the changed ones are estimated from placement, as in top-eco-9.
+# (With the route stage's global routes loaded instead, so that the resizer would route each net that it
+# changes, repair_design stopped: those routes do not join every pin, RSZ-0074, top-eco-10.)
 set_wire_rc -clock -layer M5
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route.spef
 }
-
-# The legalizer must know the rows before the first insert_buffer, which legalizes its buffer at once while
-# global routes are loaded; without it, insert_buffer crashed in legalCellPos (top-eco-10). The routed
-# placement is legal, so nothing moves.
-detailed_placement
 
 # cells as routed
 set routed [dict create]
@@ -198,7 +191,6 @@ foreach inst $changed {
   }
 }
 
-global_route -start_incremental
 detailed_placement
 foreach inst $kept {
   $inst setPlacementStatus PLACED
@@ -228,7 +220,18 @@ foreach net $nets {
   }
 }
 puts [format "eco: %d cells new or changed, %d nets rerouted" [llength $changed] [llength $nets]]
-global_route -end_incremental -verbose
+
+# The nets that lost their wires are routed globally with the route stage's capacity settings; the global
+# router routes only nets without wires and takes the routed wires of the others as used capacity, and those
+# keep the route stage's guides (top-eco-11: 3,189 nets routed, no overflow). An incremental global route,
+# started after the repairs, gave no guide to 433 of the nets that they made or changed, and the detailed
+# router left those open (top-eco-9). The corridor region ends where the route stage's did, by the trunk's
+# rule: on the third pass (top-groute-7) 6 um below the partitions.
+source [file dirname [info script]]/groute_lib.tcl
+adjust_routing_layers
+adjust_corridor [corridor_top]
+adjust_regfile_corners
+global_route -verbose -congestion_report_file $build_dir/eco_congestion.rpt
 
 # every net with two or more pins needs a guide, since the detailed router leaves a net without one open
 set unguided {}

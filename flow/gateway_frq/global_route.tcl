@@ -9,81 +9,23 @@ set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells $kit_dont_use]
 unset_dont_use [get_lib_cells HB*]
 
-# M2 and M3 carry most cell pins and keep some room for the detailed router. With 0.4, 0.3 and 0.2 on M4
-# to M7 as well, the 2 um between the hub and the regfiles' pin edges overflowed on M4 and M6 and the
-# router had not settled after six extra rounds in a trial, and M4 to M7 are left whole.
-set_global_routing_layer_adjustment M2 0.2
-set_global_routing_layer_adjustment M3 0.1
+source [file dirname [info script]]/groute_lib.tcl
+adjust_routing_layers
 
-# The first detailed route left five sixths of its violations in the corridor's rows below the middle
-# partitions, where the partitions' core pins, the buses across the corridor and the hub's densest logic
-# meet on M2 to M4, and M5 and M7 stayed nearly empty. There the global route keeps more of M2 to M4 free,
-# so that it takes the long wires up.
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-set port_bottom [expr {[[[lindex [instances_of_master frq_port] 0] getBBox] yMin] / double($units)}]
-# The region stays 6 um clear of the partitions and the SRAMs, since a gcell with no capacity left on a
-# layer underflows (GRT-0113) and takes a wrong, huge capacity.
-#
-# The region ends 1.5 um below the partition trunk's row, and the trunk's nets take double width and spacing on
-# M4 to M7. With the region up to 6 um below the partitions, the trunk's branches were detoured onto M2 and M3
-# (cclk_trunk_b_net: 432 um of guides for 158 um in top-groute-7) and the partition pins came 73 ps apart at
-# the first global route and 106 ps after repair. On the database of top-clock-5, the region ending below the
-# trunk alone left the pins 70.4 ps apart (266.8 to 337.2 ps at SS), and with the wider rule as well 41.7 ps
-# (247.8 to 289.5 ps), all without overflow.
-set trunk_row [expr {[lindex [[[ord::get_db_block] findInst cclk_trunk_b] getLocation] 1] / double($units)}]
-set corridor [list 2.0 [expr {$port_bottom - 54.0}] [expr {[[[ord::get_db_block] getDieArea] xMax] / double($units) - 2.0}] \
-  [expr {min($port_bottom - 6.0, $trunk_row - 1.5)}]]
-set_global_routing_region_adjustment $corridor -layer M2 -adjustment 0.4
-set_global_routing_region_adjustment $corridor -layer M3 -adjustment 0.3
-set_global_routing_region_adjustment $corridor -layer M4 -adjustment 0.3
+# The partition trunk's nets take double width and spacing on M4 to M7, and the corridor region then ends
+# 1.5 um below the trunk's row (corridor_top). With the region up to 6 um below the partitions, the trunk's
+# branches were detoured onto M2 and M3 (cclk_trunk_b_net: 432 um of guides for 158 um in top-groute-7) and
+# the partition pins came 73 ps apart at the first global route and 106 ps after repair. On the database of
+# top-clock-5, the region ending below the trunk alone left the pins 70.4 ps apart (266.8 to 337.2 ps at SS),
+# and with the wider rule as well 41.7 ps (247.8 to 289.5 ps), all without overflow.
 create_ndr -name trunk_2w2s -width {M4:M7 *2} -spacing {M4:M7 *2}
 foreach net [[ord::get_db_block] getNets] {
   if {[string match cclk_trunk* [$net getName]]} {
     assign_ndr -ndr trunk_2w2s -net [$net getName]
   }
 }
-
-# The detailed router of top-route-4 stalled with 154 violations on M2 to M6 in a spot of 7 x 7 um at the top
-# corner of channel 1's inner regfile column on the hub's side, where the regfiles' pins on M4 begin, the hub's
-# logic ends and the wires up to the corridor turn past the macro; the global route had no overflow there. The
-# inner column's top corner on the hub's side keeps a third of M2 to M6 free in each channel, in two boxes
-# that keep 0.5 um off the macro so that no gcell loses its whole capacity: one beside the macro's top 8 um
-# and one above its top edge, both over the keep-out, where the violations lay.
-foreach inst [instances_of_master fakeregfile_128x64] {
-  set box [$inst getBBox]
-  set top [expr {[$box yMax] / double($units)}]
-  set left [expr {[$box xMin] / double($units)}]
-  set right [expr {[$box xMax] / double($units)}]
-  set corner_regions {}
-  if {abs($top - [lindex [lsort -real -decreasing [lmap other [instances_of_master fakeregfile_128x64] \
-      {expr {[[$other getBBox] yMax] / double($units)}}]] 0]) > 0.01} continue
-  # inner column: the macro nearest the die's centre on its side
-  set centre [expr {[[[ord::get_db_block] getDieArea] xMax] / double($units) / 2.0}]
-  set inner 1
-  foreach other [instances_of_master fakeregfile_128x64] {
-    set other_box [$other getBBox]
-    set other_x [expr {([$other_box xMin] + [$other_box xMax]) / 2.0 / $units - $centre}]
-    set own_x [expr {($left + $right) / 2.0 - $centre}]
-    if {$other ne $inst && abs([$other_box yMax] - [$box yMax]) < 10 && $other_x * $own_x > 0
-        && abs($other_x) < abs($own_x)} {
-      set inner 0
-    }
-  }
-  if {!$inner} continue
-  if {$left > $centre} {
-    lappend corner_regions [list [expr {$left - 10.0}] [expr {$top - 8.0}] [expr {$left - 0.5}] [expr {$top + 6.0}]]
-    lappend corner_regions [list [expr {$left - 0.5}] [expr {$top + 0.5}] [expr {$left + 4.0}] [expr {$top + 6.0}]]
-  } else {
-    lappend corner_regions [list [expr {$right + 0.5}] [expr {$top - 8.0}] [expr {$right + 10.0}] [expr {$top + 6.0}]]
-    lappend corner_regions [list [expr {$right - 4.0}] [expr {$top + 0.5}] [expr {$right + 0.5}] [expr {$top + 6.0}]]
-  }
-  foreach region $corner_regions {
-    puts [format "corner region of [$inst getName]: %.2f %.2f %.2f %.2f" {*}$region]
-    foreach layer {M2 M3 M4 M5 M6} {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.33
-    }
-  }
-}
+adjust_corridor [corridor_top]
+adjust_regfile_corners
 global_route -verbose -congestion_report_file $build_dir/global_congestion.rpt
 estimate_parasitics -global_routing
 report_slack_figures $build_dir/global_slack_before_repair.txt {slow fast}
