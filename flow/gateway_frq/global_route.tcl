@@ -25,7 +25,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 adjust_corridor [corridor_top]
-adjust_regfile_corners
+# The regfile corner regions (adjust_regfile_corners), which keep a third of M2 to M6 free at the top corner of
+# each inner regfile column, are left out: on the first global route of top-clock-5 they pushed the
+# passthrough and channel 1's fabric request bits, which cross the east macros at those heights, into
+# detours (pt_out[318]: 840 um of guides for 160 um in top-groute-12). With them, 77 passthrough outputs
+# missed setup at SS before repair (worst -81.8 ps) and 10 fabric outputs (worst -111.1 ps), TNS -88,268.7 ps;
+# with them on M2 to M5 only, 38 and 6 (-58.8 ps, -99.0 ps), TNS -28,703.0 ps; without them 1 and 3
+# (-20.5 ps, -36.8 ps), TNS -13,628.6 ps (trials top-gr-c, top-gr-a and top-gr-b). The corner where the route stage
+# stalled (top-route-5) was routed clean by the ECO stage's full reroutes without them (top-eco-8, top-eco-9).
 global_route -verbose -congestion_report_file $build_dir/global_congestion.rpt
 estimate_parasitics -global_routing
 report_slack_figures $build_dir/global_slack_before_repair.txt {slow fast}
