@@ -706,3 +706,33 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - top-gr-a
+     - ``gateway_frq``
+     - trial: first global route of top-clock-5 as the fourth pass's stage, the regfile corner regions on M2 to M5 only; 38 passthrough outputs below zero (worst -58.8 ps)
+     - -240.3
+     - -28,703.0
+     - -83.1
+     - 0
+     -
+     -
+     - gateway_frq_flow
+   * - top-gr-b
+     - ``gateway_frq``
+     - trial: as top-gr-a without the corner regions; 1 passthrough output below zero (-20.5 ps), 3 fabric outputs (worst -36.8 ps)
+     - -225.2
+     - -13,628.6
+     - -61.9
+     - 0
+     -
+     -
+     - gateway_frq_flow
+   * - top-gr-c
+     - ``gateway_frq``
+     - trial: as top-gr-a with the corner regions on M2 to M6, as in top-groute-12; 77 passthrough outputs below zero (worst -81.8 ps)
+     - -275.5
+     - -88,268.7
+     - -84.1
+     - 0
+     -
+     -
+     - gateway_frq_flow
