@@ -88,12 +88,12 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 top-route: $(TOP_DIR)/route.odb
 
 # ECO on the routed database: repairs judged on its own extraction, rerouted and extracted again
-# The repairs and a global route of the nets that they changed (eco.tcl) write eco_groute.odb; the detailed route
-# (eco_route.tcl) starts from it in a session of its own, and again while it exits with 3 after listing pins
-# without an access point: TOP_ECO_ROUTED_ATTEMPTS times on the routed database, then once with the whole top
-# routed again from the ECO's guides. On top-route-5 every attempt on the routed database named further pins
-# (top-eco-6) and the full route got past them (top-eco-7, top-eco-9), so by default the whole top is routed
-# again at once.
+# The repairs and a global route of the whole top (eco.tcl, which removes every wire) write eco_groute.odb;
+# the detailed route (eco_route.tcl) starts from it in a session of its own. The detailed router cannot route
+# the ECO's nets on the routed database: on top-route-5 every attempt stopped on scan-enable pins without an
+# access point (DRT-1231, top-eco-6), while the full route got past them (top-eco-7, top-eco-9). It is run
+# again while it exits with 3 after listing such pins; TOP_ECO_ROUTED_ATTEMPTS counts the attempts before
+# the one with TOP_ECO_REROUTE_ALL=1, and since eco.tcl leaves no wire, it stays 0.
 TOP_ECO_ROUTED_ATTEMPTS ?= 0
 $(TOP_DIR)/eco.inputs: flow-stamp-force | $(TOP_DIR)/route.odb
 	$(call content_stamp,$(TOP_DIR)/route.odb $(TOP_TIMED) flow/gateway_frq/timing.tcl flow/gateway_frq/eco.tcl flow/gateway_frq/eco_lib.tcl flow/gateway_frq/groute_lib.tcl \

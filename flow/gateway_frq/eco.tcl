@@ -213,24 +213,28 @@ foreach inst $changed {
 puts "eco: $abutting new or changed cells abut a passthrough flop"
 global_connect
 
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts [format "eco: %d cells new or changed, %d nets on them" [llength $changed] [llength $nets]]
+
+# Every signal and clock net loses its wires and the whole top is routed globally again, with the route
+# stage's capacity settings, and the detailed router then routes it all from these guides (eco_route.tcl).
+# Routing only the changed nets globally, with the others' routed wires as used capacity, detoured them:
+# net28808, from the BUFx3 place28808 to seven loads, had 198 um of guides on top-route-5 and 539 um after
+# top-eco-11's route, 75.5 fF in place of 27.7 fF once routed, and top-final-3g missed setup by 444.1 ps at SS
+# on such nets, where the repairs had left +0.03 ps on placement estimates. An incremental global route,
+# started after the repairs, gave no guide to 433 of the nets that they made or changed (top-eco-9).
+# The corridor region ends where the route stage's did, by the trunk's rule: on the third pass (top-groute-7)
+# 6 um below the partitions; the route stage's regfile corner regions are left out, as in that stage.
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr count
   }
 }
-puts [format "eco: %d cells new or changed, %d nets rerouted" [llength $changed] [llength $nets]]
-
-# The nets that lost their wires are routed globally with the route stage's capacity settings; the global
-# router routes only nets without wires and takes the routed wires of the others as used capacity, and those
-# keep the route stage's guides (top-eco-11: 3,189 nets routed, no overflow). An incremental global route,
-# started after the repairs, gave no guide to 433 of the nets that they made or changed, and the detailed
-# router left those open (top-eco-9). The corridor region ends where the route stage's did, by the trunk's
-# rule: on the third pass (top-groute-7) 6 um below the partitions.
+puts "eco: wires of all $count routed signal and clock nets removed"
 source [file dirname [info script]]/groute_lib.tcl
 adjust_routing_layers
 adjust_corridor [corridor_top]
-adjust_regfile_corners
 global_route -verbose -congestion_report_file $build_dir/eco_congestion.rpt
 
 # every net with two or more pins needs a guide, since the detailed router leaves a net without one open
