@@ -25,8 +25,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 adjust_corridor [corridor_top]
-# The regfile corner regions that this stage had from commit 5d6def7 on, which kept a third of M2 to M6
-# free at the top corner of each inner regfile column where top-route-4 stalled, are left out: on the first global route of top-clock-5 they pushed the
+# The regfile corner regions (adjust_regfile_corners), which keep a third of M2 to M6 free at the top corner of
+# each inner regfile column, are left out: on the first global route of top-clock-5 they pushed the
 # passthrough and channel 1's fabric request bits, which cross the east macros at those heights, into
 # detours (pt_out[318]: 840 um of guides for 160 um in top-groute-12). With them, 77 passthrough outputs
 # missed setup at SS before repair (worst -81.8 ps) and 10 fabric outputs (worst -111.1 ps), TNS -88,268.7 ps;

@@ -46,3 +46,48 @@ proc adjust_corridor {top} {
   set_global_routing_region_adjustment $corridor -layer M3 -adjustment 0.3
   set_global_routing_region_adjustment $corridor -layer M4 -adjustment 0.3
 }
+
+# The detailed router of top-route-4 stalled with 154 violations on M2 to M6 in a spot of 7 x 7 um at the top
+# corner of channel 1's inner regfile column on the hub's side, where the regfiles' pins on M4 begin, the hub's
+# logic ends and the wires up to the corridor turn past the macro; the global route had no overflow there. The
+# inner column's top corner on the hub's side keeps a third of M2 to M6 free in each channel, in two boxes
+# that keep 0.5 um off the macro so that no gcell loses its whole capacity: one beside the macro's top 8 um
+# and one above its top edge, both over the keep-out, where the violations lay.
+proc adjust_regfile_corners {} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set regfiles [instances_of_master fakeregfile_128x64]
+  set highest [lindex [lsort -real -decreasing [lmap other $regfiles {expr {[[$other getBBox] yMax] / double($units)}}]] 0]
+  set centre [expr {[[[ord::get_db_block] getDieArea] xMax] / double($units) / 2.0}]
+  foreach inst $regfiles {
+    set box [$inst getBBox]
+    set top [expr {[$box yMax] / double($units)}]
+    set left [expr {[$box xMin] / double($units)}]
+    set right [expr {[$box xMax] / double($units)}]
+    if {abs($top - $highest) > 0.01} continue
+    # inner column: the macro nearest the die's centre on its side
+    set own_x [expr {($left + $right) / 2.0 - $centre}]
+    set inner 1
+    foreach other $regfiles {
+      set other_box [$other getBBox]
+      set other_x [expr {([$other_box xMin] + [$other_box xMax]) / 2.0 / $units - $centre}]
+      if {$other ne $inst && abs([$other_box yMax] - [$box yMax]) < 10 && $other_x * $own_x > 0
+          && abs($other_x) < abs($own_x)} {
+        set inner 0
+      }
+    }
+    if {!$inner} continue
+    if {$left > $centre} {
+      set corner_regions [list [list [expr {$left - 10.0}] [expr {$top - 8.0}] [expr {$left - 0.5}] [expr {$top + 6.0}]] \
+        [list [expr {$left - 0.5}] [expr {$top + 0.5}] [expr {$left + 4.0}] [expr {$top + 6.0}]]]
+    } else {
+      set corner_regions [list [list [expr {$right + 0.5}] [expr {$top - 8.0}] [expr {$right + 10.0}] [expr {$top + 6.0}]] \
+        [list [expr {$right - 4.0}] [expr {$top + 0.5}] [expr {$right + 0.5}] [expr {$top + 6.0}]]]
+    }
+    foreach region $corner_regions {
+      puts [format "corner region of [$inst getName]: %.2f %.2f %.2f %.2f" {*}$region]
+      foreach layer {M2 M3 M4 M5 M6} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 0.33
+      }
+    }
+  }
+}
