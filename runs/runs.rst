@@ -736,3 +736,23 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - top-eco-11
+     - ``gateway_frq``
+     - ECO on top-route-5 with its changed nets estimated from placement, then a global route of the 3,189 nets that it changed around the routed wires, the whole top rerouted from the guides with no violation, and the final stage (top-final-3g): whole, but the changed nets detoured
+     - -444.1
+     - -396,579.4
+     - -16.4
+     - 0
+     - 0
+     -
+     - gateway_frq_flow
+   * - top-signoff-4
+     - ``gateway_frq``
+     - sign-off checks on top-final-3g: equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros and levels pass; routing passes every item (no open, no violation, no short) and fails only on its stale pending row; timing and decks not run
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - gateway_frq_flow
