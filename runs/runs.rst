@@ -756,3 +756,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 0
      -
      - gateway_frq_flow
+   * - top-eco-12
+     - ``gateway_frq``
+     - ECO on top-route-5 with the whole top routed globally again after the repairs, 16 detailed passes on 12 threads (37 violations left at the channel 1 regfile corner), then the final stage (top-final-3h); the clock nets' new routes bring the partitions 130 ps earlier against the register tree
+     - -268.5
+     - -33,917.0
+     - -65.3
+     - 0
+     - 37
+     -
+     - gateway_frq_flow
