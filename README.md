@@ -12,7 +12,7 @@ The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with i
 
 Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is frozen. The partition `frq_port` is routed, closed by its ECO stage and signed off: `signoff run` gave SIGNOFF PASS frq_port in both modes and every corner on its final layout (run port-signoff-2 on port-eco-4, commit b1469fb, recorded in `runs/signoff.csv`). The top `gateway_frq` is routed and has GDS, but it is not closed, and only the partition is signed off.
 
-The top's third pass now has a whole ECO'd layout. The ECO stage repairs the routed database (top-route-5) on placement estimates under its extraction, routes the whole top globally and then in detail again, since the detailed router cannot route changed nets on the routed database (it finds no access point on scan flops' scan-enable pins, DRT-1231), and extracts and reports. Its version of commit da98f77 (top-eco-11) routed only the nets that the repairs changed globally, around the routed wires of the others. Its layout, top-final-3g, is whole and clean by sign-off's routing check (no open net, no rule violation, no short), and equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros and levels pass on it (top-signoff-4). But the changed nets were detoured (net28808: 198 um of guides on top-route-5, 539 um after the ECO), and on the flow's extraction setup misses by 444.1 ps at SS and hold by 16.4 ps at FF. The stage now removes every wire and routes the whole top globally again (commit 1bdf45a). Its run top-eco-12 no longer detours them, but its global route also routed the clock nets afresh, which brought the partitions' clock pins about 130 ps earlier against the register tree that was balanced for the detoured trunk (on the flow's extraction setup -268.5 ps at SS into the partitions, hold -65.3 ps at SS and -42.6 ps at FF), and its detailed route left 37 violations at the channel 1 regfile corner (top-final-3h). The stage next needs to keep the clock nets as the route stage left them. Sign-off timing and the DRC and LVS decks have not run on the ECO'd layouts; the last sign-off timing on a layout without open nets is that of top-final-2r, the third pass without ECO (-124.5 ps setup at SS, -44.9 ps hold at FF, top-signoff-2), which has 59 route violations at a regfile corner and 8 signal shorts in LVS.
+The top's third pass now has a whole ECO'd layout. The ECO stage repairs the routed database (top-route-5) on placement estimates under its extraction, routes the whole top globally and then in detail again, since the detailed router cannot route changed nets on the routed database (it finds no access point on scan flops' scan-enable pins, DRT-1231), and extracts and reports. Its version of commit da98f77 (top-eco-11) routed only the nets that the repairs changed globally, around the routed wires of the others. Its layout, top-final-3g, is whole and clean by sign-off's routing check (no open net, no rule violation, no short), and equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros and levels pass on it (top-signoff-4). But the changed nets were detoured (net28808: 198 um of guides on top-route-5, 539 um after the ECO), and on the flow's extraction setup misses by 444.1 ps at SS and hold by 16.4 ps at FF. The stage now removes every wire and routes the whole top globally again (commit 1bdf45a). Its run top-eco-12 no longer detours them, but its global route also routed the clock nets afresh, which brought the partitions' clock pins about 130 ps earlier against the register tree that was balanced for the detoured trunk (on the flow's extraction setup -268.5 ps at SS into the partitions, hold -65.3 ps at SS and -42.6 ps at FF), and its detailed route left 37 violations at the channel 1 regfile corner (top-final-3h). The stage next needs to keep the clock nets as the route stage left them. Sign-off timing and the DRC and LVS decks have not run on the ECO'd layouts; the last sign-off timing on a layout without open nets is that of top-final-2r, the third pass without ECO (-124.5 ps setup at SS, -44.9 ps hold at FF, top-signoff-2), which has 59 route violations at a regfile corner and 8 signal shorts in LVS. Top-final-2r came from `make top-final` (commit c5fea39); the ECO runs ran the committed ECO and final stage scripts by hand on top-route-5 in folders of their own, since `make top-final` from this commit starts the fourth pass at global route, whose route stage starts only when global route leaves setup within -100 ps.
 
 The flat cclk tree is late and spread (808.0 ps and 200.4 ps at SS in the flow's report on top-final-3g, 865.4 ps and 200.6 ps measured on top-final-3f, against 590 ps and 100 ps), because the third pass's partition trunk is detoured. The fourth pass's global route stage (the trunk's wider rule and the corridor's new edge) brings it to 661.1 ps and 144.9 ps on its estimate (top-groute-12), but its regfile corner regions detoured the passthrough and channel 1's fabric request bits (-227.7 ps at `pt_out[318]`), under the route stage's gate of -100 ps. Three trials of the first global route showed the corner regions as the cause (77 passthrough outputs below zero with them, 1 without), and the stage now leaves them out; its run top-groute-13 passed its first setup repair at -50.1 ps on 2 endpoints (top-groute-12: -227.7 ps at its end) and was still running at this commit. Flat timing missed by 1,247.8 ps at SS on top-final-3f, where open ECO nets drove partition inputs with slow edges that the partition views, whose input checks are scalars, cannot show. The summed IR drop meets 3% on both rails (2.37% on VDD, 1.83% on VSS, top-final-3f). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run, on commit 2487e7f, took 24 minutes; the later commits change runs/, the pending list and this file).
 
