@@ -766,3 +766,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 37
      -
      - gateway_frq_flow
+   * - top-groute-13
+     - ``gateway_frq``
+     - global route stage without the regfile corner regions, 3 threads: within the route stage's gate; flat cclk 705.9 ps and 145.3 ps at SS on the estimate
+     - -4.5
+     - -5.5
+     - -6.9
+     - 0
+     -
+     -
+     - gateway_frq_flow

@@ -14,7 +14,7 @@ Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is f
 
 The top's third pass now has a whole ECO'd layout. The ECO stage repairs the routed database (top-route-5) on placement estimates under its extraction, routes the whole top globally and then in detail again, since the detailed router cannot route changed nets on the routed database (it finds no access point on scan flops' scan-enable pins, DRT-1231), and extracts and reports. Its version of commit da98f77 (top-eco-11) routed only the nets that the repairs changed globally, around the routed wires of the others. Its layout, top-final-3g, is whole and clean by sign-off's routing check (no open net, no rule violation, no short), and equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros and levels pass on it (top-signoff-4). But the changed nets were detoured (net28808: 198 um of guides on top-route-5, 539 um after the ECO), and on the flow's extraction setup misses by 444.1 ps at SS and hold by 16.4 ps at FF. The stage now removes every wire and routes the whole top globally again (commit 1bdf45a). Its run top-eco-12 no longer detours them, but its global route also routed the clock nets afresh, which brought the partitions' clock pins about 130 ps earlier against the register tree that was balanced for the detoured trunk (on the flow's extraction setup -268.5 ps at SS into the partitions, hold -65.3 ps at SS and -42.6 ps at FF), and its detailed route left 37 violations at the channel 1 regfile corner (top-final-3h). The stage next needs to keep the clock nets as the route stage left them. Sign-off timing and the DRC and LVS decks have not run on the ECO'd layouts; the last sign-off timing on a layout without open nets is that of top-final-2r, the third pass without ECO (-124.5 ps setup at SS, -44.9 ps hold at FF, top-signoff-2), which has 59 route violations at a regfile corner and 8 signal shorts in LVS. Top-final-2r came from `make top-final` (commit c5fea39); the ECO runs ran the committed ECO and final stage scripts by hand on top-route-5 in folders of their own, since `make top-final` from this commit starts the fourth pass at global route, whose route stage starts only when global route leaves setup within -100 ps.
 
-The flat cclk tree is late and spread (808.0 ps and 200.4 ps at SS in the flow's report on top-final-3g, 865.4 ps and 200.6 ps measured on top-final-3f, against 590 ps and 100 ps), because the third pass's partition trunk is detoured. The fourth pass's global route stage (the trunk's wider rule and the corridor's new edge) brings it to 661.1 ps and 144.9 ps on its estimate (top-groute-12), but its regfile corner regions detoured the passthrough and channel 1's fabric request bits (-227.7 ps at `pt_out[318]`), under the route stage's gate of -100 ps. Three trials of the first global route showed the corner regions as the cause (77 passthrough outputs below zero with them, 1 without), and the stage now leaves them out; its run top-groute-13 passed its first setup repair at -50.1 ps on 2 endpoints (top-groute-12: -227.7 ps at its end) and was still running at this commit. Flat timing missed by 1,247.8 ps at SS on top-final-3f, where open ECO nets drove partition inputs with slow edges that the partition views, whose input checks are scalars, cannot show. The summed IR drop meets 3% on both rails (2.37% on VDD, 1.83% on VSS, top-final-3f). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run, on commit 2487e7f, took 24 minutes; the later commits change runs/, the pending list and this file).
+The flat cclk tree is late and spread (808.0 ps and 200.4 ps at SS in the flow's report on top-final-3g, 865.4 ps and 200.6 ps measured on top-final-3f, against 590 ps and 100 ps), because the third pass's partition trunk is detoured. The fourth pass's global route stage (the trunk's wider rule and the corridor's new edge) brings it to 661.1 ps and 144.9 ps on its estimate (top-groute-12), but its regfile corner regions detoured the passthrough and channel 1's fabric request bits (-227.7 ps at `pt_out[318]`), under the route stage's gate of -100 ps. Three trials of the first global route showed the corner regions as the cause (77 passthrough outputs below zero with them, 1 without), and the stage now leaves them out; its run top-groute-13 ended at -4.5 ps setup at SS (TNS -5.5 ps) and hold +3.7 ps at SS and -6.9 ps at FF, without overflow, within the route stage's gate, with the flat tree at 705.9 ps and 145.3 ps at SS on its estimate, still over 590 ps and 100 ps. The fourth pass's route (about 2.5 hours on 12 threads), ECO and sign-off have not run. Flat timing missed by 1,247.8 ps at SS on top-final-3f, where open ECO nets drove partition inputs with slow edges that the partition views, whose input checks are scalars, cannot show. The summed IR drop meets 3% on both rails (2.37% on VDD, 1.83% on VSS, top-final-3f). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run, on commit ca675fb, took 25 minutes; the later commits change runs/ and this file).
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -34,7 +34,7 @@ The figures below come from the runs named in `runs/runs.rst`: those named port-
 | Capture and launch branches | each within 30 ps | 3.5 ps and 9.2 ps at SS, 3.9 ps and 7.4 ps at FF, flat in every copy | own-clocks-top on top-final-2r and top-final-3f | closed |
 | Receive data-minus-clock spread | 70 ps | 11.8 ps at SS, 6.4 ps at FF, flat in every copy | own-clocks-top on top-final-2r and top-final-3f | closed on the third pass's final layouts |
 | Transmit skew | within 80 ps of the falling txclk edge at SS and FF | -57.7 to +37.8 ps at SS, -30.2 to +19.3 ps at FF, flat in every copy | own-clocks-top on top-final-2r and top-final-3f | closed on the third pass's final layouts |
-| cclk insertion and skew, flat | 590 ps, 100 ps | latest sink 865.4 ps, spread 200.6 ps at SS; 632.8 ps and 228.1 ps at FF (top-final-2r: 864.4 ps and 198.3 ps at SS); 661.1 ps and 144.9 ps at SS on the global route estimate of the trunk changes | own-clocks-top on top-final-3f, top-groute-12 | open: over both limits |
+| cclk insertion and skew, flat | 590 ps, 100 ps | latest sink 865.4 ps, spread 200.6 ps at SS; 632.8 ps and 228.1 ps at FF (top-final-2r: 864.4 ps and 198.3 ps at SS); 661.1 ps and 144.9 ps at SS on the global route estimate of the trunk changes (top-groute-12), 705.9 ps and 145.3 ps without the corner regions (top-groute-13); 834.5 ps and 255.5 ps at SS on top-final-3h | own-clocks-top on top-final-3f and top-final-3h, top-groute-12, top-groute-13 | open: over both limits |
 | SLVT share | at most 25% | 5.4% of the partition, 4.4% of the top, 5.2% in total (21,831 of 421,026 cells) | own-levels on port-eco-4 and top-final-3f | closed |
 | Partition utilization | 58% at the floorplan | 57.5% placed, 73.2% of the core on the final layout (no fill or taps) | own-levels on port-eco-4 | open: hold and slew repair took it above the floorplan's figure |
 | Channels | at most 10 um | 9.72 um (7 channels) | own-levels on top-final-3f | closed |
@@ -51,7 +51,7 @@ Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`). Neither is padded nor cut.
 - Top level, route and ECO. The third pass's route (top-route-5) left 59 violations at the top corner of channel 1's inner regfile column. The ECO stage cannot route on that database: the detailed router stops with no access point on scan flops' scan-enable pins (DRT-1231), also with nothing changed, so the stage routes the whole top again. Top-eco-8 estimated no parasitics for the nets that its repairs made (setup -1,132.0 ps through HB1xp67 repeaters); top-eco-9's incremental global route left 433 nets without a guide, which stayed open (top-final-3f); top-eco-10's loaded guides could not serve as estimates (RSZ-0074); top-eco-11 gave every net a guide and a whole layout that the routing check passes (top-final-3g), but detoured the changed nets around the routed wires (setup -444.1 ps at SS on the flow's extraction). The stage now routes the whole top globally again (top-eco-12): the changed nets are no longer detoured, but the clock nets' new routes moved the partitions' clock 130 ps earlier against the register tree (setup -268.5 ps at SS) and 37 route violations remain at the regfile corner (top-final-3h), so the stage next keeps the clock nets as routed.
-- Top level, clock and fourth pass. The third pass's partition trunk is detoured, so the flat cclk tree is at 865.4 ps and 200.6 ps spread at SS (measured on top-final-3f). The global route stage's trunk changes (top-groute-12) bring it to 661.1 ps and 144.9 ps on the estimate, still over 590 ps and 100 ps. That run's setup misses at the passthrough outputs (-227.7 ps) came from the regfile corner regions, which the stage now leaves out (trials top-gr-a to top-gr-c); top-groute-13 passed its first setup repair at -50.1 ps (still running at this commit). The fourth pass still needs its route (about 2.5 hours on 12 threads), ECO and sign-off.
+- Top level, clock and fourth pass. The third pass's partition trunk is detoured, so the flat cclk tree is at 865.4 ps and 200.6 ps spread at SS (measured on top-final-3f). The global route stage's trunk changes (top-groute-12) bring it to 661.1 ps and 144.9 ps on the estimate, still over 590 ps and 100 ps. That run's setup misses at the passthrough outputs (-227.7 ps) came from the regfile corner regions, which the stage now leaves out (trials top-gr-a to top-gr-c); top-groute-13 ends at -4.5 ps setup at SS and 705.9 ps and 145.3 ps flat on its estimate, and passes the route stage's gate. The fourth pass still needs its route (about 2.5 hours on 12 threads), ECO and sign-off.
 - Top level, timing. On top-final-2r, without ECO, setup misses by 124.5 ps at SS and hold by 44.9 ps at FF (sign-off on the views) and by 591.3 ps and 56.3 ps flat. On top-final-3f the figures rest partly on open nets; top-final-3g has only the flow's own figures (-444.1 ps setup at SS, -16.4 ps hold at FF). Flat timing is the measure for paths into partition inputs with slow edges, which the views cannot show (runs/gateway_frq_flow.rst).
 - Sign-off. The top's checks ran as separate groups on three final layouts (top-signoff-2 on top-final-2r, top-signoff-3 on top-final-3f, top-signoff-4 on top-final-3g), with the figures of the latest in `signoff/pending`. On top-final-3g the logic, layout, levels and gatesim checks ran, and timing and the decks did not; on top-final-3f the deck run was killed for memory; on top-final-2r LVS found 8 signal shorts and DRC 8 markers, both at the regfile corner, so no ECO'd layout has a DRC or LVS result yet. The partition's run passed with these notes: LVS traces metal and vias to the cells' pins (the kit has no LVS deck), equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.
 - Hand-off. `make handoff` collects GDS, LEF, timing models, netlist, SPEF and SDC of both levels and checks the top's models against the top timed directly (within 1.7 ps on top-final-2r, run handoff-1); the top's set is preliminary until the top closes.
