@@ -224,14 +224,7 @@ puts [format "eco: %d cells new or changed, %d nets on them" [llength $changed] 
 # started after the repairs, gave no guide to 433 of the nets that they made or changed (top-eco-9).
 # The corridor region ends where the route stage's did, by the trunk's rule: on the third pass (top-groute-7)
 # 6 um below the partitions; the route stage's regfile corner regions are left out, as in that stage.
-set count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-}
-puts "eco: wires of all $count routed signal and clock nets removed"
+remove_all_wires
 source [file dirname [info script]]/groute_lib.tcl
 adjust_routing_layers
 adjust_corridor [corridor_top]

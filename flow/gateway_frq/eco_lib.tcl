@@ -12,3 +12,15 @@ proc read_extraction_and_constraints {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# removes the wires of every signal and clock net of the block
+proc remove_all_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires of all $count routed signal and clock nets removed"
+}

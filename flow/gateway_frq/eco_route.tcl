@@ -66,14 +66,7 @@ dict for {pin times} $listed {
 set passes [setting TOP_ECO_PASSES 8]
 if {[setting TOP_ECO_REROUTE_ALL 0]} {
   set passes [setting TOP_ECO_FULL_PASSES 16]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "eco: wires of all $count routed signal and clock nets removed"
+  remove_all_wires
 }
 
 # The passes are capped: violations that the routing stage left where it stalled (top-route-4 held 154 for
