@@ -14,7 +14,7 @@ Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is f
 
 The top's third pass now has a whole ECO'd layout. The ECO stage repairs the routed database (top-route-5) on placement estimates under its extraction, routes the whole top globally and then in detail again, since the detailed router cannot route changed nets on the routed database (it finds no access point on scan flops' scan-enable pins, DRT-1231), and extracts and reports. Its version of commit da98f77 (top-eco-11) routed only the nets that the repairs changed globally, around the routed wires of the others. Its layout, top-final-3g, is whole and clean by sign-off's routing check (no open net, no rule violation, no short), and equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros and levels pass on it (top-signoff-4). But the changed nets were detoured (net28808: 198 um of guides on top-route-5, 539 um after the ECO), and on the flow's extraction setup misses by 444.1 ps at SS and hold by 16.4 ps at FF. The stage now removes every wire and routes the whole top globally again (commit 1bdf45a). Its run top-eco-12 no longer detours them, but its global route also routed the clock nets afresh, which brought the partitions' clock pins about 130 ps earlier against the register tree that was balanced for the detoured trunk (on the flow's extraction setup -268.5 ps at SS into the partitions, hold -65.3 ps at SS and -42.6 ps at FF), and its detailed route left 37 violations at the channel 1 regfile corner (top-final-3h). The stage next needs to keep the clock nets as the route stage left them. Sign-off timing and the DRC and LVS decks have not run on the ECO'd layouts; the last sign-off timing on a layout without open nets is that of top-final-2r, the third pass without ECO (-124.5 ps setup at SS, -44.9 ps hold at FF, top-signoff-2), which has 59 route violations at a regfile corner and 8 signal shorts in LVS. Top-final-2r came from `make top-final` (commit c5fea39); the ECO runs ran the committed ECO and final stage scripts by hand on top-route-5 in folders of their own, since `make top-final` from this commit starts the fourth pass at global route, whose route stage starts only when global route leaves setup within -100 ps.
 
-The flat cclk tree is late and spread (808.0 ps and 200.4 ps at SS in the flow's report on top-final-3g, 865.4 ps and 200.6 ps measured on top-final-3f, against 590 ps and 100 ps), because the third pass's partition trunk is detoured. The fourth pass's global route stage (the trunk's wider rule and the corridor's new edge) brings it to 661.1 ps and 144.9 ps on its estimate (top-groute-12), but its regfile corner regions detoured the passthrough and channel 1's fabric request bits (-227.7 ps at `pt_out[318]`), under the route stage's gate of -100 ps. Three trials of the first global route showed the corner regions as the cause (77 passthrough outputs below zero with them, 1 without), and the stage now leaves them out; its run top-groute-13 ended at -4.5 ps setup at SS (TNS -5.5 ps) and hold +3.7 ps at SS and -6.9 ps at FF, without overflow, within the route stage's gate, with the flat tree at 705.9 ps and 145.3 ps at SS on its estimate, still over 590 ps and 100 ps. The fourth pass's route (about 2.5 hours on 12 threads), ECO and sign-off have not run. Flat timing missed by 1,247.8 ps at SS on top-final-3f, where open ECO nets drove partition inputs with slow edges that the partition views, whose input checks are scalars, cannot show. The summed IR drop meets 3% on both rails (2.37% on VDD, 1.83% on VSS, top-final-3f). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run, on commit ca675fb, took 25 minutes; the later commits change runs/ and this file).
+The flat cclk tree is late and spread (808.0 ps and 200.4 ps at SS in the flow's report on top-final-3g, 865.4 ps and 200.6 ps measured on top-final-3f, against 590 ps and 100 ps), because the third pass's partition trunk is detoured. The fourth pass's global route stage (the trunk's wider rule and the corridor's new edge) brings it to 661.1 ps and 144.9 ps on its estimate (top-groute-12), but its regfile corner regions detoured the passthrough and channel 1's fabric request bits (-227.7 ps at `pt_out[318]`), under the route stage's gate of -100 ps. Three trials of the first global route showed the corner regions as the cause (77 passthrough outputs below zero with them, 1 without), and the stage now leaves them out; its run top-groute-13 ended at -4.5 ps setup at SS (TNS -5.5 ps) and hold +3.7 ps at SS and -6.9 ps at FF, without overflow, within the route stage's gate, with the flat tree at 705.9 ps and 145.3 ps at SS on its estimate, still over 590 ps and 100 ps. The fourth pass's route (about 2.5 hours on 12 threads), ECO and sign-off have not run. Flat timing missed by 1,247.8 ps at SS on top-final-3f, where open ECO nets drove partition inputs with slow edges that the partition views, whose input checks are scalars, cannot show. On top-final-3h flat timing misses setup by 607.2 ps at SS and hold by 202.7 ps at SS and 120.3 ps at FF, from the partitions' earlier clock (own-flat). The summed IR drop meets 3% on both rails (2.37% on VDD, 1.83% on VSS, top-final-3f). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (its last full run, on commit ca675fb, took 25 minutes; the later commits change runs/, this file and the ECO stage's scripts, which CI does not run).
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
