@@ -14,6 +14,9 @@ read_extraction_and_constraints $build_dir/route.spef
 report_slack_figures $build_dir/eco_slack_before.txt {slow fast}
 report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electrical_before.txt
 
+# the clock nets' guides from the route stage, given back after the global route below
+set clock_guides [clock_net_guides]
+
 # Nets that the repairs add or change have no extraction, and with no estimate the resizer takes them as
 # bare pins (EST-0027): repair_design then drove up to 80 fF with HB1xp67 repeaters, 650 ps a stage once
 # routed (top-eco-8). Placement estimates are made first and the extraction read over them, so that the
@@ -229,6 +232,14 @@ source [file dirname [info script]]/groute_lib.tcl
 adjust_routing_layers
 adjust_corridor [corridor_top]
 global_route -verbose -congestion_report_file $build_dir/eco_congestion.rpt
+
+# The clock nets keep the route stage's guides. Routed afresh with the rest, the tree took other ways: after
+# top-eco-12 the partitions' cclk pins came 286 to 347 ps at SS, against 370 to 490 ps on top-route-5, and their
+# flops' mean 114 ps before the registers' mean, where top-route-5 had them 12 ps after it; the paths from the
+# response registers into the partitions then missed setup by 268.5 ps at SS (top-final-3h). The repairs add
+# no cell on a clock net, and a clock net whose pins changed all the same keeps the new guides and is named
+# in the log.
+restore_clock_guides $clock_guides
 
 # every net with two or more pins needs a guide, since the detailed router leaves a net without one open
 set unguided {}
