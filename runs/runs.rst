@@ -776,3 +776,23 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - top-signoff-5
+     - ``gateway_frq``
+     - sign-off routing and parasitics checks on top-final-3h: parasitics passes every item (every net extracted at SS, TT and FF) and fails only on its stale pending row
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - top-route-14
+     - ``gateway_frq``
+     - fourth pass: detailed route of top-groute-13, 64 passes on 12 threads, 3 h 32 min; 15 violations left, 9 of them where the partition trunk's double-width rule meets a via or a partition pin (Rect Only)
+     - -99.4
+     - -13,132.2
+     - -44.7 (FF)
+     -
+     - 15
+     -
+     - gateway_frq_flow

@@ -228,6 +228,25 @@ puts [format "eco: %d cells new or changed, %d nets on them" [llength $changed] 
 # The corridor region ends where the route stage's did, by the trunk's rule: on the third pass (top-groute-7)
 # 6 um below the partitions; the route stage's regfile corner regions are left out, as in that stage.
 remove_all_wires
+
+# The trunk's last nets, those that end on the partitions' cclk pins, keep their double spacing on M4 to M7
+# and their double width on M4, M6 and M7, but not on M5: the partitions' cclk pins are 24 nm wide on M5, and
+# where the 48 nm wire of the global route stage's rule (trunk_2w2s) ended on one, wire and pin made a shape
+# that is not a rectangle, against M5's RECTONLY rule. The 15 violations that top-route-14 left were all of
+# that kind, three at each of five partitions' cclk pins, on the four last nets (cclk_trunk_b00_net to
+# cclk_trunk_b11_net). Those nets had 2 to 40 um of M5 guides each on top-route-14; the trunk's nets above
+# them, with up to 76 um on M5, keep the whole rule.
+create_ndr -name trunk_2w2s_pin -width {M4 *2 M6:M7 *2} -spacing {M4:M7 *2}
+set pin_nets 0
+foreach inst [instances_of_master frq_port] {
+  set net [[$inst findITerm cclk] getNet]
+  if {[string match cclk_trunk* [$net getName]] && [$net getNonDefaultRule] ne "NULL"
+      && [[$net getNonDefaultRule] getName] ne "trunk_2w2s_pin"} {
+    assign_ndr -ndr trunk_2w2s_pin -net [$net getName]
+    incr pin_nets
+  }
+}
+puts "eco: $pin_nets trunk nets to the partitions' cclk pins take the rule without double width on M5"
 source [file dirname [info script]]/groute_lib.tcl
 adjust_routing_layers
 adjust_corridor [corridor_top]
