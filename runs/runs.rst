@@ -796,3 +796,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 15
      -
      - gateway_frq_flow
+   * - top-eco-13
+     - ``gateway_frq``
+     - fourth pass's ECO on top-route-14 from ``make top-final``: repairs to +0.08 ps setup at SS and -10.3 ps hold at FF on estimates under the extraction (370 slew buffers, 144 hold buffers, 7 hold cells); its global route of the whole top was still removing overflow after 30 extra iterations, and no result followed within the session
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
