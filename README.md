@@ -14,7 +14,7 @@ Both levels are written at full size and pipelined for 1.0 GHz, and the RTL is f
 
 The top's third pass now has a whole ECO'd layout. The ECO stage repairs the routed database (top-route-5) on placement estimates under its extraction, routes the whole top globally and then in detail again, since the detailed router cannot route changed nets on the routed database (it finds no access point on scan flops' scan-enable pins, DRT-1231), and extracts and reports. Its version of commit da98f77 (top-eco-11) routed only the nets that the repairs changed globally, around the routed wires of the others. Its layout, top-final-3g, is whole and clean by sign-off's routing check (no open net, no rule violation, no short), and equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros and levels pass on it (top-signoff-4). But the changed nets were detoured (net28808: 198 um of guides on top-route-5, 539 um after the ECO), and on the flow's extraction setup misses by 444.1 ps at SS and hold by 16.4 ps at FF. The stage now removes every wire and routes the whole top globally again (commit 1bdf45a). Its run top-eco-12 no longer detours them, but its global route also routed the clock nets afresh, which brought the partitions' clock pins about 130 ps earlier against the register tree that was balanced for the detoured trunk (on the flow's extraction setup -268.5 ps at SS into the partitions, hold -65.3 ps at SS and -42.6 ps at FF), and its detailed route left 37 violations at the channel 1 regfile corner (top-final-3h). The ECO stage now gives every clock net the route stage's guides back after its global route (commit ced2429). Sign-off timing and the DRC and LVS decks have not run on the ECO'd layouts; the last sign-off timing on a layout without open nets is that of top-final-2r, the third pass without ECO (-124.5 ps setup at SS, -44.9 ps hold at FF, top-signoff-2), which has 59 route violations at a regfile corner and 8 signal shorts in LVS. Top-final-2r came from `make top-final` (commit c5fea39); the ECO runs ran the committed ECO and final stage scripts by hand on top-route-5 in folders of their own, since `make top-final` from this commit starts the fourth pass at global route, whose route stage starts only when global route leaves setup within -100 ps.
 
-The fourth pass is routed. Its global route stage without the regfile corner regions (top-groute-13) ended at -4.5 ps setup at SS and -6.9 ps hold at FF without overflow, and its route stage, run by `make top-route` at commit 63c5522 (top-route-14, 64 passes in 3 h 32 min on 12 threads), left 15 violations and, on the flow's extraction, -99.4 ps setup at SS and -44.7 ps hold at FF. All 15 violations are one kind: RECTONLY shapes on M5 where the partition trunk's double-width wire ends on five partitions' 24 nm cclk pins. The flat cclk tree comes about 100 ps earlier than on the third pass, 700.6 ps latest sink and 184.4 ps spread at SS in the flow's report on top-route-14 (third pass: 865.4 ps and 200.6 ps measured on top-final-3f), and is still over 590 ps and 100 ps. The ECO stage of commit 2f20945, which also gives the trunk's four nets to the partition pins a rule without double width on M5, was running from `make top-final` when this commit was made: its repairs ended at +0.08 ps setup at SS on placement estimates under the route's extraction and -10.3 ps hold at FF against a 10 ps margin (144 hold buffers and 7 hold cells, 1,495 cells new or changed), and its global route of the whole top was still removing overflow after 30 extra iterations (about 5 minutes each), where top-eco-12's had needed 12, so its detailed route cannot end within this session (runs/gateway_frq_flow.rst, top-eco-13). The fourth pass's ECO route, final layout, GDS, sign-off and own measurements have given no results yet. Flat timing missed by 1,247.8 ps at SS on top-final-3f, where open ECO nets drove partition inputs with slow edges that the partition views, whose input checks are scalars, cannot show. On top-final-3h flat timing misses setup by 607.2 ps at SS and hold by 202.7 ps at SS and 120.3 ps at FF, from the partitions' earlier clock (own-flat). The summed IR drop meets 3% on both rails (2.37% on VDD, 1.83% on VSS, top-final-3f). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (a dry run of `.ci/run` on commit ced2429 passed in 41 minutes beside the route stage; the later commits change runs/, `signoff/pending`, this file and the ECO stage's script, which CI does not run).
+The fourth pass is routed. Its global route stage without the regfile corner regions (top-groute-13) ended at -4.5 ps setup at SS and -6.9 ps hold at FF without overflow, and its route stage, run by `make top-route` at commit 63c5522 (top-route-14, 64 passes in 3 h 32 min on 12 threads), left 15 violations and, on the flow's extraction, -99.4 ps setup at SS and -44.7 ps hold at FF. All 15 violations are one kind: RECTONLY shapes on M5 where the partition trunk's double-width wire ends on five partitions' 24 nm cclk pins. The flat cclk tree comes about 100 ps earlier than on the third pass, 700.6 ps latest sink and 184.4 ps spread at SS in the flow's report on top-route-14 (third pass: 865.4 ps and 200.6 ps measured on top-final-3f), and is still over 590 ps and 100 ps. The ECO stage of commit 2f20945, which also gives the trunk's four nets to the partition pins a rule without double width on M5, was running from `make top-final` when this commit was made: its repairs ended at +0.08 ps setup at SS on placement estimates under the route's extraction and -10.3 ps hold at FF against a 10 ps margin (144 hold buffers and 7 hold cells, 1,495 cells new or changed), and its global route of the whole top was still removing overflow after 30 extra iterations (about 5 minutes each), where top-eco-12's had needed 12, so its detailed route cannot end within this session (runs/gateway_frq_flow.rst, top-eco-13). The fourth pass's ECO route, final layout, GDS, sign-off and own measurements have given no results yet. Flat timing missed by 1,247.8 ps at SS on top-final-3f, where open ECO nets drove partition inputs with slow edges that the partition views, whose input checks are scalars, cannot show. On top-final-3h flat timing misses setup by 607.2 ps at SS and hold by 202.7 ps at SS and 120.3 ps at FF, from the partitions' earlier clock (own-flat). The summed IR drop meets 3% on both rails (2.37% on VDD, 1.83% on VSS, top-final-3f). The scan shift simulation passes through every chain at both levels. The stream queue depth is set, the bench, both protocol models and the four-state simulation pass, coverage runs in CI, and CI is green (a dry run of `.ci/run` on commit 32f2436 passed in 33 minutes beside the ECO stage; the later commit changes only this file).
 
 RTL freeze: the RTL is frozen at commit 8a9fcb5, whose last change fixed R3-9 of the design review. The die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline), and coverage runs in CI from this point on. A later RTL change needs a reason from a report, a review or a failing test.
 
