@@ -227,30 +227,57 @@ puts [format "eco: %d cells new or changed, %d nets on them" [llength $changed] 
 # started after the repairs, gave no guide to 433 of the nets that they made or changed (top-eco-9).
 # The corridor region ends where the route stage's did, by the trunk's rule: on the third pass (top-groute-7)
 # 6 um below the partitions; the route stage's regfile corner regions are left out, as in that stage.
+# The repaired database is written first, so that the global route can be run again from it alone.
+write_db $build_dir/eco_repaired.odb
 remove_all_wires
 
-# The trunk's last nets, those that end on the partitions' cclk pins, keep their double spacing on M4 to M7
-# and their double width on M4, M6 and M7, but not on M5: the partitions' cclk pins are 24 nm wide on M5, and
-# where the 48 nm wire of the global route stage's rule (trunk_2w2s) ended on one, wire and pin made a shape
-# that is not a rectangle, against M5's RECTONLY rule. The 15 violations that top-route-14 left were all of
-# that kind, three at each of five partitions' cclk pins, on the four last nets (cclk_trunk_b00_net to
-# cclk_trunk_b11_net). Those nets had 2 to 40 um of M5 guides each on top-route-14; the trunk's nets above
-# them, with up to 76 um on M5, keep the whole rule.
-create_ndr -name trunk_2w2s_pin -width {M4 *2 M6:M7 *2} -spacing {M4:M7 *2}
+# The trunk's last nets, those that end on the partitions' cclk pins (cclk_trunk_b00_net to cclk_trunk_b11_net),
+# are routed by the default rule; the trunk's nets above them keep the global route stage's rule (trunk_2w2s).
+# Where the 48 nm wire of that rule ended on a partition's cclk pin, 24 nm wide on M5, wire and pin made a
+# shape that is not a rectangle, against M5's RECTONLY rule: the 15 violations that top-route-14 left were all
+# of that kind, three at each of five partitions' cclk pins. A rule with double spacing on M4 to M7 and double
+# width on M4, M6 and M7 only did not help the global route: on this repaired placement, with that rule or
+# with trunk_2w2s, the global route of the whole top was still removing overflow after 19 to 30 rounds and
+# then dropped the rule of one of these nets by itself (GRT-0273; top-eco-14, and two trial global routes of
+# top-route-14's placement without repairs), so that its guides no longer matched the rule that the detailed
+# router would apply.
 set pin_nets 0
 foreach inst [instances_of_master frq_port] {
   set net [[$inst findITerm cclk] getNet]
-  if {[string match cclk_trunk* [$net getName]] && [$net getNonDefaultRule] ne "NULL"
-      && [[$net getNonDefaultRule] getName] ne "trunk_2w2s_pin"} {
-    assign_ndr -ndr trunk_2w2s_pin -net [$net getName]
+  if {[string match cclk_trunk* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
     incr pin_nets
   }
 }
-puts "eco: $pin_nets trunk nets to the partitions' cclk pins take the rule without double width on M5"
+puts "eco: $pin_nets trunk nets to the partitions' cclk pins take the default rule"
 source [file dirname [info script]]/groute_lib.tcl
 adjust_routing_layers
 adjust_corridor [corridor_top]
-global_route -verbose -congestion_report_file $build_dir/eco_congestion.rpt
+# The global route is given 20 rounds to remove overflow, where the route stage needed 11 and top-eco-12 12:
+# top-eco-13 was still removing overflow after 37 rounds and 70 minutes, and its congestion report is written
+# only when the route ends. With overflow left, the database is written for reading and the stage stops.
+global_route -verbose -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $build_dir/eco_congestion.rpt
+proc eco_overflow {} {
+  global build_dir
+  set log_file [setting TOP_ECO_STAGE_LOG $build_dir/eco.log]
+  if {![file exists $log_file]} {
+    error "eco: no log $log_file to read the global route's overflow from"
+  }
+  set handle [open $log_file]
+  set rows [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} [read $handle]]
+  close $handle
+  if {![llength $rows]} {
+    error "eco: no congestion table in $log_file"
+  }
+  return [lindex $rows end]
+}
+set overflow [eco_overflow]
+puts "eco: overflow after the global route: $overflow"
+if {$overflow > 0} {
+  write_db $build_dir/eco_groute_overflow.odb
+  error "eco: the global route left $overflow overflow; see eco_congestion.rpt"
+}
 
 # The clock nets keep the route stage's guides. Routed afresh with the rest, the tree took other ways: after
 # top-eco-12 the partitions' cclk pins came 286 to 347 ps at SS, against 370 to 490 ps on top-route-5, and their
