@@ -788,7 +788,7 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-route-14
      - ``gateway_frq``
-     - fourth pass: detailed route of top-groute-13, 64 passes on 12 threads, 3 h 32 min; 15 violations left, 9 of them where the partition trunk's double-width rule meets a via or a partition pin (Rect Only)
+     - fourth pass: detailed route of top-groute-13, 64 passes on 12 threads, 3 h 32 min; 15 violations left, all RECTONLY on M5 where the partition trunk's double-width rule ends on a partition's cclk pin
      - -99.4
      - -13,132.2
      - -44.7 (FF)
@@ -798,11 +798,51 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-eco-13
      - ``gateway_frq``
-     - fourth pass's ECO on top-route-14 from ``make top-final``: repairs to +0.08 ps setup at SS and -10.3 ps hold at FF on estimates under the extraction (370 slew buffers, 144 hold buffers, 7 hold cells); its global route of the whole top was still removing overflow after 30 extra iterations, and no result followed within the session
+     - fourth pass's ECO on top-route-14 from ``make top-final``: repairs to +0.08 ps setup at SS and -10.3 ps hold at FF on estimates under the extraction (370 slew buffers, 144 hold buffers, 7 hold cells); its global route of the whole top was still removing overflow after 37 extra iterations when the session's runs stopped; no database
      -
      -
      -
      -
      -
+     -
+     - gateway_frq_flow
+   * - top-eco-14
+     - ``gateway_frq``
+     - the same repairs, global route bounded to 20 extra iterations: it dropped the double-spacing rule of two trunk nets to partition pins by itself (GRT-0273) and was stopped after 75 minutes; no database
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - top-gr-d
+     - ``gateway_frq``
+     - trial global route of top-route-14's placement, all wires removed, no repairs, with the pin rule of commit 2f20945 (3 threads, outside make): the rule of cclk_trunk_b00_net dropped after 30 extra iterations
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - top-gr-e
+     - ``gateway_frq``
+     - as top-gr-d with the route stage's rule trunk_2w2s on every trunk net: the rule of cclk_trunk_b00_net dropped after 30 extra iterations
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - top-eco-15
+     - ``gateway_frq``
+     - fourth pass's ECO on top-route-14 from ``make top-final`` at commit 9aa7dc7: the trunk's nets to the partition pins on the default rule, global route of the whole top without overflow after 14 extra iterations, 16 detailed passes in 2 h 21 min on 12 threads; 12 RECTONLY violations on the trunk's upper nets, which keep the double-width rule, and 2 end-of-line keep-outs at the channel 1 regfile corner; hold at FF -44.7 to -13.8 ps
+     - -110.7
+     - -12,707.6
+     - -13.8 (FF)
+     - 0
+     - 14
      -
      - gateway_frq_flow
