@@ -846,3 +846,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 14
      -
      - gateway_frq_flow
+   * - top-final-4
+     - ``gateway_frq``
+     - final stage and GDS of top-eco-15 from the same ``make top-final`` (commit 9aa7dc7): 94,616 cells in the top; own-clocks-top flat cclk 752.9 ps and 205.4 ps at SS, 504.5 ps and 166.4 ps at FF; own-levels 420,808 cells as placed
+     - -110.7
+     - -14,653.1
+     - -13.8 (FF)
+     -
+     - 14
+     - 13,578
+     - gateway_frq_flow
