@@ -157,7 +157,7 @@ PORT_VIEW_ENV := $(PORT_ENV) PORT_VIEWS_SDC=$(PORT_VIEWS_SDC) VIEW_SOURCE=$(PORT
 
 $(PORT_VIEWS)/views.inputs: flow-stamp-force | $(PORT_BUILD)/final.odb
 	$(call content_stamp,$(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_VIEWS_SDC) $(PORT_SDC) $(PORT_SCRIPTS) \
-	  flow/frq_port/abstract.tcl flow/frq_port/view_check.tcl,)
+	  flow/frq_port/abstract.tcl flow/lib/views/timing_model.tcl flow/frq_port/view_check.tcl,)
 
 $(PORT_VIEWS)/frq_port.lef: $(PORT_VIEWS)/views.inputs
 	$(PORT_VIEW_ENV) VIEW=lef $(FLOW_OPENROAD) flow/frq_port/abstract.tcl > $(PORT_VIEWS)/lef.log 2>&1 || { rm -f $@; exit 1; }
@@ -181,6 +181,7 @@ PORT_VIEWS_EARLY := $(PORT_BUILD)/views_early
 PORT_VIEW_EARLY_ENV := $(PORT_ENV) PORT_VIEWS_SDC=$(PORT_VIEWS_SDC) VIEW_SOURCE=$(PORT_BUILD)/clock.odb \
   VIEW_DIR=$(PORT_VIEWS_EARLY)
 PORT_VIEWS_EARLY_INPUTS := $(PORT_BUILD)/clock.odb $(PORT_VIEWS_SDC) $(PORT_SDC) flow/frq_port/abstract.tcl \
+  flow/lib/views/timing_model.tcl \
   flow/frq_port/view_check.tcl
 
 $(PORT_VIEWS_EARLY)/frq_port.lef: $(PORT_VIEWS_EARLY_INPUTS)

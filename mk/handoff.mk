@@ -41,7 +41,8 @@ $(foreach file,$(HANDOFF_TOP_FILES),$(eval $(call handoff_copy,$(HANDOFF_TOP)/$(
 
 # top abstract and timing models, from its final database and extraction with the partitions as their views
 HANDOFF_VIEW_INPUTS := $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(foreach role,$(HANDOFF_ROLES),$(HANDOFF_PORT_VIEWS)/frq_port_$(role).lib) \
-  $(TOP_VIEWS_SDC) constraints/gateway_frq_func.sdc flow/lib/asap7.tcl flow/gateway_frq/abstract.tcl flow/gateway_frq/view_check.tcl
+  $(TOP_VIEWS_SDC) constraints/gateway_frq_func.sdc flow/lib/asap7.tcl flow/lib/views/timing_model.tcl \
+  flow/gateway_frq/abstract.tcl flow/gateway_frq/view_check.tcl
 HANDOFF_VIEW_ENV := VIEW_SOURCE=$(HANDOFF_TOP_DB) VIEW_SPEF=$(HANDOFF_TOP_SPEF) PORT_VIEWS=$(HANDOFF_PORT_VIEWS) \
   TOP_VIEWS_SDC=$(TOP_VIEWS_SDC) VIEW_DIR=$(HANDOFF_TOP)
 

@@ -44,7 +44,10 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 # waiting for the view never finds the unrewritten arc.
 set library $view_dir/${design}_$view.lib
 set scratch $library.part
-write_timing_model -library_name ${design}_$view -cell_name $design $scratch
+
+# setup and hold of the inputs over their transition, and the cells' transition limit at each input
+source $flow_dir/lib/views/timing_model.tcl
+write_transition_model ${design}_$view $design $scratch [dict get $corners $view]
 
 # txclk arc
 # The model gives txclk, which the clock network drives, a clock-to-output arc from each rxclk edge, one of

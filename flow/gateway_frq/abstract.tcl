@@ -32,7 +32,10 @@ read_spef $::env(VIEW_SPEF)
 
 set library $view_dir/${design}_$view.lib
 set scratch $library.part
-write_timing_model -library_name ${design}_$view -cell_name $design $scratch
+
+# setup and hold of the inputs over their transition, and the cells' transition limit at each input
+source [file dirname [info script]]/../lib/views/timing_model.tcl
+write_transition_model ${design}_$view $design $scratch [dict get $corners $view]
 
 # forwarded clocks
 # The model gives each hN_txclk, which the clock network drives through the partition's view, a
