@@ -135,7 +135,7 @@ Hand-off views
      - per-port receive window and transmit skew at SS and FF
      - ``make own-datasheet``, copied
 
-The Liberty views of both levels are written one corner a session, because with several corners loaded the fast view gets the slow corner's delays. They are written from an SDC without ``set_driving_cell``, because ``write_timing_model`` counts the driver's delay into every arc. The tool sets port delays, loads and derates aside by itself, so the views carry no margin, and the integrator applies its own uncertainty and derates. Input checks are scalars and clock-to-output arcs are late arrivals, so a slow edge at an input and early hold paths at an output are seen only in flat timing.
+The Liberty views of both levels are written one corner a session, because with several corners loaded the fast view gets the slow corner's delays. They are written from an SDC without ``set_driving_cell``, because ``write_timing_model`` counts the driver's delay into every arc. The tool sets port delays, loads and derates aside by itself, so the views carry no margin, and the integrator applies its own uncertainty and derates. Each input's setup and hold is a table over the input's transition (10 to 1,920 ps), made from one model at each transition, and each input carries the cells' transition limit at that corner (320 ps), so that the integrator's repair and checks see the slew at the pins as at any cell. Before this, the inputs were checked as scalars at an ideal edge: on the top's fourth pass a response bit reached a partition with a 1.66 ns edge, and the views put the worst setup 368 ps kinder than flat timing. Clock-to-output arcs are late arrivals, so early hold paths at an output are seen only in flat timing.
 
 The top's models are made from its final database and SPEF with every partition as its timing view of the same corner, and with ``constraints/gateway_frq_views.sdc``, which reads the functional constraints without the input drivers and without the ``hN_txclk`` generated clocks. With those clocks in place, the model related each ``hN_txclk`` pin to itself. Without them, each ``hN_txclk`` is rewritten as the inverting combinational arc from ``hN_rxclk`` that the forwarding path is, as in the partition's view, so that the switch's own generated clock on that pin finds its master. The SRAMs have only a typical view, so the SRAM paths in every model are estimates. Scan shift has no model.
 

@@ -856,3 +856,63 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 14
      - 13,578
      - gateway_frq_flow
+   * - port-views-5
+     - ``frq_port``
+     - ``make port-views`` at commit fc52af9 on port-eco-4's final database: each input's setup and hold a table over its transition (10 to 1,920 ps), the cells' 320 ps limit at each input; the txclk checks against the flat partition as before
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - own-flat-5
+     - ``gateway_frq``
+     - the views sessions of own-flat on top-final-4 with port-views-5: cclk setup -451.4 ps at SS (flat -478.4 ps, earlier views -110.7 ps), hold +16.8 ps at SS and -13.8 ps at FF on the views against -24.3 ps and -28.2 ps flat
+     - -451.4
+     - -24,481.5
+     - -13.8 (FF)
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - top-place-8
+     - ``gateway_frq``
+     - fifth pass: placement from ``make top-groute`` at commit fc52af9 on the partition views of port-views-5; repair_design inserted 8,405 and 2,072 buffers during placement (2,886 slew violations found at first) and 374 after it; 80,769 cells (top-place-7: 78,738); the trial global route left an overflow of 18 (top-place-7: 0)
+     - +3.9
+     - 0.0
+     - -10.8 (FF)
+     - 18
+     -
+     - 11,658
+     - gateway_frq_flow
+   * - top-clock-6
+     - ``gateway_frq``
+     - fifth pass: clock trees on top-place-8 (clock stage of commit fc52af9, unchanged since the fourth pass); on placement estimates cclk flat 625.4 ps latest sink and 97.9 ps spread at SS, the partition pins at 298.3 to 300.6 ps; 93,542 cells after the tree and its repairs
+     - -62.5
+     - -405.9
+     - +9.1 (FF)
+     -
+     -
+     - 13,258
+     - gateway_frq_flow
+   * - top-signoff-7
+     - ``gateway_frq``
+     - ``signoff run`` on top-final-4 with the partition views of port-views-5, in three groups (timing 2 jobs, decks 7 jobs, the rest 3 jobs) from commit fc52af9's configuration: equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics, lvs, sdc, constrained and exceptions pass; size, routing (14 violations), slack, electrical (4,078 pins over the slew limit at SS, 3,444 of them partition inputs), clocks and drc (29 markers at the trunk's double-width wires) are open
+     - -451.4
+     - -24,190
+     - -13.8 (FF)
+     -
+     - 14
+     -
+     - gateway_frq_flow
+   * - own-ir-7
+     - both
+     - ``make own-ir`` on port-signoff-2 and top-signoff-7: VDD 0.329% + 2.043% = 2.371%, VSS 0.354% + 1.486% = 1.840%, both within 3%
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
