@@ -916,3 +916,33 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - top-gr-f
+     - ``gateway_frq``
+     - trial first global route of top-clock-6 with the stage's trunk rule trunk_2w2s (2 threads, outside make): 0 overflow after 47 extra iterations, 58 min; partition cclk pins 289.0 to 338.6 ps at SS (49.6 ps apart); setup before repair -3,339.2 ps at SS, the same as the stage's
+     - -3,339.2
+     - -641,344.9
+     - -126.9 (FF)
+     - 0
+     -
+     -
+     - gateway_frq_flow
+   * - top-gr-g
+     - ``gateway_frq``
+     - as top-gr-f with the trunk at the default width and double spacing: 49 extra iterations; pins 334.2 to 404.2 ps (70.0 ps apart); setup before repair -5,521.9 ps
+     - -5,521.9
+     - -428,695.9
+     -
+     - 0
+     -
+     -
+     - gateway_frq_flow
+   * - top-gr-h
+     - ``gateway_frq``
+     - as top-gr-f with the trunk at three times the minimum width and double spacing: 48 extra iterations; pins 273.6 to 319.4 ps (45.8 ps apart); setup before repair -2,184.8 ps
+     - -2,184.8
+     - -565,519.0
+     -
+     - 0
+     -
+     -
+     - gateway_frq_flow

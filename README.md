@@ -16,7 +16,7 @@ The partition `frq_port` is routed, closed by its ECO stage and signed off: `sig
 
 The top `gateway_frq` is routed and has GDS from make (top-final-4, `make top-final` at commit 9aa7dc7), but it is not closed and not signed off; every failing sign-off item stands in `signoff/pending` with its figure and run. Sign-off ran on top-final-4 in both modes and every corner (run top-signoff-7, with the partition views of commit fc52af9): equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs pass; size, routing, slack, electrical, clocks and drc are open. Routing has 14 violations: 12 RECTONLY on the clock trunk's upper nets, which keep the trunk's double-width rule, and 2 end-of-line keep-outs at the channel 1 regfile corner. The DRC deck (on 410 of 2,048 windows) finds 29 markers, all widths that are an even multiple of the layer's minimum (which the deck forbids on M4 to M7, and which the trunk's double-width rule draws) or bends, among them the places of the RECTONLY violations; LVS finds no short, for the first time on an ECO'd layout. Setup misses by 451.4 ps at SS (715 of 37,040 endpoints), 205.9 ps at TT and 14.4 ps at FF, outputs by 51.7 ps at SS, and hold by 13.8 ps at FF in both modes (11 endpoints, the worst into a regfile's write data) and 2.7 ps at TT; 4,078 pins are over the 320 ps slew limit at SS, 3,444 of them partition inputs.
 
-The worst paths run from the top's response broadcast into the partitions: one buffer drives a response bit to four partitions, and the bit reaches u_port7 with a 1.66 ns edge, which the partition's input hold buffer turns into 600 ps. Until commit fc52af9 the partition views gave each input one setup and one hold value, taken at an ideal edge, and no transition limit, so neither the top's repairs nor its earlier sign-off runs saw the slew at the partition pins: on those views top-final-4 read -110.7 ps setup at SS, and only flat timing showed -478.4 ps. The views now give each input's setup and hold as a table over its transition and the cells' 320 ps limit at each input; on them the top reads -451.4 ps, within 27 ps of flat (runs/gateway_frq_flow.rst, port-views-5 and own-flat-5). Hold out of a partition is still 14 to 41 ps kinder on the views than flat, since their clock-to-output arcs are late arrivals. The top was placed, repaired and routed on the earlier views; its fifth pass was started from placement on the new views (`make top-groute` at commit fc52af9): the placement meets setup at SS with ideal clocks (+3.9 ps, top-place-8), the clock stage gives -62.5 ps setup at SS and +9.1 ps hold at FF on placement estimates (top-clock-6), and the global route stage, which still draws the trunk with the double-width rule, was running when this commit was made.
+The worst paths run from the top's response broadcast into the partitions: one buffer drives a response bit to four partitions, and the bit reaches u_port7 with a 1.66 ns edge, which the partition's input hold buffer turns into 600 ps. Until commit fc52af9 the partition views gave each input one setup and one hold value, taken at an ideal edge, and no transition limit, so neither the top's repairs nor its earlier sign-off runs saw the slew at the partition pins: on those views top-final-4 read -110.7 ps setup at SS, and only flat timing showed -478.4 ps. The views now give each input's setup and hold as a table over its transition and the cells' 320 ps limit at each input; on them the top reads -451.4 ps, within 27 ps of flat (runs/gateway_frq_flow.rst, port-views-5 and own-flat-5). Hold out of a partition is still 14 to 41 ps kinder on the views than flat, since their clock-to-output arcs are late arrivals. The top was placed, repaired and routed on the earlier views; its fifth pass was started from placement on the new views (`make top-groute` at commit fc52af9): the placement meets setup at SS with ideal clocks (+3.9 ps, top-place-8), the clock stage gives -62.5 ps setup at SS and +9.1 ps hold at FF on placement estimates (top-clock-6), and the global route stage, which still draws the trunk with the double-width rule, ended its first global route without overflow after 47 extra iterations (the fourth pass: 11) but read -3,339.2 ps setup at SS before repair, whose paths have not been read; its repairs were running when this commit was made. Trial global routes of the same database with other trunk rules (top-gr-f to top-gr-h) put the partition pins 45.8 ps apart with three times the minimum width, which the deck allows, against 49.6 ps with the double width and 70.0 ps with the default width.
 
 The fourth pass itself: global route without overflow at -4.5 ps setup at SS (top-groute-13); the route (top-route-14) left 15 RECTONLY violations where the trunk's double-width wire ends on a partition's cclk pin; the ECO stage (top-eco-15) repaired 1,495 cells, routed the whole top again with the trunk's nets to the partition pins on the default rule (commit 9aa7dc7, after the global route had not converged with the double-spacing rule on them and had dropped it by itself, GRT-0273) and left the 14 violations above, with -110.7 ps setup at SS (the worst paths from the core reset synchronizer into the order unit, the tag managers' counters and the ROB address) and -13.8 ps hold at FF on the flow's extraction and the earlier views. The project's own measurements on top-final-4 put the flat cclk tree at 752.9 ps latest sink and 205.4 ps spread at SS and 504.5 ps and 166.4 ps at FF (own-clocks-top; every rxclk, receive and transmit figure within its limit in every port), 420,808 cells as placed in all, and SLVT at 4.3% of the top and 5.2% in total (own-levels). Flat timing on top-final-4 (own-flat) misses setup by 478.4 ps at SS and 32.6 ps at FF, and hold by 24.3 ps at SS and 28.2 ps at FF in func and 21.8 ps at FF in shift.
 
