@@ -231,25 +231,10 @@ puts [format "eco: %d cells new or changed, %d nets on them" [llength $changed] 
 write_db $build_dir/eco_repaired.odb
 remove_all_wires
 
-# The trunk's last nets, those that end on the partitions' cclk pins (cclk_trunk_b00_net to cclk_trunk_b11_net),
-# are routed by the default rule; the trunk's nets above them keep the global route stage's rule (trunk_2w2s).
-# Where the 48 nm wire of that rule ended on a partition's cclk pin, 24 nm wide on M5, wire and pin made a
-# shape that is not a rectangle, against M5's RECTONLY rule: the 15 violations that top-route-14 left were all
-# of that kind, three at each of five partitions' cclk pins. A rule with double spacing on M4 to M7 and double
-# width on M4, M6 and M7 only did not help the global route: on this repaired placement, with that rule or
-# with trunk_2w2s, the global route of the whole top was still removing overflow after 19 to 30 rounds and
-# then dropped the rule of one of these nets by itself (GRT-0273; top-eco-14, and two trial global routes of
-# top-route-14's placement without repairs), so that its guides no longer matched the rule that the detailed
-# router would apply.
-set pin_nets 0
-foreach inst [instances_of_master frq_port] {
-  set net [[$inst findITerm cclk] getNet]
-  if {[string match cclk_trunk* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr pin_nets
-  }
-}
-puts "eco: $pin_nets trunk nets to the partitions' cclk pins take the default rule"
+# The trunk keeps the global route stage's rules: trunk_3w2s above, and the default rule on the nets that end
+# on the partitions' cclk pins. With double width and spacing on those last nets, the global route of the
+# whole top was still removing overflow after 19 to 30 rounds and then dropped the rule of one of them by
+# itself (GRT-0273; top-eco-14), so that its guides no longer matched the rule that the detailed router applies.
 source [file dirname [info script]]/groute_lib.tcl
 adjust_routing_layers
 adjust_corridor [corridor_top]
@@ -258,21 +243,7 @@ adjust_corridor [corridor_top]
 # only when the route ends. With overflow left, the database is written for reading and the stage stops.
 global_route -verbose -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $build_dir/eco_congestion.rpt
-proc eco_overflow {} {
-  global build_dir
-  set log_file [setting TOP_ECO_STAGE_LOG $build_dir/eco.log]
-  if {![file exists $log_file]} {
-    error "eco: no log $log_file to read the global route's overflow from"
-  }
-  set handle [open $log_file]
-  set rows [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} [read $handle]]
-  close $handle
-  if {![llength $rows]} {
-    error "eco: no congestion table in $log_file"
-  }
-  return [lindex $rows end]
-}
-set overflow [eco_overflow]
+set overflow [log_overflow [setting TOP_ECO_STAGE_LOG $build_dir/eco.log]]
 puts "eco: overflow after the global route: $overflow"
 if {$overflow > 0} {
   write_db $build_dir/eco_groute_overflow.odb

@@ -12,16 +12,25 @@ unset_dont_use [get_lib_cells HB*]
 source [file dirname [info script]]/groute_lib.tcl
 adjust_routing_layers
 
-# The partition trunk's nets take double width and spacing on M4 to M7, and the corridor region then ends
-# 1.5 um below the trunk's row (corridor_top). With the region up to 6 um below the partitions, the trunk's
-# branches were detoured onto M2 and M3 (cclk_trunk_b_net: 432 um of guides for 158 um in top-groute-7) and
-# the partition pins came 73 ps apart at the first global route and 106 ps after repair. On the database of
-# top-clock-5, the region ending below the trunk alone left the pins 70.4 ps apart (266.8 to 337.2 ps at SS),
-# and with the wider rule as well 41.7 ps (247.8 to 289.5 ps), all without overflow.
-create_ndr -name trunk_2w2s -width {M4:M7 *2} -spacing {M4:M7 *2}
+# The partition trunk's nets take three times the minimum width and double spacing on M4 to M7, and the
+# corridor region then ends 1.5 um below the trunk's row (corridor_top). With the region up to 6 um below the
+# partitions, the trunk's branches were detoured onto M2 and M3 (cclk_trunk_b_net: 432 um of guides for 158 um
+# in top-groute-7) and the partition pins came 73 ps apart at the first global route and 106 ps after repair.
+# The DRC deck forbids widths that are an even multiple of the minimum on M4 to M7 (W.3), which the double
+# width drew on the fourth pass (top-signoff-7). On the clock database of top-clock-6, trial global routes
+# put the partition pins 45.8 ps apart with three times the width (273.6 to 319.4 ps at SS), 49.6 ps with
+# twice and 70.0 ps with the default width, all without overflow (top-gr-f to top-gr-h).
+# The last nets, which end on the partitions' cclk pins, take the default rule: a wide wire ending on the
+# 24 nm pin makes a shape that is not a rectangle, against M5's RECTONLY rule (top-route-14).
+create_ndr -name trunk_3w2s -width {M4:M7 *3} -spacing {M4:M7 *2}
+set pin_nets {}
+foreach inst [instances_of_master frq_port] {
+  lappend pin_nets [[[$inst findITerm cclk] getNet] getName]
+}
 foreach net [[ord::get_db_block] getNets] {
-  if {[string match cclk_trunk* [$net getName]]} {
-    assign_ndr -ndr trunk_2w2s -net [$net getName]
+  set name [$net getName]
+  if {[string match cclk_trunk* $name] && $name ni $pin_nets} {
+    assign_ndr -ndr trunk_3w2s -net $name
   }
 }
 adjust_corridor [corridor_top]
@@ -100,23 +109,6 @@ proc balance_register_root {} {
 }
 balance_register_root
 
-# The router gives its overflow only in its log: the last congestion table's total row is read from this
-# stage's log.
-proc last_overflow {} {
-  global build_dir
-  set log_file [setting TOP_GROUTE_LOG $build_dir/global_route.log]
-  if {![file exists $log_file]} {
-    error "no log $log_file to read the global route's overflow from"
-  }
-  set handle [open $log_file]
-  set rows [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} [read $handle]]
-  close $handle
-  if {![llength $rows]} {
-    error "no congestion table in $log_file"
-  }
-  return [lindex $rows end]
-}
-
 # An incremental route may leave a little overflow where repair put cells: one M2 gcell beside the partition
 # trunk stopped top-groute-9 here, and with the overflow allowed, the parasitics of the next step could not be
 # estimated (EST-0005, top-groute-10). Overflow is therefore allowed in the incremental route only to read it,
@@ -125,7 +117,7 @@ proc last_overflow {} {
 proc end_incremental_route {report} {
   global build_dir
   global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build_dir/$report.rpt
-  set overflow [last_overflow]
+  set overflow [log_overflow [setting TOP_GROUTE_LOG $build_dir/global_route.log]]
   puts "overflow after the incremental route: $overflow"
   if {$overflow > 0} {
     global_route -verbose -congestion_report_file $build_dir/${report}_full.rpt

@@ -91,3 +91,17 @@ proc adjust_regfile_corners {} {
     }
   }
 }
+
+# The router gives its overflow only in its log: the last congestion table's total row is read from it.
+proc log_overflow {log_file} {
+  if {![file exists $log_file]} {
+    error "no log $log_file to read the global route's overflow from"
+  }
+  set handle [open $log_file]
+  set rows [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} [read $handle]]
+  close $handle
+  if {![llength $rows]} {
+    error "no congestion table in $log_file"
+  }
+  return [lindex $rows end]
+}
