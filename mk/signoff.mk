@@ -10,9 +10,10 @@ signoff-build:
 	$(MAKE) --no-print-directory port-views
 	$(MAKE) --no-print-directory top-final
 
-# The partition is judged before the top, whose levels check reads the partition's report. A level that fails
-# leaves the next one and the own checks to run, and the target fails at the end. It takes hours and runs
-# outside CI.
+# The partition is judged before the top, whose levels check reads the partition's report. A level or script
+# that fails leaves the rest to run, and the target fails at the end. It takes hours and runs outside CI.
+SIGNOFF_SCRIPTS := scan-shift-port-final scan-shift-top-final fourstate
+
 signoff:
 	@$(MAKE) --no-print-directory signoff-build || { echo "build failed, nothing judged"; exit 1; }
 	@failed=""; \
@@ -22,5 +23,9 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory own-checks OWN_PORT_SIGNOFF=$(SIGNOFF_OUT)/frq_port \
 	  OWN_TOP_SIGNOFF=$(SIGNOFF_OUT)/gateway_frq || failed="$$failed own-checks"; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$script"; \
+	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"

@@ -32,34 +32,69 @@ def port_index(name):
     return int(match.group(1))
 
 
+# The report escapes brackets in instance names, which the netlist writes as escaped identifiers.
+def report_name(text):
+    return text.replace("\\", "")
+
+
 def read_chains(path):
     chains = []
-    in_table = False
+    orders = {}
+    section = "head"
+    order = None
     with open(path) as handle:
         for line in handle:
             fields = line.split()
             if fields[:2] == ["scan_in", "scan_out"]:
-                in_table = True
+                section = "table"
                 continue
-            if not in_table:
+            if fields[:2] == ["order", "from"] and len(fields) == 3:
+                section = "order"
+                order = orders.setdefault(port_index(fields[2]), [])
                 continue
-            if not fields:
-                break
-            if len(fields) < 6 or not fields[4].isdigit() or fields[5] not in ("yes", "no"):
-                fail(f"{path}: unparsed line: {line.rstrip()}")
-            chains.append({
-                "scan_in": port_index(fields[0]),
-                "scan_out": port_index(fields[1]),
-                "clock": fields[2],
-                "length": int(fields[4]),
-                "inverted": fields[5] == "yes",
-            })
+            if section == "table":
+                if not fields:
+                    section = "between"
+                    continue
+                if len(fields) != 9 or not fields[4].isdigit() or fields[5] not in ("yes", "no"):
+                    fail(f"{path}: unparsed line: {line.rstrip()}")
+                chains.append({
+                    "scan_in": port_index(fields[0]),
+                    "scan_out": port_index(fields[1]),
+                    "clock": fields[2],
+                    "length": int(fields[4]),
+                    "inverted": fields[5] == "yes",
+                    "through": None if fields[8] == "-" else report_name(fields[8]),
+                })
+            elif section == "order" and fields:
+                if len(fields) != 3:
+                    fail(f"{path}: unparsed line: {line.rstrip()}")
+                order.append(report_name(fields[2]))
     if not chains:
         fail(f"{path}: no chain table")
-    return chains
+    return chains, orders
 
 
-# modules of a structural netlist: ports, and instances by master
+# Fill, taps and decaps have neither pins nor function, so their instances are left out of the copy that is
+# simulated.
+def logic_copy(path, work, index):
+    physical = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\);\s*$")
+    copy = os.path.join(work, f"netlist_{index}.v")
+    removed = {}
+    with open(path) as source, open(copy, "w") as target:
+        for line in source:
+            match = physical.match(line)
+            if match:
+                removed[match.group(1)] = removed.get(match.group(1), 0) + 1
+            else:
+                target.write(line)
+    if removed:
+        counts = ", ".join(f"{count} {kind}" for kind, count in sorted(removed.items()))
+        print(f"physical-only cells left out of {path}: {counts}")
+    return copy
+
+
+# modules of a structural netlist: ports, instances by master, and instance names
 def read_netlist(paths):
     modules = {}
     instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
@@ -71,7 +106,7 @@ def read_netlist(paths):
                 if current is None:
                     match = re.match(r"^\s*module\s+([A-Za-z_][\w$]*)", line)
                     if match:
-                        current = {"ports": [], "instances": {}}
+                        current = {"ports": [], "instances": {}, "names": {}}
                         modules[match.group(1)] = current
                     continue
                 if line.startswith("endmodule"):
@@ -86,6 +121,7 @@ def read_netlist(paths):
                 if match and match.group(1) not in ("module", "assign", "wire", "input", "output"):
                     masters = current["instances"]
                     masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+                    current["names"][match.group(2).lstrip("\\")] = match.group(1)
     return modules
 
 
@@ -127,13 +163,11 @@ def cell_models(work, masters, extra_modules):
         defined = set(re.findall(r"^module\s+(\S+?)\s*\(", handle.read(), re.M))
     defined |= extra_modules
 
-    # clock gates from their state table, physical cells empty
+    # clock gates from their state table
     extra = []
     for master in sorted(masters - defined):
         if master.startswith("ICG"):
             extra.append(ICG_MODEL.format(name=master))
-        elif re.match(r"(TAPCELL|FILLER|DECAP)", master):
-            extra.append(f"module {master} ();\nendmodule\n")
         else:
             fail(f"no model for {master}")
     with open(os.path.join(work, "extra_cells.v"), "w") as handle:
@@ -232,8 +266,12 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
 
-    chains = read_chains(args.chains)
-    modules = read_netlist(args.netlist)
+    for path in [args.chains] + args.netlist + args.model:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+    chains, orders = read_chains(args.chains)
+    netlists = [logic_copy(path, work, index) for index, path in enumerate(args.netlist)]
+    modules = read_netlist(netlists)
     if args.top not in modules:
         fail(f"no module {args.top} in {', '.join(args.netlist)}")
     ports = modules[args.top]["ports"]
@@ -260,6 +298,31 @@ def main():
     if flops != listed:
         fail(f"{flops} scan flops in {args.top}, {listed} on its chains")
 
+    # The chains were stitched before the clock, route and ECO stages, so every register and hardened block
+    # that the report names must still be in the netlist under its name.
+    names = modules[args.top]["names"]
+    for chain in chains:
+        scan_in = chain["scan_in"]
+        if chain["through"] is not None:
+            if scan_in in orders:
+                fail(f"scan_in[{scan_in}] runs through {chain['through']} and has its own order")
+            if names.get(chain["through"]) not in modules:
+                fail(f"scan_in[{scan_in}] runs through {chain['through']}, which is no block instance of {args.top}")
+            continue
+        order = orders.get(scan_in, [])
+        if len(order) != chain["length"]:
+            fail(f"scan_in[{scan_in}]: {len(order)} registers in the report's order, {chain['length']} in its table")
+        missing = [name for name in order if not names.get(name, "").startswith("SDF")]
+        if missing:
+            fail(f"scan_in[{scan_in}]: {len(missing)} registers of the report not in {args.top}, first {missing[0]}")
+    unlisted = sorted(set(orders) - {chain["scan_in"] for chain in chains})
+    if unlisted:
+        fail(f"an order from scan_in[{unlisted[0]}] and no such chain in the table")
+    ordered = [name for order in orders.values() for name in order]
+    if len(set(ordered)) != len(ordered):
+        fail("a register is listed twice in the report's orders")
+    print(f"registers named in the report and found in {args.top}: {len(ordered)}")
+
     # build
     model_modules = set()
     for path in args.model:
@@ -275,7 +338,7 @@ def main():
          "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
          "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb", "--Mdir", build, "-o", "scan_shift",
-         *cells, *args.model, *args.netlist, bench],
+         *cells, *args.model, *netlists, bench],
         "verilator", os.path.join(work, "verilator.log"))
     run([os.path.join(build, "scan_shift")], "simulation", os.path.join(work, "simulation.log"))
 
