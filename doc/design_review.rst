@@ -22,7 +22,7 @@ A serious finding loses, duplicates or corrupts data, hangs the block or misses 
    * - DR-2
      - Two single-port ROB macros cannot take both channels' parked beats, and a beat is lost.
      - serious
-     - One ROB macro and line pool for each channel, writes first and releases in free cycles, reorder bound in the fabric contract.
+     - One ROB macro and line pool for each channel, parking writes queued behind release reads, reorder bound in the fabric contract.
      - ``test=workload`` (``rsp_beats_per_kcycle``), ``test=reorder`` with both channels parking in the same cycles, ``make model`` (pipeline model)
    * - DR-3
      - A parked completion released in the cycle its predecessor bypasses interleaves with it in the stream queue.
@@ -214,3 +214,69 @@ The changes made after the first synthesis (queue depth 4, stale marks in place 
      - serious
      - The credit inputs pass as many flops as the reset takes to leave its synchronizer, so the counter leaves reset in the cycle in which the first credit reaches it. Stated in Gateway-FRQ interface, Resets.
      - ``test=reset_min`` (five fabric and five transmit credits from the first cycle after each reset)
+
+Repairs after freeze
+--------------------
+
+Four faults were found in the frozen design by a self-checking top-level simulation and by a reading of the sign-off targets against the requirements. R4-1 to R4-4 are those faults, and their repairs change the arbiter, the response path and the order unit. The repairs were reviewed in the same way as the plan, from the requirements, the specification and the interface, by working concrete cases through the changed RTL. R4-5 onward are the findings of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - R4-1
+     - Both request channels hold five credits, returned six cycles after each beat, and ports 1 to 7 send reads without pause. A write of port 0 is then never granted: each returning credit goes to the next read, and a channel never holds five again. Port 0 hangs behind it.
+     - serious
+     - A channel that holds a tag and a WDB line for a write but not five credits grants no port after the write's port in round-robin order (Gateway-FRQ specification, Arbiter). The write is granted after at most seven grants of other ports and the time for five credits to return. The first repair, which held a channel only while the write's port was next, is R4-5.
+     - ``test=credits`` (four writes among reads)
+   * - R4-2
+     - A reissued request answered with its last beat exactly ``RSP_BOUND`` times 16 cycles after the reissue: the scanner releases the held tag while that beat is at the lookup stage, and the response path, which took the flag after that release, frees the tag and its WDB line again. The tag is then granted twice, and two requests share it.
+     - serious
+     - The response path takes the held flag with the cycle's reissue marks but without its releases, so a held tag is freed by the scanner only (Gateway-FRQ specification, Tag managers).
+     - ``test=timeout`` (answers on the last cycle of the bound)
+   * - R4-3
+     - At depths 8 and 12 the sustained workload gives 1,000 to 1,300 response beats per 1,000 cycles. Releases yield to bypassed beats on the broadcast register and to parking writes on the ROB port, so they fall behind, every later answer of their streams parks, and the parked share runs from 25% to 80%.
+     - serious (a target missed)
+     - A park queue lets release reads take the ROB port first, each channel earns 31/64 of a read grant a cycle, and a channel takes no read grant while 8 of its streams wait for release (Gateway-FRQ specification, Reorder bound). 1,925 to 1,939 beats at depths 4, 8 and 12.
+     - ``make sim-depth``; run record Response rate at queue depths 8 and 12
+   * - R4-4
+     - The scan shift simulation ran only on the netlists of the scan stage, before the clock tree, routing and ECO stages that buffer the scan inputs, and ``make signoff`` ran neither it nor the four-state simulation.
+     - moderate
+     - The shift simulation runs through every chain of the final netlists of both levels, and ``make signoff`` runs it and the four-state simulation.
+     - ``make scan-shift-port-final``, ``make scan-shift-top-final``, ``make fourstate``
+   * - R4-5
+     - With the first repair of R4-1, ports 1 and 5 each send a read every 5 cycles, and each channel holds five credits returned 4 cycles after their beats. When port 5's read clashes on both channels, the second channel's second choice wraps past port 0's write to port 1, the pointer moves past port 1, and the credits never reach five while port 0 is next. The write waited 20,000 cycles, and a sweep of 2,268 cases missed a 200-cycle bound in 220.
+     - serious
+     - The bar of R4-1: a channel grants no port after the write, so neither choice nor the pointer passes it. The failing case grants the write 13 cycles after its last beat at the pins.
+     - ``test=credits`` (two readers whose reads clash); the review's sweep of 2,268 cases, all within 200 cycles
+   * - R4-6
+     - With the first repair of R4-1, a write that waited for a WDB line, which only write answers free, held back every read of its channel: with channel 1 disabled and channel 0's 64 WDB lines held by writes answered after 1,800 cycles, the reads of three other ports fell from 190 in 400 cycles to none in 600.
+     - moderate
+     - The bar applies only while the channel holds a tag and a WDB line for the write.
+     - the review's simulation ``wdb_block``
+   * - R4-7
+     - The first pacing counted 31 reads in fixed blocks of 64 cycles. A lone read after a burst that had spent a block's budget reached ``fab_rq`` 26 cycles after the pins (11 allowed uncontended), and reads left at the ports' heads after the read phase idled both request channels for 33 of every 64 cycles, which held the write phase at 1,917 request beats per 1,000 cycles at depth 12.
+     - moderate
+     - Pacing by tokens, 31/64 a cycle and at most four held. The lone read then reaches ``fab_rq`` 9 cycles after the pins, and the write phase gives 1,989 beats at depth 12.
+     - the review's simulation ``pace_latency``; ``make sim-depth``
+   * - R4-8
+     - Synthesized alone and timed unplaced at SS, the first park queue put the order unit's worst path into the ROB address at 514 ps (frozen 451 ps), with the candidate's record in the address select, and its entry choice 18 cells deep.
+     - moderate
+     - The ROB address and write enable are chosen from registers (the port is kept for the candidate in every cycle in which it may issue), and a parked beat's entry from the queue's valid flags alone. The read data's select of a queued row stays (+43 ps).
+     - top-level placement
+   * - R4-9
+     - The documents still described the parking writes' priority, the held flag with the scanner's release, one read a cycle and 183 clock gates, and cited a run record by its file name.
+     - minor
+     - The documents are corrected.
+     - this review
+   * - R4-10
+     - ``test=wdb`` fails at depths 8 and 12 ("not reissued 1144 cycles after its last issue"), on the frozen RTL and on the repaired RTL alike.
+     - open
+     - Not yet worked through. The reissue bound of Gateway-FRQ interface, Timeout may not hold at those depths, or the run's check may assume depth 4.
+     - none yet
+

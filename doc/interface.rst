@@ -3,7 +3,7 @@ Gateway-FRQ interface
 
 Gateway-FRQ takes CXL.mem requests from eight host link controllers, gives each one a fabric tag, sends it on one of two fabric request channels and returns the fabric's completions to the host in request order for each stream. This document gives every port, beat format, credit loop, register and reset of the block, and the outcome wherever two requests meet on one tag, slot, line or address. It is complete enough to verify the block from its pins.
 
-All timing figures are in cycles of the named clock. Bit fields are given as ``[msb:lsb]``. Fields that are marked reserved are driven as zero and ignored on input.
+All timing figures are in cycles of the named clock. Bit fields are given as ``[msb:lsb]``. Byte n of a data field is in its bits ``[8n+7:8n]``. Fields that are marked reserved are driven as zero and ignored on input.
 
 Parameters
 ----------
@@ -273,9 +273,9 @@ Fabric channels
 
 Each channel carries requests and responses independently. A response for a request that was issued on channel ``C`` returns on response channel ``C``.
 
-Request credits. The block sends a request beat on ``fab_rqC`` only while it holds a credit for that channel. Its count is cleared by ``core_rst_n`` and raised by one in each cycle that ``fab_rqC_crd`` is 1; it counts up to 63. A write is granted only while the channel holds five credits, one for each of its beats, so the fabric must be able to grant at least five. The fabric clears its own count at ``core_rst_n``, returns its credits after the release, and never holds more than 63 of the block's beats.
+Request credits. The block sends a request beat on ``fab_rqC`` only while it holds a credit for that channel. Its count is cleared by ``core_rst_n`` and raised by one in each cycle that ``fab_rqC_crd`` is 1; it counts up to 63. A write is granted only while the channel holds five credits, one for each of its beats, so the fabric must be able to grant at least five. A reissued write also waits for five credits. The fabric clears its own count at ``core_rst_n``, returns its credits after the release, and never holds more than 63 of the block's beats.
 
-Response credits. The fabric sends a response beat on ``fab_rsC`` only while it holds a credit. After ``core_rst_n`` is released the block returns 8 credits on ``fab_rsC_crd`` in 8 consecutive cycles, and then one credit for each beat that it has taken. The block takes a response beat in every cycle that ``fab_rsC_valid`` is 1.
+Response credits. The fabric sends a response beat on ``fab_rsC`` only while it holds a credit. After ``core_rst_n`` is released the block returns 8 credits on ``fab_rsC_crd`` in 8 consecutive cycles, and then one credit for each beat that it has taken, one a cycle, each within 10 cycles of its beat. The block takes a response beat in every cycle that ``fab_rsC_valid`` is 1.
 
 A read request is one header beat. A write request is a header beat followed by four data beats in the next four cycles that carry ``fab_rqC_valid``; no other request beat is sent on that channel between them.
 
@@ -340,7 +340,7 @@ Fabric contract
 
 The block relies on these rules, and a fabric that breaks them is outside the specification.
 
-* Each issue of a request (the first and every reissue) is answered at most once, and never later than the response bound, which is the register ``RSP_BOUND`` times 16 cycles after the cycle in which its header left the block.
+* Each issue of a request (the first and every reissue) is answered at most once, and its answer (for a read, its second beat) is never later than the response bound, which is the register ``RSP_BOUND`` times 16 cycles after the cycle in which its header left the block.
 * A read is answered by two beats in consecutive cycles, beat 0 first. A write is answered by one beat.
 * Answers to different requests may return in any order, on their own channel.
 * A reissued write (``reissue`` 1) whose earlier issue was already performed is answered without being written again. This keeps a reissue from overwriting a later write to the same address.
@@ -378,7 +378,7 @@ The registers are in the ``cclk`` domain and keep their values through ``axil_ar
      - ``CTRL``
      - RW
      - 0x0000_0007
-     - ``[0]`` channel 0 grant enable, ``[1]`` channel 1 grant enable, ``[2]`` timeout enable
+     - ``[0]`` channel 0 grant enable, ``[1]`` channel 1 grant enable, ``[2]`` timeout enable. A grant enable of 0 stops new grants only, and reissues continue. A timeout enable of 0 stops reissues and final timeouts, and held tags are still released.
    * - 0x008
      - ``TIMEOUT``
      - RW
@@ -418,7 +418,7 @@ The registers are in the ``cclk`` domain and keep their values through ``axil_ar
      - ``TIMEOUT_COUNT``
      - RC
      - 0
-     - requests completed with status 2
+     - requests completed with status 2, each counted when the top takes its final timeout, before its completion is sent to the partition
    * - 0x030
      - ``STRAY_COUNT``
      - RC
@@ -428,23 +428,23 @@ The registers are in the ``cclk`` domain and keep their values through ``axil_ar
      - ``ERR_LOG``
      - RC
      - 0
-     - last request completed with status 2: ``[31]`` valid, ``[26:24]`` host port, ``[18:16]`` stream, ``[8:0]`` fabric tag
+     - last request completed with status 2: ``[31]`` valid, ``[26:24]`` host port, ``[18:16]`` stream, ``[8:0]`` fabric tag. A request is logged when the top takes its final timeout, before its completion is sent to the partition.
    * - 0x044
      - ``TAGS_USED``
      - RO
      - 0
      - ``[8:0]`` tags held on channel 0, ``[24:16]`` on channel 1
 
-RC registers are read-only, and a write with at least one strobe set clears them, whatever its data. The counters stop at their maximum. A ``TIMEOUT`` at or below ``RSP_BOUND`` acts as ``RSP_BOUND``, so that no request is reissued or timed out while its last issue can still be performed. A ``POOL_CAP`` field of 0 stops grants on its channel, and a value above 256 acts as 256. A change of ``POOL_CAP`` below the tags already held takes effect as tags are freed. ``TAGS_USED`` follows the tag counts one cycle later.
+Bits outside a register's fields read as zero, and writes to them are ignored. RC registers are read-only, and a write with at least one strobe set clears them, whatever its data. The counters stop at their maximum. A ``TIMEOUT`` at or below ``RSP_BOUND`` acts as ``RSP_BOUND``, so that no request is reissued or timed out while its last issue can still be performed. A change of ``TIMEOUT``, ``RSP_BOUND`` or ``RETRY_LIMIT`` applies to outstanding requests from the scanner's next visit. A ``POOL_CAP`` field of 0 stops grants on its channel, and a value above 256 acts as 256. A change of ``POOL_CAP`` below the tags already held takes effect as tags are freed. ``TAGS_USED`` follows the tag counts one cycle later.
 
 Requests and tags
 -----------------
 
 A request leaves the receive FIFO whole: a write header is read only when its four data beats are in the FIFO too. The partition admits a request when its stream has fewer than ``STREAM_SLOTS`` requests outstanding, and gives it the stream's next slot in circular order. A request stays outstanding from admission until its completion's header beat is taken by the transmit scheduler, or until its completion is dropped after a link reset.
 
-The top grants at most one request a cycle on each channel, in round-robin order over the ports, and either channel may take any request. A request is granted on a channel only when the channel holds a fabric credit, a free tag within its pool cap, and for a read a free reorder-buffer line or for a write a free write-data line.
+The top grants at most one request a cycle on each channel, in round-robin order over the ports, and either channel may take any request. A request is granted on a channel only when the channel holds a fabric credit, a free tag within its pool cap, and for a read a free reorder-buffer line or for a write a free write-data line. A channel that holds a tag and a write-data line for a write at the head of a port, but not yet five credits, grants no port after that port in round-robin order, and nothing once that port is next, so such a write is granted after at most seven grants of other ports and the time that the fabric takes to return five credits. Each channel earns 31/64 of a read grant a cycle from the end of the core reset, holds at most four, and grants a read only while it holds a whole one, so it grants at most 35 reads in any 64 cycles and 31 in 64 over a long run. A channel also grants no read while eight or more of its streams have a completion waiting to be released to the partitions.
 
-Header latency. The latency of a request counts the ``cclk`` cycles from the one in which its header beat is read from the receive FIFO (cycle 1) to the one in which its header is valid at ``fab_rqC_data``, both included. It is at most 7 cycles when the request is not contended. From the pins it is at most 11 ``cclk`` cycles from the first rising ``cclk`` edge after the rising ``hN_rxclk`` edge that takes the request's last beat, which allows 4 cycles for the FIFO's pointer crossing.
+Header latency. The latency of a request counts the ``cclk`` cycles from the one in which its header beat is read from the receive FIFO (cycle 1) to the one in which its header is valid at ``fab_rqC_data``, both included. It is at most 7 cycles when the request is not contended. From the pins it is at most 11 ``cclk`` cycles, which allows 4 cycles for the FIFO's pointer crossing. These are counted from the first rising ``cclk`` edge after the rising ``hN_rxclk`` edge that takes the request's last beat, with the cycle that begins at that edge as cycle 1 and the cycle in which the header is valid at ``fab_rqC_data`` as the last.
 
 Tags. A tag is allocated at grant. A tag freed in cycle t can be allocated again in cycle t+1. A read frees its tag when its last response beat is taken and a write when its completion is taken, unless the request was reissued. A reissued request's tag is held, after its answer, until ``RSP_BOUND`` times 16 cycles have passed since its last issue, so that the other answer still finds it answered.
 
@@ -502,7 +502,7 @@ Resets are active low and synchronous inside the block: each is taken through a 
      - 16 cycles of ``hN_rxclk`` and 16 of ``cclk``, whichever is longer
      - port N's receive and transmit FIFOs, their pointer synchronizers, the link credit counters and the transmit launch
 
-Core reset alone. Every request in flight is lost, and the host receives no completion for it. The receive FIFOs are not read while the core is in reset, so receive credits stop. Completions that were wholly written into a transmit FIFO before the reset are still sent, and a completion that was partly written is dropped whole. After release the partition discards receive beats up to the next header beat.
+Core reset alone. Every request in flight is lost, and the host receives no completion for it. A request whole in the receive FIFO and not yet started is read after the release and served. The receive FIFOs are not read while the core is in reset, so receive credits stop within 12 ``cclk`` cycles after ``core_rst_n`` falls. Completions that were wholly written into a transmit FIFO before the reset are still sent, and a completion that was partly written is dropped whole. After release the partition discards receive beats up to the next header beat.
 
 AXI reset alone. The slave returns to idle and any access in progress is abandoned without a response. The registers keep their values.
 

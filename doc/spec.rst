@@ -119,7 +119,7 @@ The receive FIFO's read side is reset only when the unit that it is reading has 
 Modes
 ^^^^^
 
-The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns, ``scan_en`` and ``test_mode`` are 1, and only the chains are timed. ``test_mode`` holds every clock gate open and bypasses the reset synchronizers, so that test has direct control of every reset. The clock gates are ``frq_icg`` (the kit's ICG), with the test enable driven by ``scan_en | test_mode``. The partition has 117 of them, one for each storage entry and one for each wide register, and the top has 183. Each chain holds flops of one clock domain only. The chains are listed in Gateway-FRQ interface, Scan.
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns, ``scan_en`` and ``test_mode`` are 1, and only the chains are timed. ``test_mode`` holds every clock gate open and bypasses the reset synchronizers, so that test has direct control of every reset. The clock gates are ``frq_icg`` (the kit's ICG), with the test enable driven by ``scan_en | test_mode``. The partition has 117 of them, one for each storage entry and one for each wide register, and the top has 187. Each chain holds flops of one clock domain only. The chains are listed in Gateway-FRQ interface, Scan.
 
 Data flow
 ---------
@@ -325,7 +325,9 @@ Arbiter
 
 A request is granted on a channel under the conditions of Gateway-FRQ interface, Requests and tags. One round-robin pointer serves both channels, and the channels take turns to pick first. The second channel's first two choices are found in parallel with the first channel's pick, and it takes its second choice only when the first clashes. A port whose write is in its data phase gets no second write until that write's data has been sent. A port's headers are granted in the order in which the partition offers them, so a stream's requests are granted in admission order.
 
-The arbiter starts from registers only. Each port's head is registered as a read or a write that may be granted, and each channel's read and write conditions (grant enable, request credits, no write data phase or reissue holding the channel, a free tag within the cap, and a ROB or WDB line) are registered as well, all computed from the next state of the port stages, the channels and their pools. The pointer is kept as a mask of the ports at or above it. The headers of both choices of each channel, and whether each is a write, are selected while the clash is resolved, and the clash only picks one of them.
+A channel that holds a tag and a WDB line for a write but cannot take it yet (below five credits, or held by a write's data phase or a reissue) grants no port that comes after the write's port in round-robin order. The pointer therefore never passes the write, and once the write's port is next, that channel grants nothing, so that its returning credits gather for the write. Otherwise the reads of other ports would spend each credit as it returns, and under steady reads a channel below five credits would never grant the write. A write that has its tag and WDB line is therefore granted after at most seven grants of other ports and the time that the fabric takes to return five credits. A write that waits for a WDB line or a tag does not hold back the reads, since reads free neither.
+
+The arbiter starts from registers only. Each port's head is registered as a read or a write that may be granted, and each channel's read and write conditions (grant enable, request credits, no write data phase or reissue holding the channel, a free tag within the cap, and a ROB or WDB line, and for a read the pacing and release backlog rules of Reorder bound) are registered as well, all computed from the next state of the port stages, the channels and their pools. The pointer is kept as a mask of the ports at or above it. The headers of both choices of each channel, and whether each is a write, are selected while the clash is resolved, and the clash only picks one of them.
 
 Request channels and credits
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -337,7 +339,7 @@ Tag managers
 
 Each channel keeps a 256-bit free vector. Registered summaries of its 16-entry groups feed a prefetch of two free tags, so the pick depends only on registers. The group picked in the last cycle sits out one cycle, because its summary lags the vector by a cycle. A tag freed in cycle t bypasses into the allocator in cycle t+1, and an unused bypassed tag returns to the vector a cycle later. The pool cap from ``POOL_CAP`` limits the tags held, so that exhaustion can be reached in test. A cap of 0 lets the channel grant nothing, and a cap above 256 acts as 256. The count of tags held is kept in registers together with the count plus one and the count minus one, and each is compared with the cap from registers, so the grant and the free of a cycle only select the outcome for the next cycle. A freed tag is therefore granted in the next cycle also when the channel is at its cap. The fabric tag is {channel, bank, row}, and the bank is tag bit 7.
 
-A live flag is set at the end of the cycle after the grant, and an answer reaches the response register two cycles later at the earliest. It is cleared when a first answer beat for the tag is in the response register. The flag is cleared without being looked up, because clearing a clear flag changes nothing and a grant of the tag in the same cycle sets it again. A held flag is set at reissue and at a final timeout. Both are flop vectors, not table fields. A held tag stays allocated until ``RSP_BOUND`` times 16 cycles have passed since its last issue, and the timeout scanner then releases it. The response path frees at most one tag a cycle on each channel, and the scanner releases a held tag only in a cycle in which the response path frees none, so that only one free a cycle needs the bypass.
+A live flag is set at the end of the cycle after the grant, and an answer reaches the response register two cycles later at the earliest. It is cleared when a first answer beat for the tag is in the response register. The flag is cleared without being looked up, because clearing a clear flag changes nothing and a grant of the tag in the same cycle sets it again. A held flag is set at reissue and at a final timeout. Both are flop vectors, not table fields. A held tag stays allocated until ``RSP_BOUND`` times 16 cycles have passed since its last issue, and the timeout scanner then releases it, together with its WDB line. The response path never frees a held tag. The held flag that it takes into the check stage includes the reissue marks of that cycle but not the releases, so a tag that the scanner releases while the answer's last beat is in the lookup stage is still freed only once. The response path frees at most one tag a cycle on each channel, and the scanner releases a held tag only in a cycle in which the response path frees none, so that only one free a cycle needs the bypass.
 
 Tag and header table
 ^^^^^^^^^^^^^^^^^^^^
@@ -351,7 +353,7 @@ Response path
 
 A first beat (read beat 0 or a write completion) is accepted only when its tag is live. A read's beat 1 is accepted only in the cycle right after its accepted beat 0. Any other beat, including a beat whose tag belongs to the other channel, is stray and is counted in ``STRAY_COUNT``, one count for each beat. A read completion carries the status of its first beat, and a non-zero status gives zero data. The response credits are 8 after reset, sent in consecutive cycles, and then one for each beat taken, about two cycles after it.
 
-A read frees its tag on its last beat and a write on its completion, unless the request was reissued, in which case the tag is held. The held flag is looked up when the beat enters the lookup register, as it will be after that cycle's scanner action, so the free at the order check starts from a register. The ROB or WDB line is freed with the tag for a write, and for a read when its completion's last beat loads the broadcast register.
+A read frees its tag on its last beat and a write on its completion, unless the request was reissued, in which case the tag is held. The held flag is looked up when the beat enters the lookup register, with that cycle's reissue marks and without its releases (see Tag managers), so the free at the order check starts from a register. The ROB or WDB line is freed with the tag for a write, and for a read when its completion's last beat loads the broadcast register.
 
 Order unit and ROB
 ^^^^^^^^^^^^^^^^^^
@@ -362,11 +364,11 @@ At the order check, a first beat whose slot is due, whose stream is not busy wit
 
 Every stream also compares the beat with its own state to update itself, so the updates do not wait for the decision. A stream's queue credits are kept as a thermometer code, in which taking four or one credit is a shift.
 
-Each ROB macro serves its own channel and has one port. The channel's own parking writes come first, so no response beat is ever refused. Releases go through a pipeline of their own:
+Each ROB macro serves its own channel and has one port. A parked beat enters a two-entry park queue of its channel (data and row address), which writes its rows into the ROB in the cycles in which no release reads it. A release read waits only while the park queue is full, and the queue then writes first, so no response beat is ever refused. A release read of a row that is still in the park queue takes the queued data a cycle later, and that entry is dropped without being written, because each row is read exactly once. Releases go through a pipeline of their own:
 
 #. A ready vector is registered, marking each stream whose due slot waits on this channel. A stream that is a candidate or being sent is left out, so a pick is never stale.
 #. A round-robin pick over the 64 streams loads the candidate register, which holds the stream one-hot. The pick chooses a port from port summaries while every port chooses its own stream.
-#. The candidate's ROB row is read in a cycle without a parking write.
+#. The candidate's ROB row is read, unless the park queue is full.
 #. The row loads the broadcast register, unless a bypassed beat holds it.
 
 A released beat that finds its own broadcast register taken by a bypassed beat leaves on the other channel's register when that one is idle, and otherwise waits in a two-entry hold queue. A read's last beat does not leave on the other channel while its own channel carries a bypassed last beat, so each channel frees at most one ROB line a cycle. A read completion's two beats can therefore be separated by idle cycles. ROB lines are reserved at grant from a per-channel pool with a two-entry prefetch, so a read never finds its ROB full.
@@ -392,9 +394,9 @@ The registers are in ``cclk`` so that the counters see every ``cclk`` event. Cou
 
 The registers sit with the slave at the west end, and ``CTRL``, ``TIMEOUT``, ``RSP_BOUND``, ``RETRY_LIMIT`` and ``POOL_CAP`` are copied to the hub through one register stage, so that no path from the slave ends in the grant or timeout logic. With the registered grant conditions, a write to these registers acts on grants from the third cycle after the cycle in which it is written, and on timeouts from the fourth, since the scanner registers the larger of ``TIMEOUT`` and ``RSP_BOUND`` once more.
 
-The slave waits for both ``axil_awvalid`` and ``axil_wvalid`` before it raises ``axil_awready`` and ``axil_wready``. The response follows 2 ``aclk`` cycles after the handshake, and a waiting read and write are taken in turn.
+The slave waits for both ``axil_awvalid`` and ``axil_wvalid`` before it raises ``axil_awready`` and ``axil_wready``. The response is valid at the second ``aclk`` edge after the handshake edge, and a waiting read and write are taken in turn.
 
-The slave raises its readies only after it has seen the core out of reset at an ``aclk`` edge, so a ready can stay high for up to one ``aclk`` cycle after the synchronized core reset is asserted. An access gets SLVERR when the core is seen in reset at its response edge. This catches every access that a core reset overtakes, because the reset lasts at least 16 cycles, and a write that acted just before the reset is cleared by it. SLVERR read data is zero, and a response already presented keeps OKAY. An AXI reset between a write's commit and its response leaves the write in effect with no response.
+The slave raises its readies only after it has seen the core out of reset at an ``aclk`` edge, so a ready can stay high for up to one ``aclk`` cycle after the synchronized core reset is asserted. An access gets SLVERR when the core is seen in reset at its response edge. This catches every access that a core reset overtakes, because the reset lasts at least 16 cycles, and a write that acted just before the reset is cleared by it. SLVERR read data is zero, and a response already presented keeps OKAY. A write acts once its handshake completes, so an AXI reset before its response leaves it in effect.
 
 Memories
 --------
@@ -508,7 +510,7 @@ Each fabric channel carries at most one beat a cycle in each direction, 2,000 be
      - Per port
      - Limiting resource
    * - reads
-     - 2 response beats a cycle, 1 read a cycle, 1 request beat a cycle
+     - 2 response beats a cycle, 0.97 reads a cycle (see Reorder bound), 1 request beat a cycle
      - 0.125 receive beats and 0.625 transmit beats a cycle
      - response channels
    * - writes
@@ -526,6 +528,14 @@ Reorder bound
 ^^^^^^^^^^^^^
 
 A parked read beat costs its channel one ROB write and later one ROB read and one broadcast cycle. A bypassed beat costs one broadcast cycle. With a fraction p of a channel's read beats parked at one beat a cycle, the ROB port carries 2p accesses a cycle and the broadcast (1 - p) + p = 1. The channel keeps its full rate while p is at most 0.5, so while at most half of its read beats park. With four reads a stream answered in random order, about 48% of the beats park, which is inside the bound. Answers returned youngest first would park three quarters of them, and the channel then slows to the rate that its ROB port allows.
+
+The bound holds only while releases keep pace. A stream whose due completion waits for its release parks every later answer, so a release that falls behind raises p, and a p above 0.5 slows the releases further. The broadcast register has exactly the channel's rate, so at the fabric's full rate a released beat, which yields to bypassed beats, finds no free cycle for long stretches. At depths 8 and 12, where four or six answers of a stream can wait behind its due completion, the parked share then ran from about 25% to about 80%, and a channel fell to about 600 beats per 1,000 cycles. Three rules keep the releases in pace:
+
+* A release read takes the ROB port ahead of parking writes, which wait in the park queue (see Order unit and ROB).
+* Read grants are paced. Each channel earns 31/64 of a read grant a cycle, holds at most four, and grants a read only while it holds a whole one, so that its broadcast register keeps about 3% of its cycles free. This caps the response rate at 1,937 beats per 1,000 cycles, above the goal of 1,900, and lets a read that follows a quiet spell go at once.
+* A channel takes no new read grant while 8 or more of its streams have a completion due for release (read or write, parked or timed out). The answers already granted keep arriving, so this only slows the channel until the releases catch up.
+
+With all three, the sustained workload with its hosts filling every slot gives 1,925 to 1,939 response beats per 1,000 cycles at depths 4, 8 and 12 over four seeds (run record Response rate at queue depths 8 and 12, which also gives each rule's share).
 
 Timeout scanner visits
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -596,13 +606,13 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - no slot reused while outstanding, completions in slot order exactly once, no completion of a request from before a reset reaches the host, a freed tag has nothing in flight, a write performed at most once, counts that add up, everything eventually freed, no deadlock
      - more than one stream a port, the second channel, time (abstracted into the fabric contract)
    * - pipeline model
-     - 3 streams, one with 2 slots and two with 1 slot, 2 channels with 1 tag and 2 ROB lines each, a host that takes every completion or one that withholds its transmit credits from the start
-     - data and order, no interleaving of completions, ROB ownership, one beat a broadcast register and one ROB line free a channel in a cycle, a busy stream's last beat always on its way, no hold queue overrun, queue credits, every request, tag and line eventually freed
-     - timeouts, strays, error status, the WDB, more than one tag a channel, writes on the streams of 1 slot, either channel for those streams, the bank read and bank mux as separate stages, a third released beat waiting behind a full hold queue
+     - 3 streams, one with 2 slots and two with 1 slot, 2 channels with 1 tag each, 3 ROB lines on channel 0 and 2 on channel 1, a host that takes every completion or one that withholds its transmit credits from the start
+     - data and order, no interleaving of completions, ROB ownership, one beat a broadcast register and one ROB line free a channel in a cycle, a busy stream's last beat always on its way, no hold queue overrun, no park queue overflow, at most one park queue entry a row, no ROB row read before its beat is queued or written, the data read for a row is the beat parked for it, no row written after its line is freed, queue credits, every request, tag and line eventually freed
+     - timeouts, strays, error status, the WDB, more than one tag a channel, writes on the streams of 1 slot, either channel for those streams, the bank read and bank mux as separate stages, a third released beat waiting behind a full hold queue, the release backlog and read pacing rules of the grants
 
-The pipeline model follows the response pipeline cycle by cycle: the response register and stray filter, the order check, the bypass register, the slot record written a cycle after the check, the release pipeline with its ready vector, one-hot candidate, chained second beat, ROB read stage and two-entry hold queue, the ROB port priority, release on either broadcast register, the stream rule and the thermometer queue credits. Its run must also reach a full hold queue, a released beat sent on the other channel's register, a released last beat held back by a bypassed last beat, a bypassed read's second beat beside a released beat, and a release beside a stalled stream's parked read.
+The pipeline model follows the response pipeline cycle by cycle: the response register and stray filter, the order check, the bypass register, the slot record written a cycle after the check, the two-entry park queue with the row and data of each entry, the release pipeline with its ready vector, one-hot candidate, chained second beat, ROB read stage and two-entry hold queue, the ROB port with its release reads first and the hit and drop of a queued row, release on either broadcast register, the stream rule and the thermometer queue credits. Each parked beat carries a token that names its request and beat, and the read stage checks that the data of every release read is the beat parked for that row. Its run must also reach a full hold queue, a released beat sent on the other channel's register, a released last beat held back by a bypassed last beat, a bypassed read's second beat beside a released beat, a full park queue with a candidate waiting for it, a release read of a queued row, a beat parked in the cycle of a hit on the lowest park queue entry, and a release beside a stalled stream's parked read.
 
-With one tag a channel, three streams are the fewest at which the hold queue fills, because a released beat waits only while both broadcast registers carry other beats. To stay within five minutes on one core, the two streams of 1 slot read only and each uses one channel, and only the last stream's host is stalled. With both of them on either channel and each host stalled in turn, the model reaches 9.05 million states in 17 minutes on two threads without an error. The pick by port is modelled as the flat round-robin that it implements. A partition slot is freed when its completion reaches the stream queue, earlier than the transmit scheduler frees it, so a stalled stream can hold more ROB lines in the model than in the block. The message model with two streams a port reached 25.1 million states in 25 minutes without an error.
+With one tag a channel, three streams are the fewest at which the hold queue fills, because a released beat waits only while both broadcast registers carry other beats. A beat parks in the cycle of a hit on the lowest park queue entry only when a third read arrives on a channel while another read's release holds the ROB port, so channel 0 has three ROB lines. With two lines on each channel that case is never reached, and a dropped entry that is refilled in the cycle of its read is not caught. To stay within five minutes on two threads, the two streams of 1 slot read only and each uses one channel, only the last stream's host is stalled, and channel 1 keeps two lines. With both of them on either channel and each host stalled in turn, the model reaches 12.6 million states in 27 minutes on two threads without an error. The release backlog rule cannot act with two streams a channel, and the read pacing counts blocks of 64 cycles, so both are left out. They only withhold read grants. With read grants that may be withheld in any cycle, the model reaches 2.48 million states in 324 s on two threads without an error. The pick by port is modelled as the flat round-robin that it implements. A partition slot is freed when its completion reaches the stream queue, earlier than the transmit scheduler frees it, so a stalled stream can hold more ROB lines in the model than in the block. The message model with two streams a port reached 25.1 million states in 25 minutes without an error.
 
 The models settled these points of the design:
 
@@ -613,7 +623,7 @@ The models settled these points of the design:
 * A read's second beat bypasses whenever its first beat did, and a due beat takes the broadcast register ahead of a release, so a stream is never left busy with its last beat parked (Gateway-FRQ design review, R3-3).
 * The ready vector counts queue credit, so a stream whose host withholds its transmit credits never becomes a candidate and never holds its channel's releases. With a ready vector that ignores credit and a candidate that waits for it, the model finds the requests of other streams on that channel never completing.
 
-Each of 21 faults seeded into the models is caught, and ``make model-seeds`` runs them. In the message model they are an epoch bit toggled instead of stale marks, a stale check at the filter only, a link reset cutting a write's data, a tag hold that never ends, no tag hold, a fabric that ignores the ``reissue`` bit, a timeout allowed before a write is performed, and a fabric not reset with the core. In the pipeline model they are the due slot advancing at a read's first beat, a bypass without queue credit, a read's second beat parking behind a released beat, a tag freed on a read's first beat, a ROB line freed with the tag, a write completion dropping the queue credit returned in its cycle, a release read beating a parking write, a ready vector that ignores queue credit, a ready vector that ignores the hold queue, a candidate kept when nothing is picked, a hold queue that loses a beat pushed while it sends, a send decided from the order check instead of the bypass register, and a read's last beat crossing to the other register while its own carries a bypassed last beat. The hold queue's room rule is not challenged at this size: a room rule that ignores the read stage, or one that ignores a full queue, is not caught.
+Each of 24 faults seeded into the models is caught, and ``make model-seeds`` runs them. In the message model they are an epoch bit toggled instead of stale marks, a stale check at the filter only, a link reset cutting a write's data, a tag hold that never ends, no tag hold, a fabric that ignores the ``reissue`` bit, a timeout allowed before a write is performed, and a fabric not reset with the core. In the pipeline model they are the due slot advancing at a read's first beat, a bypass without queue credit, a read's second beat parking behind a released beat, a tag freed on a read's first beat, a ROB line freed with the tag, a write completion dropping the queue credit returned in its cycle, a release read that ignores a queued beat of its row, a park queue hit decided on the line alone, a dropped park queue entry refilled in the cycle of its read, a dropped entry still written to the ROB, a ready vector that ignores queue credit, a ready vector that ignores the hold queue, a candidate kept when nothing is picked, a hold queue that loses a beat pushed while it sends, a send decided from the order check instead of the bypass register, and a read's last beat crossing to the other register while its own carries a bypassed last beat. The hold queue's room rule is not challenged at this size: a room rule that ignores the read stage, or one that ignores a full queue, is not caught. Nor is the park queue's full rule. With one tag a channel, no third beat parks while two wait and a release reads, so a release read allowed while the park queue is full is not caught. With two tags on channel 0 that fault is caught as a park queue overflow in 7 s, but the unchanged model at that size explores about 14.9 million states in 18 minutes without a safety error and does not finish its liveness proof in 30 minutes.
 
 First floorplan
 ---------------

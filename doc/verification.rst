@@ -9,9 +9,9 @@ Protocol models
 Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, duplicated and stray answers, stale marking and the resets in mid-traffic are checked in two Murphi models, each at the smallest size at which requests collide. Their sizes, properties and omissions are given in Gateway-FRQ specification, Protocol models.
 
 * The message model covers the link controllers, partitions, top and fabric. A message that a state does not expect is an error.
-* The pipeline model covers the top's response pipeline cycle by cycle, with its table, order slots, bypass register, ROB port priority, release pipeline and hold queue, and only the stalls and bypasses that the specification states. Its run must reach the listed hazard cases, or it fails.
+* The pipeline model covers the top's response pipeline cycle by cycle, with its table, order slots, bypass register, park queue, ROB port, release pipeline and hold queue, and only the stalls and bypasses that the specification states. Its run must reach the listed hazard cases, or it fails.
 
-``make model`` runs both with rumur, whose C output is compiled with ``-O2 -mcx16``, on two threads, and fails unless each prints ``No error found`` within five minutes. Idle fields are undefined to keep the state count down. It runs outside CI. The pipeline model takes 254 s on one thread.
+``make model`` runs both with rumur, whose C output is compiled with ``-O2 -mcx16``, on two threads, and fails unless each prints ``No error found`` within five minutes. Idle fields are undefined to keep the state count down. It runs outside CI. On one thread the pipeline model takes 343 s, over the limit.
 
 .. list-table:: ``make model``
    :header-rows: 1
@@ -27,12 +27,12 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - 39 s
      - No error found
    * - pipeline model
-     - 1,412,516
-     - 2,464,380
-     - 173 s
+     - 1,845,392
+     - 3,195,439
+     - 251 s
      - No error found
 
-``make model-seeds`` writes each of the 21 seeded faults into its model and fails unless every one stops on the named property. It takes about 20 minutes. The case of every fault is part of a testbench run, as the table lists.
+``make model-seeds`` writes each of the 24 seeded faults into its model and fails unless every one stops on the named property. It takes about 18 minutes. The table lists the testbench runs that contain the case of each fault. For the four park queue faults no run has been shown to contain it yet.
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +74,20 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - a ROB line has one owner
      - ``test=reorder``, ``test=tags``
    * - ROB line freed with the tag
-     - ROB row written while it holds a beat
+     - a row both queued and written
      - ``test=reorder``
-   * - release read beating a parking write
-     - release reads an empty ROB row
-     - ``test=reorder`` (both channels parking in the same cycles)
+   * - release read ignoring a queued beat of its row
+     - release reads a row before its beat is queued or written
+     - none shown
+   * - park queue hit decided on the line alone
+     - released data not the beat parked for its row
+     - none shown
+   * - dropped park queue entry refilled in the cycle of its read
+     - released data not the beat parked for its row
+     - none shown
+   * - dropped park queue entry still written to the ROB
+     - a queued beat's line is owned
+     - none shown
    * - read's second beat parking behind a released beat (R3-3)
      - busy stream with its last beat on its way
      - ``test=workload`` (throughput)
@@ -104,7 +113,7 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - one ROB line free a channel and cycle
      - ``test=reorder`` (last beats meeting, then every ROB line)
 
-The last eight faults were also written into a copy of the order unit's RTL, one at a time and outside the repository, and the twelve runs of commit 991bc02 were run on each copy. Every one of the eight made the runs in the table fail, and the unchanged RTL passes them all. The first 13 faults were not applied to the RTL. How each of the eight shows at the pins:
+The last eight faults were also written into a copy of the order unit's RTL, one at a time and outside the repository, and the twelve runs of commit 991bc02 were run on each copy. Every one of the eight made the runs in the table fail, and the unchanged RTL passes them all. The first 16 faults were not applied to the RTL. How each of the eight shows at the pins:
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +149,7 @@ The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels,
 
 The scoreboard takes the larger of ``TIMEOUT`` and ``RSP_BOUND`` as the timeout, as Gateway-FRQ interface, Registers states, both for the earliest and latest reissue and for a final timeout.
 
-``make sim`` builds the testbench with Verilator and runs the twelve runs of the run list, each with its own seed. The same runs, with the same seeds, are the bench of both levels' sign-off configurations. At commit a5da0b2 they simulate 28,451 cycles together (27,931 at commit ed5f1e0, before the case of a timeout below the bound). The two benches were timed alongside on a machine shared with other jobs, at a load average of 7 to 22 on 15 cores, six repeats each. The twelve runs took 35.7 to 37.2 s with the case and 35.9 to 41.0 s without it, and the least user time was 35.3 s against 35.4 s. The case adds 520 cycles and about 0.5 s to ``test=timeout``, which is less than the spread of the repeats. Every repeat with the case stayed under the 40 s that the sign-off command asks for, but one repeat without it did not, so the margin rests on the load of the machine. The partition has no bench of its own. It is tested where it stands, in the top's bench, and all eight copies count.
+``make sim`` builds the testbench with Verilator and runs the twelve runs of the run list, each with its own seed. The same runs, with the same seeds, are the bench of both levels' sign-off configurations. They simulate 27,352 cycles together. They were timed one run at a time on one core of a machine shared with place-and-route jobs, at a load average of 5 to 10 on 15 cores, three passes of each build. The sign-off command's own build ran them in 8.3 to 9.7 s, well under the 40 s that it asks for. The build of ``make sim``, which takes the kit's cell models, ran them in 37.8 to 39.6 s, so its margin rests on the load of the machine. The partition has no bench of its own. It is tested where it stands, in the top's bench, and all eight copies count.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +159,7 @@ The scoreboard takes the larger of ``TIMEOUT`` and ``RSP_BOUND`` as the timeout,
      - Covers
      - Design review
    * - ``test=workload``
-     - a saturating read phase and then a write phase, with the workload's fabric of Gateway-FRQ specification, Fabric contract. Prints ``FIGURE rsp_beats_per_kcycle`` and ``FIGURE req_beats_per_kcycle`` and fails when either is below its goal of 1,900. Gives the activity for power
+     - a saturating read phase and then a write phase, with the workload's fabric of Gateway-FRQ specification, Fabric contract. The response beats are counted over 800 cycles from 150 cycles into the read phase, or between the cycles that ``+read_from`` and ``+read_to`` give. Prints ``FIGURE rsp_beats_per_kcycle`` and ``FIGURE req_beats_per_kcycle`` and fails when either is below its goal of 1,900. Gives the activity for power
      - DR-2
    * - ``test=latency``
      - header latency of uncontended reads and writes from the pins, against the 11 cycles allowed
@@ -165,11 +174,11 @@ The scoreboard takes the larger of ``TIMEOUT`` and ``RSP_BOUND`` as the timeout,
      - answers youngest first with both channels parking in the same cycles, writes overtaking reads, a release in the cycle its predecessor bypasses on both channel orders, three reads of one stream parked on different channels, same-line requests of one stream leaving in request order, random reordering of mixed traffic, released reads whose last beats meet the last beats of a back-to-back run of bypassed reads on channel 0 while channel 1 is idle, and then two reads in every stream on channel 0, which need all 128 ROB lines of the channel to be granted
      - DR-1, DR-2, DR-3, R3-3
    * - ``test=timeout``
-     - timeout and reissue with the ``reissue`` bit, a lost first answer, fabric errors, the retry limit with status 2 in stream order and ``ERR_LOG``, late, duplicated and stray answers, the hold of reissued tags and their return to the pool, answers at exactly the response bound, timeouts switched off and on, a reissued write already performed. Then ``TIMEOUT`` at 2 below ``RSP_BOUND`` at 12, with four reads and writes whose first answer is lost and four answered a few cycles inside the bound. Each lost one must be reissued once, from 192 to 1,216 cycles after its issue at the fabric pins, and no other is reissued. The bound is more than a scan round of 128 cycles above the timeout, so a scanner that used the lower value would reissue every one of the eight inside the bound. Prints ``FIGURE bound_reissue_wait_min_cycles`` and ``FIGURE bound_reissue_wait_max_cycles`` (235 and 263 at commit a5da0b2)
-     - DR-8, R2-3, R2-4, R3-9
+     - timeout and reissue with the ``reissue`` bit, a lost first answer, fabric errors, the retry limit with status 2 in stream order and ``ERR_LOG``, late, duplicated and stray answers, the hold of reissued tags and their return to the pool, answers at exactly the response bound, timeouts switched off and on, a reissued write already performed. Then ``TIMEOUT`` at 2 below ``RSP_BOUND`` at 12, with four reads and writes whose first answer is lost and four answered a few cycles inside the bound. Each lost one must be reissued once, from 192 to 1,216 cycles after its issue at the fabric pins, and no other is reissued. The bound is more than a scan round of 128 cycles above the timeout, so a scanner that used the lower value would reissue every one of the eight inside the bound. Prints ``FIGURE bound_reissue_wait_min_cycles`` and ``FIGURE bound_reissue_wait_max_cycles`` (235 and 263 at commit a5da0b2). Last, after a core reset and with ``RSP_BOUND`` 8, ``TIMEOUT`` 0 and ``RETRY_LIMIT`` 4, reissues answered in the last cycle of their bound meet the scanner's release of the held tag: four reads on channel 0 whose first answer is lost, behind two answered reads, and a write on channel 1 whose first answer is lost, behind five answered reads and followed by nine after its reissue. No tag is granted while an earlier issue still owns it, ``TAGS_USED``, read while the answers arrive, stays within pool caps of 4 and 10, and it returns to zero once every hold has passed. On the frozen RTL the run fails there with ``TAGS_USED`` at 511 on both channels
+     - DR-8, R2-3, R2-4, R3-9, R4-2
    * - ``test=credits``
-     - a host that withholds its transmit credits until its streams hold completions without queue credit, some parked on channel 0, while another port's completion parks on channel 0 and must be released within 300 cycles. Then request, response and transmit credits held at zero, stream queues full, back-to-back read completions on one port at one beat a link clock
-     - DR-4, R2-6, R3-2
+     - a host that withholds its transmit credits until its streams hold completions without queue credit, some parked on channel 0, while another port's completion parks on channel 0 and must be released within 300 cycles. Then request, response and transmit credits held at zero, stream queues full, back-to-back read completions on one port at one beat a link clock. Last, one write of port 0 among reads that the other ports send without pause, answered 8 to 16 cycles after their headers, in four cases: five request credits a channel returned 6 cycles after their beats, five with only port 1 reading, five returned in the next cycle, and eight returned after 12 cycles. A port whose request has left its link controller may wait no more than 200 cycles for its next grant, which a round robin meets more than three times over, and every request completes. On the frozen RTL each of the four writes waits past the 200 cycles
+     - DR-4, R2-6, R3-2, R4-1, R4-5
    * - ``test=link_reset``
      - each port's reset alone in each phase of a write leaving the receive FIFO and of a completion on the transmit side, a second reset while stale requests remain, an access in the first cycle after release
      - DR-6, R2-1, R2-2
@@ -192,7 +201,9 @@ The case of a timeout below the bound was also run on a copy of the RTL, outside
 
 ``make sim-random-streams`` runs ``test=workload`` with ``+random_streams``, which draws each request's stream uniformly from streams 0 to 7 in place of the host model's rule of sending only on a stream with a free slot. It prints both throughput figures and fails when either is below 1,900 beats per 1,000 cycles. It measures R3-1 of the design review and fails on the frozen RTL (1,371 response and 1,907 request beats per 1,000 cycles at seed 1, run sim-random-1), so it is a listed miss and runs outside ``make sim`` and CI.
 
-``make sim-depth`` builds the testbench with ``FRQ_STREAM_QDEPTH`` at 4 and at 12 and runs ``test=queue_full`` on each, which fills every stream queue with no transmit credit and then drains it. It covers DR-4 at both ends of the allowed range and runs beside the sign-off bench, which uses depth 4.
+``make sim-depth`` builds the testbench with ``FRQ_STREAM_QDEPTH`` at 4, 8 and 12 and runs ``test=queue_full`` on each, which fills every stream queue with no transmit credit and then drains it, and ``test=reorder`` at depth 12. It covers DR-4 across the allowed range and runs beside the sign-off bench, which uses depth 4. It also runs ``test=workload`` at each depth with the response beats counted from cycle 2,500 to 8,500, after the stream queues have filled, and fails when a figure is below 1,900 or missing. The sign-off run's window ends near cycle 1,000, when the queues of depths 8 and 12 are still filling, so it does not measure their sustained rate.
+
+``make sim-random-streams SIM_RANDOM_DEPTH=12`` (or 4 or 8) runs the random-stream workload on the build of that depth, and ``SIM_RANDOM_ARGS`` adds plusargs, for example the window of ``make sim-depth``.
 
 The only multicycle paths are those to the transmit outputs in the functional constraints of both levels (``tx_*`` of the partition and ``hN_tx_*`` of the top). Their data leaves on the rxclk edge that makes the falling txclk edge, so setup is checked on that edge (``set_multicycle_path -setup 0``) and hold moves with it (``-hold -1``). The host model of the testbench asserts in every run that the transmit pins change only at the falling txclk edge. The assertion was seen to fail on a copy of the RTL in which the transmit launch register (``frq_port_tx_launch``) is clocked on the falling rxclk edge. ``test=latency`` stops there at the bench's limit of 20 errors. All 20 are this assertion, spread over the eight ports, and the first is ``port 7 transmit pins change away from the falling txclk edge`` at 31.0 ns. The same run passes on the unmodified RTL of commit 5f4fd69. ``make sim-txedge-bad`` repeats the case and fails unless the assertion fires. It runs outside CI.
 
@@ -201,7 +212,7 @@ Four-state and scan simulation
 
 ``make fourstate`` simulates the whole block in Icarus, with the kit's cell models, from power-up with idle inputs, applies every reset, and fails when any of these outputs is unknown afterwards: ``hN_tx_valid``, ``hN_tx_crd``, ``hN_txclk``, ``fab_rqC_valid``, ``fab_rsC_crd``, the AXI4-Lite ready, valid and response outputs, and ``scan_out``. It also fails when a ``hN_txclk`` does not toggle, when a tool is missing, or when the simulation gives no verdict.
 
-``make scan-shift`` shifts a pattern through every chain of the stitched netlists in shift mode, at 10 ns, and compares it at ``scan_out``. ``make scan-shift-port`` covers the partition's two chains and ``make scan-shift-top`` the top's 19 chains with the partitions and the project's macro models in place. The top's part is still being written.
+``make scan-shift`` shifts a pattern through every chain of the stitched netlists in shift mode, at 10 ns, and compares it at ``scan_out``. ``make scan-shift-port`` covers the partition's two chains and ``make scan-shift-top`` the top's 19 chains with the partitions and the project's macro models in place. ``make scan-shift-port-final`` and ``make scan-shift-top-final`` run the same simulation on the final netlists, after the clock tree, routing, ECO and final stages, which buffer the scan inputs and outputs and repair hold with ``scan_en`` free. Each register of the chain report must be a scan flop of that netlist under the same name, and fill, tap and decap cells are left out. ``make signoff`` runs both final-netlist targets and ``make fourstate``, and fails when one of them fails. ``make scan-shift-port-bad SCAN_SHIFT_BAD_NETLIST=final`` cuts the first scan input of the final netlist and must fail exactly one chain.
 
 On the partition netlist that ``make port-scan`` stitched from the RTL of commit ee58430, ``make scan-shift-port`` passes: 256 bits pass through both chains (9,273 registers on ``cclk`` and 2,438 on ``rxclk``, 11,711 in all, every register of the netlist) in 61 s. ``make scan-shift-port-bad`` runs the same simulation on a copy of that netlist in which the first scan input is tied low, and fails unless exactly the chain that it cuts fails. It passes: the ``cclk`` chain gives 129 wrong bits of 257 with its output constant, and the ``rxclk`` chain passes.
 
@@ -294,10 +305,10 @@ The installed ``signoff`` command, configured in ``signoff/`` for ``frq_port`` a
    * - reference model, ``make model-test``
      - its 20 cases
    * - ``make sim-depth``
-     - depths 4 and 12
+     - depths 4, 8 and 12, and the workload's sustained rate at each
    * - four-state simulation, ``make fourstate``
      - no unknown control output after reset
-   * - scan shift simulation, ``make scan-shift``
+   * - scan shift simulation, ``make scan-shift``, and on the final netlists ``make scan-shift-port-final``, ``make scan-shift-top-final``
      - every chain shifts
    * - placement gate, ``make check-place``
      - no unmatched SDC object, no unconstrained endpoint, legal placement, every supply pin connected
@@ -327,13 +338,6 @@ The sign-off crossings check does not judge Gray coding, pulse width, reconverge
 Status
 ------
 
-The protocol models and the reference model's cases have been run, with the results above. At commit a5da0b2 the twelve testbench runs pass on the RTL, ``make sim-depth`` passes at depths 4 and 12, and ``make fourstate`` passes. Coverage and mutants run in CI, with the figures above. The placement gate and the floorplan check run on the placed partition, and the partition's scan shift simulation passes.
-
-Not yet run:
-
-* the testbench on the synthesized and final netlists (gate-level simulation),
-* sign-off timing on a routed layout, flat timing across the hierarchy, and the clock tree, receive spread and transmit skew measurements with the per-port data sheet,
-* static IR drop at either level and the IR sum,
-* the scan shift simulation of the top.
+The testbench's twelve runs pass on the repaired RTL, ``make sim-depth`` passes at depths 4, 8 and 12, and ``make fourstate`` passes. Coverage and mutants run in CI. The partition's final netlist passes ``make scan-shift-port-final``, and its cut copy fails one chain. The top's final-netlist shift has not run, since the repaired top has no final layout yet. Sign-off, flat timing, the clock and port measurements and the IR sum of the last complete layouts are recorded in ``runs/``, and the README gives which RTL each one is of.
 
 The placed-cell total is over its target of 208,000 (see Gateway-FRQ specification, Size against the plan). Each miss will stand in ``signoff/pending`` with its figure until it is closed.

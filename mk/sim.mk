@@ -46,26 +46,50 @@ sim: $(SIM_DIR)/obj/Vgateway_frq_tb
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the queue-full case at the smallest and largest stream queue depth
-# The reorder run is added at depth 12, where a full stream parks more than one younger read, on both channels.
-sim-depth: $(SIM_RTL) $(SIM_TB)
+# testbench builds at the stream queue depths that the interface allows, smallest, planned and largest
+SIM_DEPTHS := 4 8 12
+
+$(SIM_DIR)/depth%/Vgateway_frq_tb: $(SIM_RTL) $(SIM_TB)
+	@mkdir -p $(SIM_DIR)
+	$(SIM_VERILATOR) +define+FRQ_STREAM_QDEPTH=$* -Mdir $(SIM_DIR)/depth$* $(SIM_RTL) $(SIM_CELLS) $(SIM_TB) \
+		> $(SIM_DIR)/build_depth$*.log 2>&1 || (tail -n 40 $(SIM_DIR)/build_depth$*.log; exit 1)
+
+# The queue-full case at every depth, and the reorder run at depth 12, where a full stream parks more than one
+# younger read on both channels. The workload runs at every depth with its read phase counted from cycle 2,500
+# to 8,500, past the filling of the stream queues, and fails below 1,900 beats per 1,000 cycles or without its
+# figures.
+SIM_SUSTAINED := +read_from=2500 +read_to=8500
+
+sim-depth: $(foreach depth,$(SIM_DEPTHS),$(SIM_DIR)/depth$(depth)/Vgateway_frq_tb)
 	@mkdir -p $(SIM_DIR)/logs
 	@failed=0; \
-	for depth in 4 12; do \
-		obj=$(SIM_DIR)/depth$$depth; \
-		$(SIM_VERILATOR) +define+FRQ_STREAM_QDEPTH=$$depth -Mdir $$obj $(SIM_RTL) $(SIM_CELLS) $(SIM_TB) \
-			> $(SIM_DIR)/build_depth$$depth.log 2>&1 || { tail -n 40 $(SIM_DIR)/build_depth$$depth.log; exit 1; }; \
-		runs="queue_full:12"; \
+	for depth in $(SIM_DEPTHS); do \
+		runs="queue_full:12 workload:1"; \
 		[ $$depth -eq 12 ] && runs="$$runs reorder:5"; \
 		for run in $$runs; do \
 			test=$${run%:*}; \
+			args=""; \
+			[ $$test = workload ] && args="$(SIM_SUSTAINED)"; \
 			log=$(SIM_DIR)/logs/$${test}_depth$$depth.log; \
-			$$obj/Vgateway_frq_tb +test=$$test +seed=$${run#*:} +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+			$(SIM_DIR)/depth$$depth/Vgateway_frq_tb +test=$$test +seed=$${run#*:} $$args +period_ns=$(SIM_PERIOD) \
+				> $$log 2>&1; \
 			last=$$(grep -v '^- ' $$log | tail -n 1); \
 			if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' -e '^ERROR' $$log; then \
 				echo "PASS $$test at depth $$depth"; \
 			else \
 				failed=$$((failed + 1)); echo "FAIL $$test at depth $$depth"; grep -e '^ERROR' -e 'BENCH FAIL' $$log | head -n 5; \
+			fi; \
+			if [ $$test = workload ]; then \
+				rsp=$$(awk '$$1 == "FIGURE" && $$2 == "rsp_beats_per_kcycle" { print $$3 }' $$log); \
+				req=$$(awk '$$1 == "FIGURE" && $$2 == "req_beats_per_kcycle" { print $$3 }' $$log); \
+				if [ -z "$$rsp" ] || [ -z "$$req" ]; then \
+					failed=$$((failed + 1)); echo "FAIL workload at depth $$depth: a figure is missing, see $$log"; \
+				else \
+					echo "  depth $$depth: $$rsp response and $$req request beats per 1,000 cycles"; \
+					if [ $$rsp -lt 1900 ] || [ $$req -lt 1900 ]; then \
+						failed=$$((failed + 1)); echo "FAIL workload at depth $$depth: below 1,900"; \
+					fi; \
+				fi; \
 			fi; \
 		done; \
 	done; \
@@ -92,15 +116,21 @@ sim-txedge-bad: $(SIM_RTL) $(SIM_TB)
 	fi
 
 # The workload with each request's stream drawn at random among the eight, so that a header without a free slot
-# blocks its port. It is not one of the twelve runs of make sim and stays outside CI.
+# blocks its port. It is not one of the runs of make sim and stays outside CI. SIM_RANDOM_DEPTH takes the build
+# of one of SIM_DEPTHS instead of the default one, and SIM_RANDOM_ARGS adds plusargs, for example
+# SIM_RANDOM_ARGS="$(SIM_SUSTAINED)" for the window of make sim-depth.
 SIM_RANDOM_SEED ?= 1
+SIM_RANDOM_DEPTH ?=
+SIM_RANDOM_ARGS ?=
 SIM_RANDOM_TIME_LIMIT := 300
+SIM_RANDOM_BIN := $(if $(SIM_RANDOM_DEPTH),$(SIM_DIR)/depth$(SIM_RANDOM_DEPTH)/Vgateway_frq_tb,$(SIM_DIR)/obj/Vgateway_frq_tb)
+SIM_RANDOM_NAME := seed$(SIM_RANDOM_SEED)$(if $(SIM_RANDOM_DEPTH),_depth$(SIM_RANDOM_DEPTH))
 
-sim-random-streams: $(SIM_DIR)/obj/Vgateway_frq_tb
+sim-random-streams: $(SIM_RANDOM_BIN)
 	@mkdir -p $(SIM_DIR)/logs
-	@log=$(SIM_DIR)/logs/workload_random_streams_seed$(SIM_RANDOM_SEED).log; \
-	timeout $(SIM_RANDOM_TIME_LIMIT) $(SIM_DIR)/obj/Vgateway_frq_tb +test=workload +random_streams \
-		+seed=$(SIM_RANDOM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	@log=$(SIM_DIR)/logs/workload_random_streams_$(SIM_RANDOM_NAME).log; \
+	timeout $(SIM_RANDOM_TIME_LIMIT) $(SIM_RANDOM_BIN) +test=workload +random_streams \
+		+seed=$(SIM_RANDOM_SEED) $(SIM_RANDOM_ARGS) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	code=$$?; \
 	grep -e '^workload streams' -e '^FIGURE' -e '^ERROR' -e '^BENCH' -e '^%Error' $$log; \
 	rsp=$$(awk '$$1 == "FIGURE" && $$2 == "rsp_beats_per_kcycle" { print $$3 }' $$log); \
@@ -112,11 +142,11 @@ sim-random-streams: $(SIM_DIR)/obj/Vgateway_frq_tb
 		echo "sim-random-streams: FAIL, a figure is missing (exit $$code), see $$log"; exit 1; \
 	fi; \
 	if [ $$rsp -lt 1900 ] || [ $$req -lt 1900 ]; then \
-		echo "sim-random-streams: FAIL, $$rsp response and $$req request beats per 1,000 cycles against the goal of 1,900 (seed $(SIM_RANDOM_SEED))"; \
+		echo "sim-random-streams: FAIL, $$rsp response and $$req request beats per 1,000 cycles against the goal of 1,900 ($(SIM_RANDOM_NAME))"; \
 		exit 1; \
 	fi; \
 	last=$$(grep -v '^- ' $$log | tail -n 1); \
 	if [ "$$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '^%Error' -e '^ERROR' $$log; then \
 		echo "sim-random-streams: FAIL, the run did not pass (exit $$code), see $$log"; exit 1; \
 	fi; \
-	echo "sim-random-streams: PASS, $$rsp response and $$req request beats per 1,000 cycles (seed $(SIM_RANDOM_SEED))"
+	echo "sim-random-streams: PASS, $$rsp response and $$req request beats per 1,000 cycles ($(SIM_RANDOM_NAME))"

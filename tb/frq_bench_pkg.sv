@@ -108,6 +108,7 @@ package frq_bench_pkg;
   int fab_delay_max = 24;
   int fab_drop_pct = 0;
   int fab_rq_credits = 16;
+  int fab_rq_return = 1;
   bit fab_rq_hold[CHANNELS] = '{0, 0};
   bit fab_rs_hold[CHANNELS] = '{0, 0};
   answer_t answer_q[CHANNELS][$];
@@ -124,6 +125,10 @@ package frq_bench_pkg;
   longint grant_cycle[CHANNELS] = '{-1, -1};
   int grant_port[CHANNELS] = '{-1, -1};
   int max_outstanding_tags[CHANNELS] = '{0, 0};
+  int pool_cap[CHANNELS] = '{256, 256};
+  int cap_writes = 0;
+  longint grant_total = 0;
+  longint port_grant_cycle[PORTS];
 
   // pins that the sequences drive
   logic core_rst_drive = 1'b0;
@@ -311,6 +316,20 @@ package frq_bench_pkg;
           return s;
       end
       return -1;
+    endfunction
+
+    // the oldest request of the port that has left the link controller and is not yet issued, or 0
+    static function int waiting_request(int port);
+      int id;
+      int oldest;
+      oldest = 0;
+      for (int s = 0; s < STREAMS; s++)
+        foreach (expect_q[port][s][k]) begin
+          id = expect_q[port][s][k];
+          if (!req[idx(id)].issued && !req[idx(id)].stale && (oldest == 0 || id < oldest))
+            oldest = id;
+        end
+      return oldest;
     endfunction
 
     // transmit beats of the answered completions at the head of each stream that fit in its queue
@@ -605,7 +624,7 @@ package frq_bench_pkg;
         bench::fail($sformatf("%s: %0d requests still open after %0d cycles", what, bench::all_busy(), limit));
         bench::report_pending();
       end
-      cycles(20);
+      cycles(5);
     endtask
 
     static task wait_request(int id, int limit, string what);
@@ -628,7 +647,7 @@ package frq_bench_pkg;
 
     // counters against the bench's own count, then cleared
     static task check_counters(string what);
-      cycles(40);
+      cycles(10);
       csr_expect(A_REQ_COUNT, 32'(n_first_issue), {what, " REQ_COUNT"});
       csr_expect(A_CPL_COUNT, 32'(n_first_answer + n_final_timeout), {what, " CPL_COUNT"});
       csr_expect(A_REISSUE_COUNT, 32'(n_reissue), {what, " REISSUE_COUNT"});
@@ -672,8 +691,27 @@ package frq_bench_pkg;
       retry_limit = retries;
     endtask
 
+    // The bench's copy of a cap rises before the write and falls only once the write acts on grants, so that
+    // a grant in between is never judged against the wrong cap.
     static task set_pool_cap(int cap0, int cap1);
+      int caps[CHANNELS];
+      caps = '{cap0 > 256 ? 256 : cap0, cap1 > 256 ? 256 : cap1};
+      for (int c = 0; c < CHANNELS; c++)
+        if (caps[c] > pool_cap[c])
+          pool_cap[c] = caps[c];
       csr_write(A_POOL_CAP, {7'd0, 9'(cap1), 7'd0, 9'(cap0)});
+      cap_writes++;
+      fork
+        begin
+          int number;
+          int lowered[CHANNELS];
+          number = cap_writes;
+          lowered = caps;
+          cycles(8);
+          if (number == cap_writes)
+            pool_cap = lowered;
+        end
+      join_none
     endtask
 
     // resets; each is released 250 ps after an edge of its clock
@@ -682,6 +720,7 @@ package frq_bench_pkg;
       #(cclk_ns / 4.0);
       core_rst_drive = 1'b0;
       core_in_reset = 1;
+      pool_cap = '{256, 256};
       core_reset_cycle = cycle;
       core_reset_ns = $realtime;
       fork

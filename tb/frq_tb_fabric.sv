@@ -21,10 +21,12 @@ module frq_tb_fabric (
   // request channel
   int rq_held = 0;
   int rq_owed = 0;
+  longint rq_return_at[$];
   int write_left = 0;
   int write_id = 0;
   int write_tag = 0;
   bit write_reissue = 0;
+  longint write_header = 0;
   logic [511:0] write_data = '0;
   int cycles_in_reset = 0;
 
@@ -60,6 +62,7 @@ module frq_tb_fabric (
         bench::fail($sformatf("fabric channel %0d response credit during core reset", c));
       rq_held = 0;
       rq_owed = 0;
+      rq_return_at.delete();
       rs_held = 0;
       rs_initial = 0;
       rs_initial_done = 0;
@@ -76,6 +79,10 @@ module frq_tb_fabric (
         take_response_credit();
       if (rq_valid)
         take_request(rq_data);
+      while (rq_return_at.size() > 0 && rq_return_at[0] <= cycle) begin
+        void'(rq_return_at.pop_front());
+        rq_owed++;
+      end
       if (rq_owed > 0 && !fab_rq_hold[c] && rq_held < 63) begin
         rq_crd <= 1'b1;
         rq_owed--;
@@ -163,7 +170,8 @@ module frq_tb_fabric (
     if (rq_held <= 0)
       bench::fail($sformatf("fabric channel %0d request beat without a credit", c));
     rq_held--;
-    rq_owed++;
+    // the credit reaches the pins fab_rq_return cycles after the beat
+    rq_return_at.push_back(cycle + fab_rq_return - 1);
     fab_rq_beats[c]++;
     if (d[95:60] != '0)
       bench::fail($sformatf("fabric channel %0d request beat with reserved bits set", c));
@@ -250,8 +258,14 @@ module frq_tb_fabric (
       tag_owner[c][tag] = id;
       tag_free_at[c][tag] = 0;
       n_first_issue++;
-      if (count_tags) begin
+      grant_total++;
+      port_grant_cycle[req[i].port] = cycle;
+      if (pool_cap[c] < 256 || count_tags)
         held = held_tags();
+      if (pool_cap[c] < 256 && held > pool_cap[c])
+        bench::fail($sformatf("fabric channel %0d holds %0d tags against a pool cap of %0d after granting tag %0d",
+                              c, held, pool_cap[c], tag));
+      if (count_tags) begin
         if (held > max_outstanding_tags[c])
           max_outstanding_tags[c] = held;
         outstanding_tags[c] = held;
@@ -293,9 +307,10 @@ module frq_tb_fabric (
       write_id = id;
       write_tag = tag;
       write_reissue = reissue;
+      write_header = cycle;
       write_data = '0;
     end else begin
-      plan_answer(id);
+      plan_answer(id, cycle);
     end
   endtask
 
@@ -312,10 +327,11 @@ module frq_tb_fabric (
       bench::mem_write(req[i].line, write_data);
       req[i].performed = 1;
     end
-    plan_answer(write_id);
+    plan_answer(write_id, write_header);
   endtask
 
-  task automatic plan_answer(int id);
+  // a set delay counts from the header, so that a write answered at the bound keeps to it
+  task automatic plan_answer(int id, longint header);
     answer_t a;
     int i;
     i = bench::idx(id);
@@ -331,7 +347,7 @@ module frq_tb_fabric (
     a.hold = req[i].hold;
     a.status = req[i].err_status;
     a.status2 = req[i].err_status2 < 0 ? req[i].err_status : req[i].err_status2;
-    a.due = cycle + (req[i].delay >= 0 ? req[i].delay : $urandom_range(fab_delay_max, fab_delay_min));
+    a.due = req[i].delay >= 0 ? header + req[i].delay : cycle + $urandom_range(fab_delay_max, fab_delay_min);
     answer_q[c].push_back(a);
   endtask
 

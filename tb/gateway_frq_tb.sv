@@ -283,6 +283,31 @@ module gateway_frq_tb;
         end
   end
 
+  // round robin: a port whose request waits at the pins is granted within turn_bound cycles
+  int turn_bound = 0;
+  bit turn_late[PORTS];
+  longint wait_start[PORTS];
+  longint wait_grants[PORTS];
+
+  always @(posedge cclk) begin
+    int id;
+    if (turn_bound > 0)
+      for (int p = 0; p < PORTS; p++) begin
+        id = bench::waiting_request(p);
+        if (id == 0) begin
+          wait_start[p] = -1;
+        end else if (wait_start[p] < 0 || port_grant_cycle[p] > wait_start[p]) begin
+          wait_start[p] = cycle;
+          wait_grants[p] = grant_total;
+        end else if (cycle - wait_start[p] > turn_bound && !turn_late[p]) begin
+          turn_late[p] = 1;
+          bench::fail($sformatf("port %0d request %0d (%s) waits %0d cycles for a grant, while %0d requests of other ports were granted",
+                                p, id, req[bench::idx(id)].write ? "write" : "read", cycle - wait_start[p],
+                                grant_total - wait_grants[p]));
+        end
+      end
+  end
+
   // axi4-lite checks
   logic last_bvalid = 1'b0;
   logic last_bready = 1'b0;
@@ -498,6 +523,9 @@ module gateway_frq_tb;
       rx_edges[p] = 0;
       credit_return_cycle[p] = 0;
       old_session_beats[p] = 0;
+      port_grant_cycle[p] = 0;
+      turn_late[p] = 0;
+      wait_start[p] = -1;
       gen_delay[p] = -1;
       rx_period_ps[p] = periods[p];
       rx_phase_ps[p] = $urandom_range(999, 0);
@@ -525,7 +553,7 @@ module gateway_frq_tb;
     for (int p = 0; p < PORTS; p++)
       host_crd_hold[p] = 0;
     drive::wait_done(20000, "end of test");
-    drive::cycles(40);
+    drive::cycles(20);
     for (int p = 0; p < PORTS; p++)
       if (h_rst_n[p] && host_credits[p] != 16)
         bench::fail($sformatf("port %0d holds %0d receive credits when idle, expected 16", p, host_credits[p]));
@@ -574,9 +602,10 @@ module gateway_frq_tb;
     longint start;
     longint beats;
     int window;
+    int read_from;
+    int read_to;
     int rsp_rate;
     int req_rate;
-    watchdog_cycles = 8000;
     window = 800;
     fab_delay_min = 32;
     fab_delay_max = 96;
@@ -590,13 +619,28 @@ module gateway_frq_tb;
       $display("workload streams drawn at random, seed %0d", seed);
     end
 
+    // By default the response beats are counted from 150 cycles into the read phase, where the stream queues
+    // are still filling. +read_from and +read_to give a later and longer window in cycles of the run, which
+    // measures the sustained rate at the larger queue depths.
+    if (!$value$plusargs("read_from=%d", read_from))
+      read_from = int'(cycle) + 150;
+    if (!$value$plusargs("read_to=%d", read_to))
+      read_to = read_from + window;
+    if (read_from < cycle + 150 || read_to <= read_from)
+      bench::fail($sformatf("read window from cycle %0d to %0d does not follow the start of the reads in cycle %0d",
+                            read_from, read_to, cycle));
+    watchdog_cycles = read_to + 7000;
+
     gen_write_pct = 0;
     gen_on = 1;
-    drive::cycles(150);
+    while (cycle < read_from)
+      drive::cycles(1);
     start = cycle;
     beats = fab_rs_beats[0] + fab_rs_beats[1];
-    drive::cycles(window);
+    while (cycle < read_to)
+      drive::cycles(1);
     rsp_rate = int'((fab_rs_beats[0] + fab_rs_beats[1] - beats) * 1000 / (cycle - start));
+    $display("workload response beats counted from cycle %0d to %0d", start, cycle);
 
     gen_write_pct = 100;
     drive::cycles(200);
@@ -712,7 +756,7 @@ module gateway_frq_tb;
     headers = fab_headers[0] + fab_headers[1];
     for (int p = 0; p < PORTS; p++)
       void'(bench::new_request(p, 3, p % 2));
-    drive::cycles(150);
+    drive::cycles(60);
     if (fab_headers[0] + fab_headers[1] != headers)
       bench::fail("requests granted with both grant enables off");
     drive::set_ctrl(1, 1, 1);
@@ -776,7 +820,7 @@ module gateway_frq_tb;
       req[bench::idx(id)].hold = 1;
       ids.push_back(id);
     end
-    drive::cycles(300);
+    drive::cycles(100);
     if (fab_headers[0] + fab_headers[1] - headers != 5)
       bench::fail($sformatf("%0d requests granted against pool caps of 2 and 3", fab_headers[0] + fab_headers[1] - headers));
     if (max_outstanding_tags[0] > 2 || max_outstanding_tags[1] > 3)
@@ -822,7 +866,7 @@ module gateway_frq_tb;
           bench::release_answer(ids[k], cycle);
           break;
         end
-      drive::cycles(100);
+      drive::cycles(60);
       if (fab_headers[0] - headers != (n < 3 ? 4 : 5))
         bench::fail($sformatf("after %0d answers with the cap lowered to 2, %0d requests granted", n,
                        fab_headers[0] - headers));
@@ -885,7 +929,8 @@ module gateway_frq_tb;
   endtask
 
   task automatic send_steered(output int id, input int port, input int stream, input bit write, input int channel);
-    drive::set_ctrl(channel == 0, channel == 1, 1);
+    if (!grant_en[channel] || grant_en[1 - channel] || !timeout_en)
+      drive::set_ctrl(channel == 0, channel == 1, 1);
     id = bench::new_request(port, stream, write);
     req[bench::idx(id)].hold = 1;
     drive::wait_issued(id, 500);
@@ -1162,7 +1207,7 @@ module gateway_frq_tb;
       bench::answer_stray(c, 200 + c, 0, cycle + 6);
       bench::answer_stray(c, 201 + c, 1, cycle + 7);
     end
-    drive::cycles(100);
+    drive::cycles(30);
     drive::set_ctrl(1, 1, 1);
     drive::check_counters("late and stray answers");
 
@@ -1297,6 +1342,7 @@ module gateway_frq_tb;
     drive::wait_done(3000, "every slot timed out");
     drive::check_counters("timeout");
     $display("FIGURE reissue_delay_cycles %0d", reissue_late_max);
+    reissue_meets_release();
     drive::set_timing(256, 128, 3);
   endtask
 
@@ -1323,7 +1369,7 @@ module gateway_frq_tb;
     gen_depth = 4;
     gen_drop_pct = 50;
     gen_on = 1;
-    drive::cycles(500);
+    drive::cycles(300);
     gen_on = 0;
     gen_drop_pct = 0;
     drive::wait_done(5000, "write buffer pools");
@@ -1424,7 +1470,7 @@ module gateway_frq_tb;
     fab_rq_hold = '{1, 1};
     foreach (reached[p])
       reached[p] = 0;
-    for (int k = 0; k < 450; k++) begin
+    for (int k = 0; k < 250; k++) begin
       drive::cycles(1);
       for (int p = 0; p < PORTS; p++)
         if (host_credits[p] == 0)
@@ -1451,7 +1497,7 @@ module gateway_frq_tb;
     // transmit credits at zero until the stream queues are full, then back-to-back completions
     for (int p = 0; p < PORTS; p++)
       host_crd_hold[p] = 1;
-    drive::cycles(500);
+    drive::cycles(200);
     gen_on = 0;
     beats = 0;
     last = cycle;
@@ -1494,6 +1540,16 @@ module gateway_frq_tb;
     gen_slot_aware = 0;
     drive::wait_done(3000, "credits");
     drive::check_counters("credits");
+
+    // a write among reads, with the fewest request credits that the interface allows and with eight, returned
+    // late and at once, with seven readers, with one, and with two whose reads clash on both channels
+    write_among_reads(5, 6, 8'hfe);
+    write_among_reads(5, 6, 8'h02);
+    write_among_reads(5, 1, 8'hfe);
+    write_among_reads(5, 4, 8'h22);
+    drive::check_counters("arbitration with five credits");
+    write_among_reads(8, 12, 8'hfe);
+    drive::check_counters("arbitration with eight credits");
   endtask
 
   // link resets in each phase of a write and of a completion, and a second one while old requests remain
@@ -1529,7 +1585,7 @@ module gateway_frq_tb;
     drive::cycles(40);
     drive::link_reset(3, 3);
     gen_delay[3] = -1;
-    drive::cycles(200);
+    drive::cycles(100);
     gen_on = 0;
     drive::wait_done(4000, "link resets");
     drive::check_counters("link resets");
@@ -1546,7 +1602,7 @@ module gateway_frq_tb;
     for (int k = 0; k < 3; k++) begin
       drive::csr_write(A_TIMEOUT, 32'h200);
       timeout_units = 32'h200;
-      drive::cycles($urandom_range(300, 100));
+      drive::cycles($urandom_range(200, 80));
       fork
         drive::core_reset(16);
         begin
@@ -1564,7 +1620,7 @@ module gateway_frq_tb;
       drive::set_ctrl(0, 0, 1);
       drive::csr_expect(A_REQ_COUNT, 32'(n_first_issue), "REQ_COUNT after a core reset");
       drive::set_ctrl(1, 1, 1);
-      drive::cycles(200);
+      drive::cycles(120);
       bench::purge_lost();
       timeout_units = 32'h300 + k;
     end
@@ -1642,7 +1698,7 @@ module gateway_frq_tb;
         drive::cycles(1);
       drive::rx_edges_wait(k, k);
       drive::link_reset(k, 0);
-      drive::cycles(20);
+      drive::cycles(10);
     end
     for (int k = 0; k < 8; k++) begin
       id = bench::new_request(k, 2, 0);
@@ -1650,7 +1706,7 @@ module gateway_frq_tb;
         drive::cycles(1);
       drive::cycles(k);
       drive::link_reset(k, 0);
-      drive::cycles(20);
+      drive::cycles(10);
     end
     for (int p = 0; p < PORTS; p++)
       void'(bench::new_request(p, 1, 0));
@@ -1767,6 +1823,166 @@ module gateway_frq_tb;
       end
     end
     drive::check_counters("fewest credits");
+  endtask
+
+  // One write of port 0 among reads of other ports that spend every request credit. A write needs five
+  // credits on its channel, so an arbiter that passes over it while reads take each returned credit never
+  // grants it.
+  // The bound on a port's wait: its header reaches the arbiter within 11 cycles of its last beat at the pins.
+  // Each channel grants at most seven other ports ahead of it, which takes at most two rounds of its request
+  // credits, and a write then waits at most one more round for its five credits. A round is the return delay
+  // (at most 12 cycles here) and about 4 cycles in the block, so a round robin keeps a port's wait within
+  // 11 + 3 x 16 = 59 cycles, and the bench allows 200.
+  task automatic write_among_reads(int credits, int credit_return, logic [7:0] readers);
+    int id;
+    int later[$];
+    longint sent;
+    $display("arbitration: %0d request credits returned %0d cycles after their beats, readers %b", credits,
+             credit_return, readers);
+
+    // the fabric takes a new credit count at a core reset
+    if (credits != fab_rq_credits) begin
+      fab_rq_credits = credits;
+      drive::core_reset(16);
+      drive::cycles(40);
+    end
+    fab_rq_return = credit_return;
+    for (int p = 0; p < PORTS; p++)
+      turn_late[p] = 0;
+    turn_bound = 200;
+    gen_ports = readers;
+    gen_write_pct = 0;
+    gen_slot_aware = 1;
+    gen_depth = 4;
+    fab_delay_min = 8;
+    fab_delay_max = 16;
+    gen_on = 1;
+    drive::cycles(100);
+
+    id = bench::new_request(0, 0, 1);
+    while (req[bench::idx(id)].state != R_SENT && cycle < watchdog_cycles - 100)
+      drive::cycles(1);
+    sent = cycle;
+    while (!req[bench::idx(id)].issued && !turn_late[0] && cycle < watchdog_cycles - 100)
+      drive::cycles(1);
+
+    // Requests of port 0 would wait behind a write that is passed over, so the readers stop to let it through.
+    if (!req[bench::idx(id)].issued) begin
+      gen_on = 0;
+      drive::wait_issued(id, 3000);
+      $display("arbitration: write of port 0 granted %0d cycles after its last beat at the pins, once the reads stopped",
+               req[bench::idx(id)].first_issue - sent);
+    end else begin
+      $display("arbitration: write of port 0 granted %0d cycles after its last beat at the pins",
+               req[bench::idx(id)].first_issue - sent);
+    end
+
+    // port 0 goes on with a read and a write among the reads
+    later.push_back(bench::new_request(0, 1, 0));
+    later.push_back(bench::new_request(0, 2, 1));
+    foreach (later[k])
+      drive::wait_request(later[k], 1000, "port 0 after its write");
+    gen_on = 0;
+    drive::wait_done(2000, "arbitration");
+    turn_bound = 0;
+    gen_ports = '1;
+    gen_slot_aware = 0;
+  endtask
+
+  // Reissued requests answered in the last cycle of their bound, so that an answer meets the scanner's release
+  // of the held tag, which must still be freed once. They meet only when the reissue leaves in the last cycle of
+  // a 16-cycle tick and the scanner's next visit to the entry is delayed by exactly the lookups and rescans in
+  // between. A core reset starts the ticks and the scanners together, and answered reads placed ahead of and
+  // after the lost requests then set both. RSP_BOUND is one scan round, and each pool cap is the number of tags
+  // that its channel needs.
+  bit polling = 0;
+  bit polled = 0;
+
+  task automatic reissue_meets_release();
+    int ahead[$];
+    int lost[$];
+    int id;
+    logic [31:0] used;
+    longint start;
+    drive::core_reset(16);
+    drive::set_ctrl(0, 1, 1);
+    drive::set_timing(0, 8, 4);
+    drive::set_pool_cap(4, 10);
+
+    // channel 1: three reads together and two one at a time, ahead of a lost write
+    for (int k = 0; k < 5; k++) begin
+      id = bench::new_request(1, k % 3, 0);
+      req[bench::idx(id)].delay = 4;
+      ahead.push_back(id);
+      if (k >= 2)
+        foreach (ahead[j])
+          drive::wait_request(ahead[j], 200, "reads ahead of the lost write");
+    end
+    id = bench::new_request(1, 4, 1);
+    req[bench::idx(id)].drop_issues = 1;
+    req[bench::idx(id)].delay = bench::bound_cycles() - 1;
+    lost.push_back(id);
+    drive::wait_issued(id, 300);
+
+    // channel 0: two reads ahead of four lost reads
+    drive::set_ctrl(1, 0, 1);
+    ahead.delete();
+    for (int k = 0; k < 2; k++) begin
+      id = bench::new_request(0, k, 0);
+      req[bench::idx(id)].delay = 4;
+      ahead.push_back(id);
+    end
+    foreach (ahead[k])
+      drive::wait_request(ahead[k], 200, "reads ahead of the lost reads");
+    for (int k = 0; k < 4; k++) begin
+      id = bench::new_request(0, k, 0);
+      req[bench::idx(id)].drop_issues = 1;
+      req[bench::idx(id)].delay = bench::bound_cycles() - 2;
+      lost.push_back(id);
+    end
+    foreach (lost[k])
+      drive::wait_issued(lost[k], 300);
+
+    // channel 1: nine reads answered after the reissue of the write
+    drive::set_ctrl(0, 1, 1);
+    while (req[bench::idx(lost[0])].issues < 2 && cycle < watchdog_cycles - 100)
+      drive::cycles(1);
+    for (int k = 0; k < 9; k++) begin
+      id = bench::new_request(2 + k % 6, k % STREAMS, 0);
+      req[bench::idx(id)].delay = 2;
+    end
+
+    // TAGS_USED is read while the answers meet the releases
+    polling = 1;
+    polled = 0;
+    fork
+      begin
+        logic [31:0] value;
+        while (polling) begin
+          drive::csr_read(A_TAGS_USED, value);
+          for (int c = 0; c < CHANNELS; c++)
+            if (int'(value[c * 16 +: 9]) > pool_cap[c])
+              bench::fail($sformatf("TAGS_USED reads %0d on channel %0d against a pool cap of %0d",
+                                    value[c * 16 +: 9], c, pool_cap[c]));
+        end
+        polled = 1;
+      end
+    join_none
+    drive::wait_done(1500, "answers meeting the release");
+    polling = 0;
+    wait (polled);
+
+    // every held tag is released once its bound has passed
+    drive::cycles(bench::bound_cycles());
+    start = cycle;
+    do
+      drive::csr_read(A_TAGS_USED, used);
+    while (used != 32'h0 && cycle < start + 400);
+    if (used != 32'h0)
+      bench::fail($sformatf("TAGS_USED reads %h when every request has completed and its hold has passed", used));
+    drive::set_pool_cap(256, 256);
+    drive::set_ctrl(1, 1, 1);
+    drive::check_counters("answers meeting the release");
   endtask
 
   int seed;

@@ -7,6 +7,7 @@ module frq_arbiter (
   input  logic [7:0]       wd_busy_next,
   input  logic [1:0]       read_ok,
   input  logic [1:0]       write_ok,
+  input  logic [1:0]       write_wait,
   output logic [1:0]       grant,
   output logic [1:0]       grant_write,
   output logic [1:0][7:0]  grant_hot,
@@ -91,13 +92,33 @@ module frq_arbiter (
     end
   end
 
+  // A write that a channel lacks only the credits for (write_wait) bars that channel from every port after it
+  // in round-robin order, so that the pointer never passes the write and the channel's returning credits
+  // gather for it once it is next. Without the bar, the reads of other ports spend each credit as it
+  // returns, and a channel below five credits never grants the write.
   for (genvar c = 0; c < 2; c++) begin : g_channel
     logic [7:0] above;
     logic [7:0] rest;
     logic above_any;
     logic above_many;
+    logic [7:0] barred;
+    logic [7:0] first_barred;
+    logic [7:0] allowed;
 
-    assign eligible[c] = (read_head_q & {8{read_ok[c]}}) | (write_head_q & {8{write_ok[c]}});
+    assign barred = write_head_q & {8{write_wait[c] && !write_ok[c]}};
+    assign first_barred = |(barred & upper_q) ? lowest(barred & upper_q) : lowest(barred);
+
+    always_comb begin
+      if (barred == '0) begin
+        allowed = '1;
+      end else if (|(barred & upper_q)) begin
+        allowed = upper_q & (first_barred - 8'd1);
+      end else begin
+        allowed = upper_q | (first_barred - 8'd1);
+      end
+    end
+
+    assign eligible[c] = ((read_head_q & {8{read_ok[c]}}) | (write_head_q & {8{write_ok[c]}})) & allowed;
     assign any[c] = |eligible[c];
     assign many[c] = |(eligible[c] & any_below(eligible[c]));
     assign above = eligible[c] & upper_q;

@@ -31,9 +31,11 @@ module frq_order_unit (
   output logic [1:0]        rob_ce,
   output logic [1:0]        rob_we,
   output logic [1:0][7:0]   rob_addr,
+  output logic [1:0][255:0] rob_wdata,
   input  logic [1:0][255:0] rob_rdata,
   output logic [1:0]        rob_free_valid,
   output logic [1:0][6:0]   rob_free_line,
+  output logic [1:0]        release_room,
 
   // completion broadcast
   output logic [1:0]        rs_valid,
@@ -47,6 +49,7 @@ module frq_order_unit (
   localparam int SLOT_INDEX_W = $clog2(STREAM_SLOTS);
   localparam int READ_CREDITS = 4;
   localparam int WRITE_CREDITS = 1;
+  localparam int RELEASE_LIMIT = 8;
 
   function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] slot);
     return (slot == SLOT_W'(STREAM_SLOTS - 1)) ? '0 : slot + SLOT_W'(1);
@@ -135,6 +138,7 @@ module frq_order_unit (
   // release pipeline: ready vector, candidate, ROB read, hold queue, send. A released beat is a stream,
   // slot, write, status, last-beat mark, ROB data mark and line.
   localparam int HOLD = 2;
+  localparam int PARK = 2;
 
   logic [STREAM_IDS-1:0] ready_q [2];
   logic [STREAM_IDS-1:0] ahead_q [2];
@@ -171,6 +175,8 @@ module frq_order_unit (
   logic [1:0] out_rob;
   logic [6:0] out_line [2];
   logic [255:0] out_data [2];
+  logic [1:0] park_full;
+  logic [255:0] read_data [2];
 
   logic [1:0] first_bypassed_q;
 
@@ -379,7 +385,7 @@ module frq_order_unit (
       cand_finish[c] = busy || cand_second_q[c];
       cand_rob[c] = !cand_write[c] && cand_status[c] == STATUS_OK;
       room[c] = hold_valid_q[c] == '0 || (hold_valid_q[c] != '1 && !read_valid_q[c]);
-      issue[c] = cand_valid_q[c] && !(cand_rob[c] && park_rob[c]) && room[c];
+      issue[c] = cand_valid_q[c] && !(cand_rob[c] && park_full[c]) && room[c];
       chain[c] = issue[c] && !cand_write[c] && !cand_finish[c];
       cand_done[c] = cand_valid_q[c] && room[c] && (cand_write[c] || cand_finish[c]);
     end
@@ -417,7 +423,7 @@ module frq_order_unit (
       end else if (out_from_hold[c]) begin
         out_data[c] = hold_data[c][data_rd_q[c]];
       end else begin
-        out_data[c] = rob_rdata[c];
+        out_data[c] = read_data[c];
       end
     end
     for (int c = 0; c < 2; c++) begin
@@ -493,7 +499,7 @@ module frq_order_unit (
     logic [STREAM_IDS-1:0] hot_q;
     logic [STREAM_IDS-1:0] mask_q;
 
-    assign load = !rst_n || !cand_valid_q[c] || (cand_done[c] && !(cand_rob[c] && park_rob[c]));
+    assign load = !rst_n || !cand_valid_q[c] || (cand_done[c] && !(cand_rob[c] && park_full[c]));
 
     frq_icg u_gate (
       .clk(clk),
@@ -533,23 +539,139 @@ module frq_order_unit (
       );
 
       always_ff @(posedge hold_clk) begin
-        data_q <= rob_rdata[c];
+        data_q <= read_data[c];
       end
 
       assign hold_data[c][h] = data_q;
     end
   end
 
-  // reorder buffer port: parking writes first, release reads in the other cycles. The write data is the
-  // checked beat at the port, so a parking write is never delayed.
+  // reorder buffer port: release reads first, parking writes in the other cycles
+  // A parked beat waits in a short queue until the port is free, so that releases keep pace with the answers
+  // and the parked share stays low. A release read waits only while the queue is full. A read of a row that
+  // is still queued takes the queued data, and that entry is dropped unwritten, since each row is read once.
+  // The port is kept for the candidate in every cycle in which it may issue, ROB read or not, so that the
+  // address and write enable are chosen from registers and not from the candidate's record.
+  for (genvar c = 0; c < 2; c++) begin : g_park
+    logic [PARK-1:0] valid_q;
+    logic [7:0] addr_q [PARK];
+    logic [255:0] data [PARK];
+    logic [PARK-1:0] lowest;
+    logic [PARK-1:0] hit;
+    logic [PARK-1:0] pop;
+    logic [PARK-1:0] drop;
+    logic [PARK-1:0] free;
+    logic [PARK-1:0] push;
+    logic [7:0] read_addr;
+    logic read_slot;
+    logic rob_read;
+    logic rob_write;
+    logic found_q;
+    logic [PARK-1:0] found_hot_q;
+    logic [255:0] found_data;
+
+    assign park_full[c] = &valid_q;
+    assign read_addr = {cand_line[c], cand_finish[c]};
+    assign read_slot = cand_valid_q[c] && room[c] && !park_full[c];
+    assign rob_read = issue[c] && cand_rob[c];
+    assign rob_write = !read_slot && |valid_q;
+    assign lowest = valid_q & ~(valid_q - PARK'(1));
+
+    always_comb begin
+      for (int e = 0; e < PARK; e++) begin
+        hit[e] = valid_q[e] && addr_q[e] == read_addr;
+      end
+    end
+
+    // A full queue always writes its lowest entry, so a beat parked in that cycle takes that entry, and
+    // otherwise the lowest free one.
+    assign pop = rob_write ? lowest : '0;
+    assign drop = rob_read ? hit : '0;
+    assign free = park_full[c] ? lowest : ~valid_q & ~(~valid_q - PARK'(1));
+    assign push = park_rob[c] ? free : '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+        found_q <= 1'b0;
+      end else begin
+        valid_q <= (valid_q & ~pop & ~drop) | push;
+        found_q <= |drop;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      found_hot_q <= hit;
+      for (int e = 0; e < PARK; e++) begin
+        if (push[e]) begin
+          addr_q[e] <= {check_line[c], check_beat[c]};
+        end
+      end
+    end
+
+    for (genvar e = 0; e < PARK; e++) begin : g_entry
+      logic park_clk;
+      logic [255:0] data_q;
+
+      frq_icg u_gate (
+        .clk(clk),
+        .en(push[e]),
+        .test_en(test_en),
+        .gclk(park_clk)
+      );
+
+      always_ff @(posedge park_clk) begin
+        data_q <= check_data[c];
+      end
+
+      assign data[e] = data_q;
+    end
+
+    always_comb begin
+      rob_wdata[c] = '0;
+      found_data = '0;
+      for (int e = 0; e < PARK; e++) begin
+        rob_wdata[c] = rob_wdata[c] | ({256{lowest[e]}} & data[e]);
+        found_data = found_data | ({256{found_hot_q[e]}} & data[e]);
+      end
+    end
+
+    // a dropped entry is not refilled in the cycle of its read, so its data is still there a cycle later
+    assign read_data[c] = found_q ? found_data : rob_rdata[c];
+
+    always_comb begin
+      rob_we[c] = rob_write;
+      rob_ce[c] = rob_write || rob_read;
+      rob_addr[c] = read_slot ? read_addr : '0;
+      for (int e = 0; e < PARK; e++) begin
+        rob_addr[c] = rob_addr[c] | ({8{!read_slot && lowest[e]}} & addr_q[e]);
+      end
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      rob_we[c] = park_rob[c];
-      rob_ce[c] = park_rob[c] || (issue[c] && cand_rob[c]);
-      rob_addr[c] = park_rob[c] ? {check_line[c], check_beat[c]} : {cand_line[c], cand_finish[c]};
       rob_free_valid[c] = direct_second_q[c] || (sent[c] && out_finish[c]);
       rob_free_line[c] = direct_second_q[c] ? direct_line_q[c] : out_line[c];
     end
+  end
+
+  // Release backlog. While RELEASE_LIMIT streams of a channel wait for release, the channel takes no new
+  // read grant, so that the answers already granted slow down and the releases catch up. A release that
+  // falls behind makes its stream's later answers park, and each parked beat adds two accesses to the ROB
+  // port, so without this the backlog only grows.
+  for (genvar c = 0; c < 2; c++) begin : g_backlog
+    logic room_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        room_q <= 1'b1;
+      end else begin
+        room_q <= $countones(ready_q[c]) < RELEASE_LIMIT;
+      end
+    end
+
+    assign release_room[c] = room_q;
   end
 
   // completions counted by the broadcast register that carries their last beat

@@ -14,10 +14,9 @@ module frq_response #(
   input  logic [255:0] live,
   input  logic [255:0] held,
 
-  // scanner action on each bank's entry, which sets or clears a held flag at the end of the cycle
+  // scanner marks on each bank's entry, which set a held flag at the end of the cycle
   input  logic [1:0][6:0] action_row,
   input  logic [1:0]   action_mark,
-  input  logic [1:0]   action_release,
 
   // first beat taken: clears live and reads the table
   output logic         answer_valid,
@@ -197,7 +196,9 @@ module frq_response #(
     end
   end
 
-  // the held flag of the tag entering the check stage, as it will be after this cycle's scanner action
+  // The held flag of the tag entering the check stage includes this cycle's reissue mark. A release by the
+  // scanner in this cycle is left out: the scanner frees that tag and its WDB line itself, so the response
+  // path must not free them again.
   logic held_next;
   logic check_held_q;
 
@@ -206,7 +207,7 @@ module frq_response #(
     for (int b = 0; b < 2; b++) begin
       hit[b] = lookup_tag_q[7] == 1'(b) && lookup_tag_q[6:0] == action_row[b];
     end
-    held_next = (held[lookup_tag_q] || |(action_mark & hit)) && !(|(action_release & hit));
+    held_next = held[lookup_tag_q] || |(action_mark & hit);
   end
 
   always_ff @(posedge check_clk) begin

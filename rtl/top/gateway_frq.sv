@@ -362,6 +362,7 @@ module gateway_frq (
   logic [7:0] wd_busy_next;
   logic [1:0] read_ok;
   logic [1:0] write_ok;
+  logic [1:0] write_wait;
   logic [1:0] grant;
   logic [1:0] grant_write;
   logic [1:0][7:0] grant_hot;
@@ -377,6 +378,7 @@ module gateway_frq (
     .wd_busy_next(wd_busy_next),
     .read_ok(read_ok),
     .write_ok(write_ok),
+    .write_wait(write_wait),
     .grant(grant),
     .grant_write(grant_write),
     .grant_hot(grant_hot),
@@ -407,9 +409,11 @@ module gateway_frq (
   logic [1:0] rob_ce;
   logic [1:0] rob_we;
   logic [1:0][7:0] rob_addr;
+  logic [1:0][255:0] rob_wdata;
   logic [1:0][255:0] rob_rdata;
   logic [1:0] rob_free_valid;
   logic [1:0][6:0] rob_free_line;
+  logic [1:0] release_room;
   logic [1:0] wdb_ready_next;
   logic [1:0][6:0] wdb_line;
   logic [1:0] wdb_take;
@@ -450,6 +454,42 @@ module gateway_frq (
     end
   end
 
+  // Read pacing. Each channel earns 31/64 of a read grant a cycle and holds at most four, so that its
+  // response broadcast, which has exactly the fabric's rate, keeps about 3% of its cycles for released
+  // beats, which wait behind bypassed beats. Tokens are counted in 64ths. Both outcomes of the late grant
+  // are compared from registers, and the grant only selects one.
+  localparam int PACE_EARN = 31;
+  localparam int PACE_COST = 64;
+  localparam int PACE_DEPTH = 4 * PACE_COST;
+
+  logic [1:0][8:0] pace_tokens_q;
+  logic [1:0][8:0] pace_tokens_next;
+  logic [1:0] pace_idle_room_q;
+  logic [1:0] pace_grant_room_q;
+  logic [1:0] pace_room;
+
+  for (genvar c = 0; c < 2; c++) begin : g_pace
+    logic read_grant;
+    logic [9:0] earned;
+
+    assign read_grant = grant[c] && !grant_write[c];
+    assign earned = {1'b0, pace_tokens_q[c]} + 10'(PACE_EARN) - (read_grant ? 10'(PACE_COST) : 10'd0);
+    assign pace_tokens_next[c] = earned > 10'(PACE_DEPTH) ? 9'(PACE_DEPTH) : earned[8:0];
+    assign pace_room[c] = read_grant ? pace_grant_room_q[c] : pace_idle_room_q[c];
+
+    always_ff @(posedge cclk) begin
+      if (!rst_n) begin
+        pace_tokens_q[c] <= 9'(PACE_DEPTH);
+        pace_idle_room_q[c] <= 1'b1;
+        pace_grant_room_q[c] <= 1'b1;
+      end else begin
+        pace_tokens_q[c] <= pace_tokens_next[c];
+        pace_idle_room_q[c] <= {1'b0, pace_tokens_next[c]} + 10'(PACE_EARN) >= 10'(PACE_COST);
+        pace_grant_room_q[c] <= {1'b0, pace_tokens_next[c]} + 10'(PACE_EARN) >= 10'(2 * PACE_COST);
+      end
+    end
+  end
+
   for (genvar c = 0; c < 2; c++) begin : g_channel
     localparam bit CHANNEL = 1'(c);
 
@@ -472,9 +512,12 @@ module gateway_frq (
       if (!rst_n) begin
         read_ok[c] <= 1'b0;
         write_ok[c] <= 1'b0;
+        write_wait[c] <= 1'b0;
       end else begin
-        read_ok[c] <= grant_en_q[c] && read_ready_next && tag_ready_next && rob_ready_next;
+        read_ok[c] <= grant_en_q[c] && read_ready_next && tag_ready_next && rob_ready_next && release_room[c]
+                      && pace_room[c];
         write_ok[c] <= grant_en_q[c] && write_ready_next && tag_ready_next && wdb_ready_next[c];
+        write_wait[c] <= grant_en_q[c] && tag_ready_next && wdb_ready_next[c];
       end
     end
     assign wdb_take[c] = grant_write[c];
@@ -513,7 +556,6 @@ module gateway_frq (
       .held(held),
       .action_row(action_row),
       .action_mark(action_mark),
-      .action_release(action_release),
       .answer_valid(answer_valid),
       .answer_clear(answer_clear),
       .answer_tag(answer_tag),
@@ -740,7 +782,7 @@ module gateway_frq (
       .ce(rob_ce[c]),
       .we(rob_we[c]),
       .addr(rob_addr[c]),
-      .wdata(check_data[c]),
+      .wdata(rob_wdata[c]),
       .rdata(rob_rdata[c])
     );
 
@@ -821,9 +863,11 @@ module gateway_frq (
     .rob_ce(rob_ce),
     .rob_we(rob_we),
     .rob_addr(rob_addr),
+    .rob_wdata(rob_wdata),
     .rob_rdata(rob_rdata),
     .rob_free_valid(rob_free_valid),
     .rob_free_line(rob_free_line),
+    .release_room(release_room),
     .rs_valid(rs_valid),
     .rs_data(rs_data),
     .cpl_sent(cpl_sent)

@@ -6,7 +6,7 @@ Gateway-FRQ is the CXL fabric requester of a memory-pooling switch. It takes CXL
 
 <img src="runs/gateway_frq_final4.png" alt="gateway_frq final" height="320">
 
-The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with its link pins on the north edge and its core pins on the south edge, and the fourth pass of `gateway_frq` after its ECO and final stage (630.5 x 315.1 um, run top-final-4), with the eight partitions in a row along the north edge, the SRAMs and the hub in the south band and the fabric pins on the west and east edges. Earlier layouts are in `runs/` (the fourth pass as routed in `gateway_frq_route14.png`, the ECO'd third pass in `gateway_frq_final3g.png`).
+The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with its link pins on the north edge and its core pins on the south edge, and the fourth pass of `gateway_frq` after its ECO and final stage (630.5 x 315.1 um, run top-final-4), with the eight partitions in a row along the north edge, the SRAMs and the hub in the south band and the fabric pins in the middle third of the south edge. Earlier layouts are in `runs/` (the fourth pass as routed in `gateway_frq_route14.png`, the ECO'd third pass in `gateway_frq_final3g.png`).
 
 ## Status
 
@@ -32,7 +32,7 @@ Where the figures come from: each figure names its run, and `runs/runs.rst` give
 | `STREAM_QDEPTH` | 4 to 12, nearest 208,000 | 4 | synth-d4 | closed |
 | Response beats per 1,000 cycles | at least 1,900 | 1,998 | bench test=workload | closed on the bench |
 | Request beats per 1,000 cycles | at least 1,900 | 2,000 | bench test=workload | closed on the bench |
-| Header latency | at most 7 cycles from the FIFO read | 6 cycles; 9 of the 11 allowed from the pins | bench test=latency | closed on the bench |
+| Header latency | at most 7 cycles from the FIFO read | 6 cycles; 8 of the 11 allowed from the pins | bench test=latency | closed on the bench |
 | Freed tag reused | next cycle | 5 cycles pin to pin | bench test=tags | closed on the bench |
 | rxclk insertion and skew | 350 ps, 80 ps | 267.9 ps, 26.6 ps at SS; 152.2 ps, 14.3 ps at FF, flat in every copy | own-clocks-top on top-final-2r and top-final-3f | closed |
 | Capture and launch branches | each within 30 ps | 3.5 ps and 9.2 ps at SS, 3.9 ps and 7.4 ps at FF, flat in every copy | own-clocks-top on top-final-2r and top-final-3f | closed |
@@ -68,7 +68,7 @@ Open, with the reason where it is known:
 
 `make ci` is what `.ci/run` calls on every landing. It runs, in order: the sign-off command's `lock`, `design` and `bench` checks at both levels (`make check-rtl`), its coverage and mutant checks at both levels (`make check-coverage`, `make check-mutants`), the partition through synthesis, floorplan and global placement with its placement gate (`make check-place`: SDC objects that match nothing, unconstrained endpoints, illegal placement or loose supply pins fail it), the sign-off command's early check of constraints and taps at both levels (`make check-early`), and the floorplan and scan targets on the placed partition (`make check-floorplan`).
 
-Other targets: `make sim` (the twelve bench runs on the RTL), `make sim-depth` (the queue-full case at depths 4 and 12), `make model` (the two protocol models, outside CI), `make model-test`, `make fourstate`, `make port-place`, `make port-scan`, `make scan-shift-port`, `make scan-shift-top`, `make sim-txedge-bad` (the transmit-edge assertion on a broken copy of the RTL, which must fail), `make sim-random-streams` (the workload with random streams, which measures R3-1 and fails on the frozen RTL), `make port-all` (the partition to GDS and its views), `make top-place`, `make own-checks` (the project's own measurements of the targets that the sign-off command does not measure), `make handoff` (the hand-off views of both levels from their final databases, outside CI), and `make signoff` (every level from a clean checkout to GDS, the sign-off command at each level and the own checks; it takes hours and runs outside CI).
+Other targets: `make sim` (the twelve bench runs on the RTL), `make sim-depth` (the queue-full case at depths 4 and 12), `make model` (the two protocol models, outside CI), `make model-test`, `make fourstate`, `make port-place`, `make port-scan`, `make scan-shift-port`, `make scan-shift-top`, `make sim-txedge-bad` (the transmit-edge assertion on a broken copy of the RTL, which must fail), `make sim-random-streams` (the workload with random streams, which measures R3-1 and fails on the frozen RTL), `make port-all` (the partition to GDS and its views), `make top-place`, `make own-checks` (the project's own measurements of the targets that the sign-off command does not measure), `make handoff` (the hand-off views of both levels from their final databases, outside CI), and `make signoff` (every level from a clean checkout to GDS, the sign-off command at each level, the own checks, the scan shift through the final netlists of both levels (`make scan-shift-port-final`, `make scan-shift-top-final`) and the four-state simulation; it takes hours and runs outside CI).
 
 ## Tools
 
