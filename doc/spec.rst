@@ -364,7 +364,7 @@ At the order check, a first beat whose slot is due, whose stream is not busy wit
 
 Every stream also compares the beat with its own state to update itself, so the updates do not wait for the decision. A stream's queue credits are kept as a thermometer code, in which taking four or one credit is a shift.
 
-Each ROB macro serves its own channel and has one port. A parked beat enters a two-entry park queue of its channel (data and row address), which writes its rows into the ROB in the cycles in which no release reads it. A release read waits only while the park queue is full, and the queue then writes first, so no response beat is ever refused. A release read of a row that is still in the park queue takes the queued data a cycle later, and that entry is dropped without being written, because each row is read exactly once. Releases go through a pipeline of their own:
+Each ROB macro serves its own channel and has one port. A parked beat enters a two-entry park queue of its channel (data and row address), which writes its rows into the ROB in the cycles in which the port is not kept for the release candidate. The port is kept for the candidate in every cycle in which it may issue, whether or not it reads the ROB, so that the address and write enable are chosen from registers. A release read waits only while the park queue is full, and the queue then writes its lowest entry, which a beat parked in that cycle takes, so no response beat is ever refused. A release read of a row that is still in the park queue takes the queued data a cycle later, and that entry is dropped without being written, because each row is read exactly once. Releases go through a pipeline of their own:
 
 #. A ready vector is registered, marking each stream whose due slot waits on this channel. A stream that is a candidate or being sent is left out, so a pick is never stale.
 #. A round-robin pick over the 64 streams loads the candidate register, which holds the stream one-hot. The pick chooses a port from port summaries while every port chooses its own stream.
@@ -606,13 +606,13 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - no slot reused while outstanding, completions in slot order exactly once, no completion of a request from before a reset reaches the host, a freed tag has nothing in flight, a write performed at most once, counts that add up, everything eventually freed, no deadlock
      - more than one stream a port, the second channel, time (abstracted into the fabric contract)
    * - pipeline model
-     - 3 streams, one with 2 slots and two with 1 slot, 2 channels with 1 tag each, 3 ROB lines on channel 0 and 2 on channel 1, a host that takes every completion or one that withholds its transmit credits from the start
-     - data and order, no interleaving of completions, ROB ownership, one beat a broadcast register and one ROB line free a channel in a cycle, a busy stream's last beat always on its way, no hold queue overrun, no park queue overflow, at most one park queue entry a row, no ROB row read before its beat is queued or written, the data read for a row is the beat parked for it, no row written after its line is freed, queue credits, every request, tag and line eventually freed
-     - timeouts, strays, error status, the WDB, more than one tag a channel, writes on the streams of 1 slot, either channel for those streams, the bank read and bank mux as separate stages, a third released beat waiting behind a full hold queue, the release backlog and read pacing rules of the grants
+     - 3 streams, one with 2 slots and two with 1 slot, 2 channels with 1 tag and 2 ROB lines each, a host that takes every completion or one that withholds its transmit credits from the start
+     - data and order, no interleaving of completions, ROB ownership, one beat a broadcast register and one ROB line free a channel in a cycle, a busy stream's last beat always on its way, no hold queue overrun, no park queue overflow, one ROB access a channel in a cycle, at most one park queue entry a row, no ROB row read before its beat is queued or written, the data read for a row is the beat parked for it, no row written after its line is freed, queue credits, every request, tag and line eventually freed
+     - timeouts, strays, error status, the WDB, more than one tag a channel, writes on the streams of 1 slot, either channel for those streams, the bank read and bank mux as separate stages, a third released beat waiting behind a full hold queue, the read pacing and release backlog rules of the grants
 
-The pipeline model follows the response pipeline cycle by cycle: the response register and stray filter, the order check, the bypass register, the slot record written a cycle after the check, the two-entry park queue with the row and data of each entry, the release pipeline with its ready vector, one-hot candidate, chained second beat, ROB read stage and two-entry hold queue, the ROB port with its release reads first and the hit and drop of a queued row, release on either broadcast register, the stream rule and the thermometer queue credits. Each parked beat carries a token that names its request and beat, and the read stage checks that the data of every release read is the beat parked for that row. Its run must also reach a full hold queue, a released beat sent on the other channel's register, a released last beat held back by a bypassed last beat, a bypassed read's second beat beside a released beat, a full park queue with a candidate waiting for it, a release read of a queued row, a beat parked in the cycle of a hit on the lowest park queue entry, and a release beside a stalled stream's parked read.
+The pipeline model follows the response pipeline cycle by cycle: the response register and stray filter, the order check, the bypass register, the slot record written a cycle after the check, the two-entry park queue with the row and data of each entry, the release pipeline with its ready vector, one-hot candidate, chained second beat, ROB read stage and two-entry hold queue, the ROB port, which is kept for the candidate in every cycle in which it may issue and otherwise writes the lowest queued beat, the hit and drop of a queued row, release on either broadcast register, the stream rule and the thermometer queue credits. Each parked beat carries a token that names its request and beat, and the read stage checks that the data of every release read is the beat parked for that row. Its run must also reach a full hold queue, a released beat sent on the other channel's register, a released last beat held back by a bypassed last beat, a bypassed read's second beat beside a released beat, a full park queue with a candidate waiting for it, a release read of a queued row, and a release beside a stalled stream's parked read.
 
-With one tag a channel, three streams are the fewest at which the hold queue fills, because a released beat waits only while both broadcast registers carry other beats. A beat parks in the cycle of a hit on the lowest park queue entry only when a third read arrives on a channel while another read's release holds the ROB port, so channel 0 has three ROB lines. With two lines on each channel that case is never reached, and a dropped entry that is refilled in the cycle of its read is not caught. To stay within five minutes on two threads, the two streams of 1 slot read only and each uses one channel, only the last stream's host is stalled, and channel 1 keeps two lines. With both of them on either channel and each host stalled in turn, the model reaches 12.6 million states in 27 minutes on two threads without an error. The release backlog rule cannot act with two streams a channel, and the read pacing counts blocks of 64 cycles, so both are left out. They only withhold read grants. With read grants that may be withheld in any cycle, the model reaches 2.48 million states in 324 s on two threads without an error. The pick by port is modelled as the flat round-robin that it implements. A partition slot is freed when its completion reaches the stream queue, earlier than the transmit scheduler frees it, so a stalled stream can hold more ROB lines in the model than in the block. The message model with two streams a port reached 25.1 million states in 25 minutes without an error.
+With one tag a channel, three streams are the fewest at which the hold queue fills, because a released beat waits only while both broadcast registers carry other beats. Two ROB lines a channel are enough for the park queue to fill and for a release to read a queued row. To stay within five minutes on two threads, the two streams of 1 slot read only and each uses one channel, and only the last stream's host is stalled. With both of them on either channel and each host stalled in turn, the model reaches 9.34 million states in 19 minutes on two threads without an error. The release backlog rule cannot act with two streams a channel, and the read pacing would add its count of earned grants to every state, so both are left out. They only withhold read grants. With a read grant that may be withheld in any cycle without a possible write, the model reaches 2.01 million states in about 270 s on two threads without an error, too close to the limit for ``make model``. The pick by port is modelled as the flat round-robin that it implements. A partition slot is freed when its completion reaches the stream queue, earlier than the transmit scheduler frees it, so a stalled stream can hold more ROB lines in the model than in the block. The message model with two streams a port reached 25.1 million states in 25 minutes without an error.
 
 The models settled these points of the design:
 
@@ -623,7 +623,7 @@ The models settled these points of the design:
 * A read's second beat bypasses whenever its first beat did, and a due beat takes the broadcast register ahead of a release, so a stream is never left busy with its last beat parked (Gateway-FRQ design review, R3-3).
 * The ready vector counts queue credit, so a stream whose host withholds its transmit credits never becomes a candidate and never holds its channel's releases. With a ready vector that ignores credit and a candidate that waits for it, the model finds the requests of other streams on that channel never completing.
 
-Each of 24 faults seeded into the models is caught, and ``make model-seeds`` runs them. In the message model they are an epoch bit toggled instead of stale marks, a stale check at the filter only, a link reset cutting a write's data, a tag hold that never ends, no tag hold, a fabric that ignores the ``reissue`` bit, a timeout allowed before a write is performed, and a fabric not reset with the core. In the pipeline model they are the due slot advancing at a read's first beat, a bypass without queue credit, a read's second beat parking behind a released beat, a tag freed on a read's first beat, a ROB line freed with the tag, a write completion dropping the queue credit returned in its cycle, a release read that ignores a queued beat of its row, a park queue hit decided on the line alone, a dropped park queue entry refilled in the cycle of its read, a dropped entry still written to the ROB, a ready vector that ignores queue credit, a ready vector that ignores the hold queue, a candidate kept when nothing is picked, a hold queue that loses a beat pushed while it sends, a send decided from the order check instead of the bypass register, and a read's last beat crossing to the other register while its own carries a bypassed last beat. The hold queue's room rule is not challenged at this size: a room rule that ignores the read stage, or one that ignores a full queue, is not caught. Nor is the park queue's full rule. With one tag a channel, no third beat parks while two wait and a release reads, so a release read allowed while the park queue is full is not caught. With two tags on channel 0 that fault is caught as a park queue overflow in 7 s, but the unchanged model at that size explores about 14.9 million states in 18 minutes without a safety error and does not finish its liveness proof in 30 minutes.
+Each of 25 faults seeded into the models is caught, and ``make model-seeds`` runs them. In the message model they are an epoch bit toggled instead of stale marks, a stale check at the filter only, a link reset cutting a write's data, a tag hold that never ends, no tag hold, a fabric that ignores the ``reissue`` bit, a timeout allowed before a write is performed, and a fabric not reset with the core. In the pipeline model they are the due slot advancing at a read's first beat, a bypass without queue credit, a read's second beat parking behind a released beat, a tag freed on a read's first beat, a ROB line freed with the tag, a write completion dropping the queue credit returned in its cycle, a release read that ignores a full park queue, a ROB port kept for the candidate while the park queue is full, a release read that ignores a queued beat of its row, a park queue hit decided on the line alone, a dropped park queue entry still written to the ROB, a ready vector that ignores queue credit, a ready vector that ignores the hold queue, a candidate kept when nothing is picked, a hold queue that loses a beat pushed while it sends, a send decided from the order check instead of the bypass register, and a read's last beat crossing to the other register while its own carries a bypassed last beat. The hold queue's room rule is not challenged at this size: a room rule that ignores the read stage, or one that ignores a full queue, is not caught. A release read hits only the upper park queue entry, because a read's two beats park in consecutive cycles and a queue that holds two beats writes its lower entry first. A dropped entry is therefore never the lowest free one, and a queue that counts it free in the cycle of its read is not caught.
 
 First floorplan
 ---------------

@@ -11,7 +11,7 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
 * The message model covers the link controllers, partitions, top and fabric. A message that a state does not expect is an error.
 * The pipeline model covers the top's response pipeline cycle by cycle, with its table, order slots, bypass register, park queue, ROB port, release pipeline and hold queue, and only the stalls and bypasses that the specification states. Its run must reach the listed hazard cases, or it fails.
 
-``make model`` runs both with rumur, whose C output is compiled with ``-O2 -mcx16``, on two threads, and fails unless each prints ``No error found`` within five minutes. Idle fields are undefined to keep the state count down. It runs outside CI. On one thread the pipeline model takes 343 s, over the limit.
+``make model`` runs both with rumur, whose C output is compiled with ``-O2 -mcx16``, on two threads, and fails unless each prints ``No error found`` within five minutes. Idle fields are undefined to keep the state count down. It runs outside CI. The pipeline model takes 259 s on one thread.
 
 .. list-table:: ``make model``
    :header-rows: 1
@@ -27,12 +27,12 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - 39 s
      - No error found
    * - pipeline model
-     - 1,845,392
-     - 3,195,439
-     - 251 s
+     - 1,454,487
+     - 2,533,504
+     - 184 s
      - No error found
 
-``make model-seeds`` writes each of the 24 seeded faults into its model and fails unless every one stops on the named property. It takes about 18 minutes. The table lists the testbench runs that contain the case of each fault. For the four park queue faults no run has been shown to contain it yet.
+``make model-seeds`` writes each of the 25 seeded faults into its model and fails unless every one stops on the named property. It takes about 21 minutes. The table lists the testbench runs that contain the case of each fault. No run has yet been shown to contain the cases of the five park queue faults.
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +76,20 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
    * - ROB line freed with the tag
      - a row both queued and written
      - ``test=reorder``
+   * - release read ignoring a full park queue
+     - ROB read and write in one cycle
+     - none shown
+   * - ROB port kept for the candidate while the park queue is full
+     - every request completes
+     - none shown
    * - release read ignoring a queued beat of its row
      - release reads a row before its beat is queued or written
      - none shown
    * - park queue hit decided on the line alone
      - released data not the beat parked for its row
      - none shown
-   * - dropped park queue entry refilled in the cycle of its read
-     - released data not the beat parked for its row
-     - none shown
    * - dropped park queue entry still written to the ROB
-     - a queued beat's line is owned
+     - ROB row written after its line is freed
      - none shown
    * - read's second beat parking behind a released beat (R3-3)
      - busy stream with its last beat on its way
@@ -113,7 +116,7 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - one ROB line free a channel and cycle
      - ``test=reorder`` (last beats meeting, then every ROB line)
 
-The last eight faults were also written into a copy of the order unit's RTL, one at a time and outside the repository, and the twelve runs of commit 991bc02 were run on each copy. Every one of the eight made the runs in the table fail, and the unchanged RTL passes them all. The first 16 faults were not applied to the RTL. How each of the eight shows at the pins:
+The last eight faults were also written into a copy of the order unit's RTL, one at a time and outside the repository, and the twelve runs of commit 991bc02 were run on each copy. Every one of the eight made the runs in the table fail, and the unchanged RTL passes them all. The first 17 faults were not applied to the RTL. How each of the eight shows at the pins:
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,7 @@ const
   TAGS: 1;
   LINES: 2;
   HOLD: 2;
+  PARK: 2;
 
 type
   stream_t: 0..STREAMS-1;
@@ -23,6 +24,8 @@ type
   line_t: 0..LINES-1;
   beat_t: 0..1;
   hold_t: 0..HOLD-1;
+  park_t: 0..PARK-1;
+  park_choice_t: 0..PARK;
   credit_t: 0..QDEPTH;
   tag_choice_t: 0..TAGS;
   stream_choice_t: 0..STREAMS;
@@ -111,6 +114,16 @@ type
     hold_rd: hold_t;
     hold_wr: hold_t;
     head: boolean;
+    found: boolean;
+    found_entry: park_t;
+  end;
+
+  -- park queue entry. A dropped entry keeps its data for the read stage.
+  queued_t: record
+    valid: boolean;
+    line: line_t;
+    beat: beat_t;
+    token: token_t;
   end;
 
   row_t: record
@@ -150,6 +163,7 @@ var
   direct: array [chan_t] of direct_t;
   parked: array [chan_t] of parked_t;
   release: array [chan_t] of release_t;
+  park: array [chan_t] of array [park_t] of queued_t;
   rob: array [chan_t] of array [line_t] of array [beat_t] of row_t;
   part: array [stream_t] of pstream_t;
   grant_turn: stream_t;
@@ -286,6 +300,14 @@ begin
   undefine x.token;
 end;
 
+procedure clear_queued(var x: queued_t);
+begin
+  x.valid := false;
+  undefine x.line;
+  undefine x.beat;
+  undefine x.token;
+end;
+
 procedure clear_row(var x: row_t);
 begin
   x.valid := false;
@@ -335,6 +357,9 @@ begin
     endfor;
     if direct[c].valid & direct[c].stream = s then return true; endif;
     if parked[c].valid & parked[c].stream = s then return true; endif;
+    for e: park_t do
+      if park[c][e].valid & park[c][e].token.stream = s then return true; endif;
+    endfor;
     for t: tag_t do
       if table[c][t].owned & table[c][t].stream = s then return true; endif;
     endfor;
@@ -392,6 +417,11 @@ ruleset x: STREAMS-1..STREAMS do
       release[c].hold_rd := 0;
       release[c].hold_wr := 0;
       release[c].head := false;
+      release[c].found := false;
+      undefine release[c].found_entry;
+      for e: park_t do
+        clear_queued(park[c][e]);
+      endfor;
     endfor;
     for s: stream_t do
       order[s].due := 0;
@@ -448,6 +478,12 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
     sent: array [chan_t] of boolean;
     push: array [chan_t] of boolean;
     pop: array [chan_t] of boolean;
+    full: array [chan_t] of boolean;
+    rob_read: boolean;
+    read_slot: boolean;
+    hit: park_choice_t;
+    written: park_choice_t;
+    queued: park_choice_t;
     frees: array [chan_t] of 0..2;
     start: array [stream_t] of boolean;
     finish: array [stream_t] of boolean;
@@ -472,6 +508,22 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
     -- each host that takes its completions frees one queue entry a cycle
     for r: stream_t do
       drain[r] := drainable(r) > 0;
+    endfor;
+
+    -- read stage data: the ROB row read in the last cycle, or the queued beat that the read hit
+    for c: chan_t do
+      if release[c].found then
+        assert release[c].read.valid & !release[c].read.write "park queue hit without a read";
+        release[c].read.token := park[c][release[c].found_entry].token;
+      endif;
+      if release[c].read.valid & !release[c].read.write then
+        b := (release[c].read.finish ? 1 : 0);
+        assert release[c].read.token.stream = release[c].read.stream
+               & release[c].read.token.slot = release[c].read.slot
+               & release[c].read.token.beat = b
+          "released data is not the beat parked for its row";
+      endif;
+      full[c] := forall e: park_t do park[c][e].valid endforall;
     endfor;
 
     -- order check
@@ -535,7 +587,7 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
       endfor;
     endfor;
 
-    -- candidate issue to the ROB read, behind parking writes and hold queue room
+    -- candidate issue to the ROB read, behind a full park queue and hold queue room
     for c: chan_t do
       clear_beat(cand[c]);
       hot_count := 0;
@@ -564,7 +616,7 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
         endif;
       endif;
       room[c] := hold_count(c) = 0 | (hold_count(c) < HOLD & !release[c].read.valid);
-      issue[c] := cand[c].valid & !(!cand[c].write & park_rob[c]) & room[c];
+      issue[c] := cand[c].valid & !(!cand[c].write & full[c]) & room[c];
       chain[c] := issue[c] & !cand[c].write & !cand[c].finish;
       load[c] := !release[c].cand_valid | (issue[c] & (cand[c].write | cand[c].finish));
     endfor;
@@ -675,22 +727,86 @@ ruleset answer0: tag_choice_t; answer1: tag_choice_t; grant_stream: stream_choic
       assert frees[c] <= 1 "two ROB line frees on one channel in a cycle";
     endfor;
 
-    -- reorder buffer port: parking writes first, the release read in other cycles
+    -- reorder buffer port. The port is kept for the candidate in every cycle in which it may issue, ROB
+    -- read or not, and the lowest queued beat is written in the other cycles.
     for c: chan_t do
-      if park_rob[c] then
-        assert line_owned[c][entry[c].line] "ROB write to a line with no owner";
-        assert !rob[c][entry[c].line][check[c].beat].valid "ROB row written while it holds another beat";
-        rob[c][entry[c].line][check[c].beat].valid := true;
-        rob[c][entry[c].line][check[c].beat].token := check[c].token;
+      rob_read := issue[c] & !cand[c].write;
+      read_slot := cand[c].valid & room[c] & !full[c];
+      hit := PARK;
+      written := PARK;
+      if !read_slot then
+        for e: park_t do
+          if written = PARK & park[c][e].valid then
+            written := e;
+          endif;
+        endfor;
       endif;
-      if issue[c] & !cand[c].write then
+      assert !(rob_read & written != PARK) "ROB read and write in one cycle";
+      if rob_read then
         l := cand[c].line;
         b := (cand[c].finish ? 1 : 0);
-        assert !park_rob[c] "ROB read and write in one cycle";
-        assert rob[c][l][b].valid "release reads an empty ROB row";
-        cand[c].token := rob[c][l][b].token;
-        clear_row(rob[c][l][b]);
+        for e: park_t do
+          if park[c][e].valid & park[c][e].line = l & park[c][e].beat = b then
+            hit := e;
+          endif;
+        endfor;
+        if hit = PARK then
+          assert rob[c][l][b].valid "release reads a row before its beat is queued or written";
+          cand[c].token := rob[c][l][b].token;
+          clear_row(rob[c][l][b]);
+        endif;
       endif;
+      if written != PARK then
+        l := park[c][written].line;
+        b := park[c][written].beat;
+        assert line_owned[c][l] "ROB row written after its line is freed";
+        assert !rob[c][l][b].valid "ROB row written while it holds another beat";
+        rob[c][l][b].valid := true;
+        rob[c][l][b].token := park[c][written].token;
+      endif;
+
+      -- a full queue writes its lowest entry, and a beat parked in that cycle takes it
+      queued := PARK;
+      if park_rob[c] then
+        if full[c] then
+          assert written != PARK "park queue overflow";
+          queued := written;
+        else
+          for e: park_t do
+            if queued = PARK & !park[c][e].valid then
+              queued := e;
+            endif;
+          endfor;
+        endif;
+      endif;
+
+      -- a hit entry is dropped unwritten, and its data stays for the read stage
+      if written != PARK then
+        clear_queued(park[c][written]);
+      endif;
+      if hit != PARK then
+        park[c][hit].valid := false;
+      endif;
+      if queued != PARK then
+        park[c][queued].valid := true;
+        park[c][queued].line := entry[c].line;
+        park[c][queued].beat := check[c].beat;
+        park[c][queued].token := check[c].token;
+      endif;
+      release[c].found := hit != PARK;
+      undefine release[c].found_entry;
+      if hit != PARK then
+        release[c].found_entry := hit;
+      endif;
+      for e: park_t do
+        if !park[c][e].valid then
+          undefine park[c][e].line;
+          undefine park[c][e].beat;
+          if hit != e then
+            undefine park[c][e].token;
+          endif;
+        endif;
+      endfor;
     endfor;
 
     -- tags are freed at the check of the last beat
@@ -1030,6 +1146,22 @@ invariant "a busy stream has its last beat on the way"
     last_beats_on_the_way(s) <= 1 & (order[s].busy -> last_beats_on_the_way(s) = 1)
   endforall;
 
+invariant "at most one park queue entry a row"
+  forall c: chan_t do forall e: park_t do forall f: park_t do
+    (e < f & park[c][e].valid & park[c][f].valid)
+    -> !(park[c][e].line = park[c][f].line & park[c][e].beat = park[c][f].beat)
+  endforall endforall endforall;
+
+invariant "a queued beat's line is owned"
+  forall c: chan_t do forall e: park_t do
+    park[c][e].valid -> line_owned[c][park[c][e].line]
+  endforall endforall;
+
+invariant "a row is queued or written, not both"
+  forall c: chan_t do forall e: park_t do
+    park[c][e].valid -> !rob[c][park[c][e].line][park[c][e].beat].valid
+  endforall endforall;
+
 invariant "hold queue head flag matches its entry"
   forall c: chan_t do release[c].head = release[c].hold[release[c].hold_rd].valid endforall;
 
@@ -1068,11 +1200,15 @@ cover "released last beat held back by a bypassed last beat"
 cover "second beat of a bypassed read meets a released beat"
   exists c: chan_t do check[c].valid & first_bypassed[c] & (release[c].head | release[c].read.valid) endexists;
 
-cover "candidate waiting for a parking write"
+cover "park queue full" exists c: chan_t do forall e: park_t do park[c][e].valid endforall endexists;
+
+cover "candidate waiting for a full park queue"
   exists c: chan_t do
-    release[c].cand_valid & check[c].valid & !first_bypassed[c] & !table[c][check[c].tag].write
+    release[c].cand_valid & forall e: park_t do park[c][e].valid endforall
     & exists s: stream_t do release[c].cand_hot[s] & !order[s].slot[order[s].due].write endexists
   endexists;
+
+cover "release read of a queued row" exists c: chan_t do release[c].found endexists;
 
 cover "due read parked without queue credit"
   exists s: stream_t do

@@ -90,7 +90,7 @@ SEEDS = [
         ("        done := (entry[c].write & check[c].first) | (!entry[c].write & !check[c].first);",
          "        done := check[c].first;"),
     ]),
-    ("line_freed_with_tag", PIPE, "ROB row written while it holds another beat", [
+    ("line_freed_with_tag", PIPE, "a row is queued or written, not both", [
         ("        if done then\n          clear_entry(table[c][check[c].tag]);",
          "        if done then\n"
          "          if !entry[c].write & line_owned[c][entry[c].line] then\n"
@@ -99,28 +99,46 @@ SEEDS = [
          "          clear_entry(table[c][check[c].tag]);"),
         ("        assert line_owned[c][direct[c].line] \"line freed twice\";\n", ""),
         ("        assert line_owned[c][out[c].line] \"line freed twice\";\n", ""),
-        ("        assert line_owned[c][entry[c].line] \"ROB write to a line with no owner\";\n", ""),
+        ("        assert line_owned[c][l] \"ROB row written after its line is freed\";\n", ""),
         ("invariant \"a ROB line has one owner\"\n"
          "  forall c: chan_t do forall l: line_t do line_owners_agree(c, l) endforall endforall;\n", ""),
+        ("invariant \"a queued beat's line is owned\"\n"
+         "  forall c: chan_t do forall e: park_t do\n"
+         "    park[c][e].valid -> line_owned[c][park[c][e].line]\n"
+         "  endforall endforall;\n", ""),
     ]),
     ("write_drops_credit_return", PIPE, "queue credits accounted", [
         ("        order[r].credit := take(kept, WRITE_CREDITS);",
          "        order[r].credit := take(order[r].credit, WRITE_CREDITS);"),
     ]),
 
-    # pipeline model: release path
-    ("release_before_park", PIPE, "release reads an empty ROB row", [
-        ("      issue[c] := cand[c].valid & !(!cand[c].write & park_rob[c]) & room[c];",
+    # pipeline model: park queue and ROB port
+    ("release_while_park_full", PIPE, "ROB read and write in one cycle", [
+        ("      issue[c] := cand[c].valid & !(!cand[c].write & full[c]) & room[c];",
          "      issue[c] := cand[c].valid & room[c];"),
-        ("      if park_rob[c] then\n        assert line_owned",
-         "      if park_rob[c] & !(issue[c] & !cand[c].write) then\n        assert line_owned"),
-        ("        assert !park_rob[c] \"ROB read and write in one cycle\";\n", ""),
     ]),
+    ("port_kept_while_park_full", PIPE, "every request completes", [
+        ("      read_slot := cand[c].valid & room[c] & !full[c];",
+         "      read_slot := cand[c].valid & room[c];"),
+    ]),
+    ("park_hit_ignored", PIPE, "release reads a row before its beat is queued or written", [
+        ("          if park[c][e].valid & park[c][e].line = l & park[c][e].beat = b then",
+         "          if false then"),
+    ]),
+    ("park_hit_on_line_only", PIPE, "released data is not the beat parked for its row", [
+        ("          if park[c][e].valid & park[c][e].line = l & park[c][e].beat = b then",
+         "          if park[c][e].valid & park[c][e].line = l then"),
+    ]),
+    ("dropped_entry_written", PIPE, "ROB row written after its line is freed", [
+        ("      if hit != PARK then\n        park[c][hit].valid := false;\n      endif;\n", ""),
+    ]),
+
+    # pipeline model: release path
     ("ready_ignores_credit", PIPE, "every request completes", [
         ("            ready[c][r] := (!order[r].busy & order[r].credit >= need(order[r].slot[g].write))",
          "            ready[c][r] := !order[r].busy"),
-        ("      issue[c] := cand[c].valid & !(!cand[c].write & park_rob[c]) & room[c];",
-         "      issue[c] := cand[c].valid & !(!cand[c].write & park_rob[c]) & room[c]\n"
+        ("      issue[c] := cand[c].valid & !(!cand[c].write & full[c]) & room[c];",
+         "      issue[c] := cand[c].valid & !(!cand[c].write & full[c]) & room[c]\n"
          "                  & (cand[c].finish | order[cand[c].stream].credit >= need(cand[c].write));"),
         ("        elsif !order[s].busy then\n"
          "          assert order[s].credit >= need(cand[c].write) \"candidate starts without queue credit\";\n", ""),
