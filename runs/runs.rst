@@ -946,3 +946,33 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - sim-depth-1
+     - ``gateway_frq``
+     - RTL bench, ``make sim-depth`` at commit eb437c6: the workload at depths 4, 8 and 12 over cycles 2,500 to 8,500 gives 1,939, 1,936 and 1,938 response beats per 1,000 cycles (frozen RTL 1,952, 999 and 1,203)
+     -
+     -
+     -
+     -
+     -
+     -
+     - order_unit_depth
+   * - port-eco-5
+     - ``frq_port``
+     - ``make port-all`` on a replaced machine, from the partition inputs of commit bc8c404, which eb437c6 leaves unchanged (8 threads): synthesis to final, GDS, link reports and views; 40,774 cells, the same figures and layout picture as port-eco-4; transmit setup +2.3 ps and hold +4.3 ps against the window
+     - +4.2
+     - 0.0
+     - +8.7 (FF)
+     -
+     - 0
+     - 7,605.2
+     - frq_port_flow
+   * - top-place-9t
+     - ``gateway_frq``
+     - trial placement of the repaired RTL before the review's changes (park queue entry and ROB address chosen from the candidate's record, pacing in 64-cycle blocks), on the partition's trial views from its clock-tree database (``make port-views-early``), 4 threads, outside the sign-off path; worst paths from the due slots into the ROB address (-29.5 ps, 12 cells) and into the park queue's row address; trial global route overflow 913, mostly over u_port4 and u_port5 and at the partitions' south edge, which the trial views' abstract may cause
+     - -29.5
+     - -513.3
+     - -9.4 (FF)
+     - 913
+     -
+     -
+     - gateway_frq_flow
