@@ -131,3 +131,18 @@ The ECO was run again with the script of commit e2555d0 on port-route-2, 8 threa
     fast: transmit setup slack 20.8 ps, hold 31.8 ps; receive spread 5.6 ps
 
 ``signoff run signoff/frq_port.toml --record`` on this layout, both modes and every corner, first failed only on the pending rows of the failures that it no longer found, and after those rows were removed gave SIGNOFF PASS frq_port (26 checks passed; port-signoff-2): setup slack +2.26 ps, hold +4.33 ps, 46,671 timed endpoints, 5.08 mW. Its notes that bear on the result: LVS traced metal and vias to the cells' pins, since the kit has no LVS deck; equivalence rests on 20,000 random cycles for 4 of 35,390 compare points; IR is static, fed at the partition's 29 M6 pin shapes of each rail; the DRC deck ran on 36 of the die's 112 windows, and 18,076 markers in 13 rules that stock blocks also break are not judged. The figures are in ``runs/signoff.csv``. The transmit window is met with 2.3 ps at SS, and the bits spread over 36 ps of the 140 ps that it allows.
+
+Rebuild on a replaced machine (port-eco-5)
+------------------------------------------
+
+The machine that held the builds was replaced, and ``make port-all`` rebuilt the partition from committed files, with the partition's inputs of commit bc8c404 (RTL, constraints and flow scripts, which the later repairs of the top leave unchanged) and 8 threads. Synthesis to the views took about 3 h 30 min beside other work, most of it in the route (about 65 min) and the ECO stage's detailed routes. The figures are those of port-eco-4::
+
+    cells 40,774 placed, taps aside; 1,694 taps; cell area 7,605.2 um2
+    corner    setup_wns    setup_tns   hold_wns     hold_tns
+    slow            4.2          0.0       20.5          0.0
+    fast          160.2          0.0        8.7          0.0
+    transmit setup slack 2.3 ps, hold slack 4.3 ps against the constraints' window
+    receive setup slack 409.8 ps, hold slack 63.3 ps
+    [INFO DRT-0199]   Number of violations = 0.
+
+``make port-picture`` wrote a layout picture equal byte for byte to the committed one of port-eco-4. ``make scan-shift-port-final`` passes on this final netlist (two chains, 11,711 registers), and the same netlist with its first scan input tied low fails the cut chain.

@@ -976,3 +976,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - top-place-10
+     - ``gateway_frq``
+     - sixth pass, repaired RTL: placement from ``make top-groute`` at commit eb437c6 on the partition views of port-eco-5 (8 threads); 108 endpoints below zero before the final repair, worst -47.6 ps at ``fab_rq1_data[0]``; the stage's trial global route still running when recorded
+     - +1.2
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
