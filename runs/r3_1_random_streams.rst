@@ -69,3 +69,26 @@ R3-1 stays open. The block meets the throughput goals only for a host that sends
 For comparison, the same run was made once on a bench built at depth 8, the plan's value (run sim-random-d8, seed 1). It gave 1,880 response and 2,000 request beats per 1,000 cycles, so even four slots a stream leave the response figure just below the goal with random streams. It was built by overriding the Verilator command with ``+define+FRQ_STREAM_QDEPTH=8``, as ``make sim-depth`` does, and a separate ``SIM_DIR``. No other depth or seed was run there.
 
 Both runs are RTL simulations on the bench's fabric. No netlist was simulated.
+
+Repaired RTL at depths 4, 8 and 12
+----------------------------------
+
+Run sim-random-2 repeats the run on the RTL of commit eb437c6 at depths 4, 8 and 12 (``SIM_RANDOM_DEPTH``, seed 1), in the bench's window and over cycles 2,500 to 8,500 (``SIM_RANDOM_ARGS="+read_from=2500 +read_to=8500"``). Response beats per 1,000 cycles, with the request beats of the write phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Bench's window
+     - Cycles 2,500 to 8,500
+   * - 4
+     - 1,398 (request 1,888)
+     - 1,347 (request 1,887)
+   * - 8
+     - 1,935 (request 1,997)
+     - 1,938 (request 2,000)
+   * - 12
+     - 1,941 (request 1,977)
+     - 1,936 (request 1,976)
+
+At depth 4 a header whose stream has no free slot still blocks its port, as R3-1 found, and the run fails. At depths 8 and 12 the random streams reach the goal, which the frozen RTL missed at depth 8 (1,880 in the bench's window, run sim-random-d8).

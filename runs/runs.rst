@@ -986,3 +986,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - sim-random-2
+     - ``gateway_frq``
+     - RTL bench at commit eb437c6, ``make sim-random-streams SIM_RANDOM_DEPTH=4, 8, 12`` (seed 1), in the bench's window and, with ``SIM_RANDOM_ARGS="+read_from=2500 +read_to=8500"``, over cycles 2,500 to 8,500: depth 4 FAIL, 1,398 and 1,347 response beats per 1,000 cycles (request 1,888 and 1,887); depth 8 PASS, 1,935 and 1,938; depth 12 PASS, 1,941 and 1,936
+     -
+     -
+     -
+     -
+     -
+     -
+     - r3_1_random_streams
