@@ -275,8 +275,12 @@ Four faults were found in the frozen design by a self-checking top-level simulat
      - The documents are corrected.
      - this review
    * - R4-10
-     - ``test=wdb`` fails at depths 8 and 12 ("not reissued 1144 cycles after its last issue"), on the frozen RTL and on the repaired RTL alike.
-     - open
-     - Not yet worked through. The reissue bound of Gateway-FRQ interface, Timeout may not hold at those depths, or the run's check may assume depth 4.
+     - The bench of the frozen design failed ``test=wdb`` at depths 8 and 12 with seed 2 ("not reissued 1144 cycles after its last issue"), on the frozen RTL and the repaired RTL alike.
+     - minor (bench)
+     - The design follows Gateway-FRQ interface, Timeout: the write was the 15th reissue waiting on its channel, and the 1,024-cycle bound holds only for a reissue that waits alone. The bench's check counts every cycle from the last issue and fails such a request. The current bench passes the case, but its check is unchanged. A check that counts only cycles with a request credit and restarts the wait at each reissue sent ahead was tried on a copy and passes, and it fails on an RTL whose scanner never reissues one row. Open: the check in the bench.
      - none yet
-
+   * - R4-11
+     - Found by reading the RTL, not simulated: the WDB's reissue lock is shared by both channels and held through a write reissue's wait for five credits, so a write reissue on a channel without credits can hold up a lone write reissue of the other channel beyond the bound of Gateway-FRQ interface, Timeout.
+     - open
+     - Not yet worked through.
+     - none yet

@@ -58,7 +58,7 @@ Open, with the reason where it is known:
 - Top level, timing. Sign-off on top-final-4 (top-signoff-7, frozen design) missed setup by 451.4 ps at SS, 205.9 ps at TT and 14.4 ps at FF, outputs by 51.7 ps at SS, and hold by 13.8 ps at FF and 2.7 ps at TT; flat timing missed setup by 478.4 ps at SS and hold by 28.2 ps at FF. The worst paths end on partition inputs that the top's broadcast reaches with slow edges, which the partition views show since commit fc52af9. Hold out of a partition stays kinder on the views than flat by 14 to 41 ps, since the views' clock-to-output arcs are late arrivals, so flat timing remains the measure for hold (own-flat-5).
 - Sign-off. The top has not been signed off. Its last run (top-signoff-7 on the frozen design's top-final-4) passed equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics, lvs, sdc, constrained and exceptions, and failed size, routing, slack, electrical, clocks and drc, with the deck on 410 of the die's 2,048 windows. LVS traces metal and vias to the cells' pins (the kit has no LVS deck). The partition's run (port-signoff-2) passed with these notes: equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.
 - Hand-off. `make handoff` collects GDS, LEF, timing models, netlist, SPEF and SDC of both levels and checks the top's models against the top timed directly (within 1.7 ps on top-final-2r, run handoff-1); the top's set is preliminary until the top closes, and it has not been made again since the timing models took tables over the input transition (commit fc52af9).
-- Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port) is open in `doc/design_review.rst`: the workload with each request's stream drawn at random (`make sim-random-streams`) stays below 1,900 at depth 4 (1,398 response beats per 1,000 cycles on the repaired RTL, seed 1), and reaches it at depths 8 and 12 (1,935 and 1,941; run sim-random-2). R4-10 is open: `test=wdb` fails at depths 8 and 12, on the frozen RTL and the repaired RTL alike, and has not been worked through. The read pacing caps the response rate at 1,937 beats per 1,000 cycles in every workload, and neither it nor the release backlog rule was measured with fabric latencies outside 32 to 96 cycles. No bench run has been shown to reach the five park queue faults that the pipeline model catches. The reference model does not model request credits, so it has no case of R4-1.
+- Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port) is open in `doc/design_review.rst`: the workload with each request's stream drawn at random (`make sim-random-streams`) stays below 1,900 at depth 4 (1,398 response beats per 1,000 cycles on the repaired RTL, seed 1), and reaches it at depths 8 and 12 (1,935 and 1,941; run sim-random-2). R4-10 and R4-11 are open: the bench's reissue check counts every cycle from the last issue, so it failed `test=wdb` at depths 8 and 12 on a write that waited behind 14 other reissues, which the interface allows (the current bench passes the case with the check unchanged), and the WDB's reissue lock, shared by both channels, may hold up a lone write reissue beyond its bound (found by reading, not simulated). The read pacing caps the response rate at 1,937 beats per 1,000 cycles in every workload, and neither it nor the release backlog rule was measured with fabric latencies outside 32 to 96 cycles. No bench run has been shown to reach the five park queue faults that the pipeline model catches. The reference model does not model request credits, so it has no case of R4-1.
 - Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
 
 ## Test
