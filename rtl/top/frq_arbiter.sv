@@ -95,7 +95,12 @@ module frq_arbiter (
   // A write that a channel lacks only the credits for (write_wait) bars that channel from every port after it
   // in round-robin order, so that the pointer never passes the write and the channel's returning credits
   // gather for it once it is next. Without the bar, the reads of other ports spend each credit as it
-  // returns, and a channel below five credits never grants the write.
+  // returns, and a channel below five credits never grants the write. The ports allowed are a prefix of the
+  // round-robin order, so the bar is applied to the choices, which are made without it, and stays off the
+  // choices' own path.
+  logic [1:0] one_ok;
+  logic [1:0] two_ok;
+
   for (genvar c = 0; c < 2; c++) begin : g_channel
     logic [7:0] above;
     logic [7:0] rest;
@@ -118,7 +123,7 @@ module frq_arbiter (
       end
     end
 
-    assign eligible[c] = ((read_head_q & {8{read_ok[c]}}) | (write_head_q & {8{write_ok[c]}})) & allowed;
+    assign eligible[c] = (read_head_q & {8{read_ok[c]}}) | (write_head_q & {8{write_ok[c]}});
     assign any[c] = |eligible[c];
     assign many[c] = |(eligible[c] & any_below(eligible[c]));
     assign above = eligible[c] & upper_q;
@@ -127,6 +132,8 @@ module frq_arbiter (
     assign above_many = |(above & any_below(above));
     assign choice_one[c] = above_any ? lowest(above) : lowest(rest);
     assign choice_two[c] = above_many ? second_lowest(above) : above_any ? lowest(rest) : second_lowest(rest);
+    assign one_ok[c] = |(choice_one[c] & allowed);
+    assign two_ok[c] = |(choice_two[c] & allowed);
   end
 
   // The channels take turns to pick first. The channel that picks second takes its second choice only
@@ -140,9 +147,10 @@ module frq_arbiter (
 
   // a channel grants when it has a request, unless it takes its second choice and has none
   for (genvar c = 0; c < 2; c++) begin : g_grant
-    assign grant[c] = any[c] && !(take_two[c] && !many[c]);
-    assign grant_write[c] = take_two[c] ? |(choice_two[c] & write_head_q) : |(choice_one[c] & write_head_q);
-    assign grant_hot[c] = take_two[c] ? choice_two[c] : choice_one[c];
+    assign grant[c] = any[c] && !(take_two[c] && !many[c]) && (take_two[c] ? two_ok[c] : one_ok[c]);
+    assign grant_write[c] = take_two[c] ? two_ok[c] && |(choice_two[c] & write_head_q)
+                                        : one_ok[c] && |(choice_one[c] & write_head_q);
+    assign grant_hot[c] = take_two[c] ? choice_two[c] & {8{two_ok[c]}} : choice_one[c] & {8{one_ok[c]}};
     assign grant_port[c] = encode(grant_hot[c]);
 
     // Both candidate headers are selected while the clash is resolved. The last step is written as and-or,
