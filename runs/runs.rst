@@ -978,11 +978,11 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-place-10
      - ``gateway_frq``
-     - sixth pass, repaired RTL: placement from ``make top-groute`` at commit eb437c6 on the partition views of port-eco-5 (8 threads); 108 endpoints below zero before the final repair, worst -47.6 ps at ``fab_rq1_data[0]``; the stage's trial global route still running when recorded
-     - +1.2
-     -
-     -
-     -
+     - sixth pass, repaired RTL: placement from ``make top-groute`` at commit eb437c6 on the partition views of port-eco-5 (8 threads); +1.2 ps after the final repair on placement estimates (108 endpoints below zero before it); on the trial global route -40.9 ps, all the worst paths through the arbiter's write bar; the pass was started again at commit 1a081bd
+     - -40.9
+     - -991.0
+     - -9.4 (FF)
+     - 206
      -
      -
      - gateway_frq_flow
