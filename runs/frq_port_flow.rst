@@ -146,3 +146,19 @@ The machine that held the builds was replaced, and ``make port-all`` rebuilt the
     [INFO DRT-0199]   Number of violations = 0.
 
 ``make port-picture`` wrote a layout picture equal byte for byte to the committed one of port-eco-4. ``make scan-shift-port-final`` passes on this final netlist (two chains, 11,711 registers), and the same netlist with its first scan input tied low fails the cut chain.
+
+Sign-off on the rebuilt partition (runs port-signoff-3 and port-signoff-4)
+--------------------------------------------------------------------------
+
+``signoff run`` on port-eco-5 at commit eb437c6 (port-signoff-3) passed every check but record. The partition's bench is the top's, and the repaired top's bench moved its figures away from those recorded for port-signoff-2::
+
+    FAIL  record       20 of 26 items passed, 0 s
+            fail bench_rsp_beats_per_kcycle: 1941, recorded as 1998 (within 40)
+            fail power_mw: 4.9811, recorded as 5.0841 (within 0.102)
+
+The bench and power figures were recorded again (``--only bench,power --record``, commit 3f1d98d), and the whole run repeated (port-signoff-4)::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS frq_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Setup slack is +2.3 ps and hold slack +4.3 ps over both modes and every corner, as in port-signoff-2. Equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.

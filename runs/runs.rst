@@ -996,3 +996,23 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - r3_1_random_streams
+   * - port-signoff-3
+     - ``frq_port``
+     - ``signoff run`` on port-eco-5 at commit eb437c6 (4 jobs): every check passes except record, whose bench and power figures the repaired top's bench moved (response beats 1,941 against 1,998 recorded, bench power 4.981 mW against 5.084); figures recorded again with ``--only bench,power --record`` (commit 3f1d98d)
+     - +2.3
+     -
+     - +4.3
+     -
+     - 0
+     - 7,605.2
+     - frq_port_flow
+   * - port-signoff-4
+     - ``frq_port``
+     - ``signoff run`` on port-eco-5 at commit 3f1d98d (4 jobs, about 34 min): SIGNOFF PASS frq_port, 27 checks passed, both modes and every corner, 46,671 endpoints; equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of 112 windows
+     - +2.3
+     -
+     - +4.3
+     -
+     - 0
+     - 7,605.2
+     - frq_port_flow

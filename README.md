@@ -14,18 +14,18 @@ Both levels are written at full size and pipelined for 1.0 GHz. The RTL was froz
 
 The scan shift simulation now also runs through every chain of the final netlists, after the stages that buffer the scan ports and repair hold, and `make signoff` runs it and the four-state simulation (R4-4). It passes on the partition's final netlist (port-eco-5), and its cut copy fails the cut chain. The top's final netlist does not exist yet, so the top's final-netlist shift has not run.
 
-The machine that held the builds was replaced. `make port-all` rebuilt the partition from committed files (run port-eco-5, partition inputs of commit bc8c404, which later commits leave unchanged): 40,774 cells, +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction, transmit setup +2.3 ps and hold +4.3 ps against the window, no route violation, and the same layout picture as port-eco-4, whose sign-off passed (port-signoff-2). A sign-off run on port-eco-5 (port-signoff-3, configuration of commit eb437c6) had passed its grid, lvs and routing checks when this commit was made, and had not ended.
+The machine that held the builds was replaced. `make port-all` rebuilt the partition from committed files (run port-eco-5, partition inputs of commit bc8c404, which later commits leave unchanged): 40,774 cells, +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction, transmit setup +2.3 ps and hold +4.3 ps against the window, no route violation, and the same layout picture as port-eco-4. `signoff run` gave SIGNOFF PASS frq_port on it in both modes and every corner (run port-signoff-4 at commit 3f1d98d, after the bench and power figures that the repaired top's bench moved were recorded again; port-signoff-3 had failed only that record check).
 
 The top `gateway_frq` is not closed and not signed off. Its last complete layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL, and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst). The repaired RTL is being laid out in a sixth pass (`make top-groute` from commit eb437c6, with the trunk drawn at three times the minimum width, which the DRC deck allows, and the nets to the partitions' cclk pins on the default rule). Its placement (top-place-10) met setup at SS with ideal clocks, +1.2 ps after repair on placement estimates, and -40.9 ps on its trial global route's estimate, every worst path through the arbiter's new write bar; the bar was then moved off the arbiter's choice path (commit 1a081bd), and the sixth pass was started again from synthesis. That run had not passed placement when this commit was made.
 
 The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation and coverage pass on the repaired RTL; mutants and coverage run in CI.
 
-Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL, top-place-9t and the sixth pass the repaired RTL (eb437c6 and the commit that it names), and all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9.
+Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6, top-place-9t an earlier, uncommitted state of the repairs, and the restarted sixth pass commit 1a081bd; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Clock, top | 1.0 GHz, within about -50 ps at placement | repaired RTL of eb437c6: +1.2 ps WNS at SS after repair, -40.9 ps on the trial global route (top-place-10). Frozen RTL: -5.2 ps (top-place-7), +3.9 ps (top-place-8); after the fourth pass's ECO, sign-off -451.4 ps setup at SS and -13.8 ps hold at FF (top-signoff-7 on top-final-4), flat -478.4 ps setup at SS and -28.2 ps hold at FF (own-flat) | top-place-10; top-place-7, top-place-8, top-signoff-7, own-flat on top-final-4 | closed at placement; open on the routed layouts, and the repaired RTL not yet routed |
-| Clock, partition | 1.0 GHz | sign-off: setup +2.26 ps, hold +4.33 ps over both modes and every corner, 46,671 endpoints (port-signoff-2); rebuilt layout: +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction (port-eco-5) | port-signoff-2, port-eco-5 | closed, SIGNOFF PASS on port-eco-4 |
+| Clock, partition | 1.0 GHz | sign-off: setup +2.26 ps, hold +4.33 ps over both modes and every corner, 46,671 endpoints, on port-eco-4 (port-signoff-2) and on its rebuild port-eco-5 (port-signoff-4) | port-signoff-2, port-eco-5, port-signoff-4 | closed, SIGNOFF PASS on port-eco-4 and port-eco-5 |
 | Cells as placed | about 208,000 | 292,547 synthesized (8 x 27,578 + 71,923); 420,808 on the final layouts (8 x 40,774 + 94,616) | synth-d4, own-levels on port-eco-4 and top-final-4 | open: twice the estimate, see runs/sizing.rst |
 | `STREAM_QDEPTH` | 4 to 12, nearest 208,000 | 4 | synth-d4 | closed |
 | Response beats per 1,000 cycles | at least 1,900 | 1,941 in the bench's window; sustained (cycles 2,500 to 8,500) 1,939, 1,936 and 1,938 at depths 4, 8 and 12, against at most 1,937 that the read pacing allows on average | bench test=workload, sim-depth-1 | closed on the bench |
@@ -47,7 +47,7 @@ Where the figures come from: each figure names its run, and `runs/runs.rst` give
 
 ## Closed and open
 
-Closed: the interface and specification, the design review with its later rounds and the review of the repairs after freeze, both protocol models (`make model`), the reference model's tests, the RTL of both levels at full size with its repairs (R4-1 to R4-3 and the review's R4-5 to R4-9), the queue depth, the bench (12 of 12 runs, both throughput goals at depths 4, 8 and 12, coverage above 90% and mutants at both levels), the four-state simulation (`make fourstate`), the scan chains of both levels with their shift simulation on the stitched netlists (`make scan-shift-port`, `make scan-shift-top`) and on the partition's final netlist (`make scan-shift-port-final`), the partition signed off on its final layout and GDS (port-signoff-2 on port-eco-4, which port-eco-5 rebuilt with the same figures), the top's placement within the timing target on the repaired RTL of commit eb437c6 (top-place-10, -40.9 ps on its trial global route), the LVS and the summed static IR drop of the frozen design's top layout (top-signoff-7, top-final-4), and the project's own measurement scripts (`make own-checks`, each seen to fail on a bad input with `make own-checks-bad`).
+Closed: the interface and specification, the design review with its later rounds and the review of the repairs after freeze, both protocol models (`make model`), the reference model's tests, the RTL of both levels at full size with its repairs (R4-1 to R4-3 and the review's R4-5 to R4-9), the queue depth, the bench (12 of 12 runs, both throughput goals at depths 4, 8 and 12, coverage above 90% and mutants at both levels), the four-state simulation (`make fourstate`), the scan chains of both levels with their shift simulation on the stitched netlists (`make scan-shift-port`, `make scan-shift-top`) and on the partition's final netlist (`make scan-shift-port-final`), the partition signed off on its final layout and GDS (port-signoff-2 on port-eco-4, and port-signoff-4 on its rebuild port-eco-5), the top's placement within the timing target on the repaired RTL of commit eb437c6 (top-place-10, -40.9 ps on its trial global route), the LVS and the summed static IR drop of the frozen design's top layout (top-signoff-7, top-final-4), and the project's own measurement scripts (`make own-checks`, each seen to fail on a bad input with `make own-checks-bad`).
 
 Open, with the reason where it is known:
 
