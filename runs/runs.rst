@@ -1016,3 +1016,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 0
      - 7,605.2
      - frq_port_flow
+   * - top-place-11
+     - ``gateway_frq``
+     - sixth pass started again at commit 1a081bd (arbiter's write bar on the choices), ``make top-groute``, 8 threads: 4 endpoints below zero before the final repair, worst -19.1 ps at ``read_ok[0]`` (top-place-10: 108, -47.6 ps), +0.5 ps after it on placement estimates; the stage's trial global route was running at landing
+     - +0.5
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow

@@ -16,15 +16,15 @@ The scan shift simulation now also runs through every chain of the final netlist
 
 The machine that held the builds was replaced. `make port-all` rebuilt the partition from committed files (run port-eco-5, partition inputs of commit bc8c404, which later commits leave unchanged): 40,774 cells, +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction, transmit setup +2.3 ps and hold +4.3 ps against the window, no route violation, and the same layout picture as port-eco-4. `signoff run` gave SIGNOFF PASS frq_port on it in both modes and every corner (run port-signoff-4 at commit 3f1d98d, after the bench and power figures that the repaired top's bench moved were recorded again; port-signoff-3 had failed only that record check).
 
-The top `gateway_frq` is not closed and not signed off. Its last complete layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL, and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst). The repaired RTL is being laid out in a sixth pass (`make top-groute` from commit eb437c6, with the trunk drawn at three times the minimum width, which the DRC deck allows, and the nets to the partitions' cclk pins on the default rule). Its placement (top-place-10) met setup at SS with ideal clocks, +1.2 ps after repair on placement estimates, and -40.9 ps on its trial global route's estimate, every worst path through the arbiter's new write bar; the bar was then moved off the arbiter's choice path (commit 1a081bd), and the sixth pass was started again from synthesis. That run had not passed placement when this commit was made.
+The top `gateway_frq` is not closed and not signed off. Its last complete layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL, and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst). The repaired RTL is being laid out in a sixth pass (`make top-groute` from commit eb437c6, with the trunk drawn at three times the minimum width, which the DRC deck allows, and the nets to the partitions' cclk pins on the default rule). Its placement (top-place-10) met setup at SS with ideal clocks, +1.2 ps after repair on placement estimates, and -40.9 ps on its trial global route's estimate, every worst path through the arbiter's new write bar; the bar was then moved off the arbiter's choice path (commit 1a081bd), and the sixth pass was started again from synthesis. Its placement (top-place-11) has 4 endpoints below zero before the final repair (-19.1 ps at `read_ok[0]`, against 108 and -47.6 ps) and +0.5 ps after it on placement estimates; its trial global route and later stages were running when this commit was made.
 
-The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation and coverage pass on the repaired RTL; mutants and coverage run in CI.
+The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation, coverage and mutants pass on the repaired RTL, and CI is green: a dry run of `.ci/run` on a clean clone of commit 1b54c36 with an empty HOME passed in 41 minutes beside the flow runs (the later commits change only the README, `runs/` and `doc/`).
 
-Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6, top-place-9t an earlier, uncommitted state of the repairs, and the restarted sixth pass commit 1a081bd; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9.
+Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6, top-place-9t an earlier, uncommitted state of the repairs, and the restarted sixth pass (top-place-11) commit 1a081bd; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock, top | 1.0 GHz, within about -50 ps at placement | repaired RTL of eb437c6: +1.2 ps WNS at SS after repair, -40.9 ps on the trial global route (top-place-10). Frozen RTL: -5.2 ps (top-place-7), +3.9 ps (top-place-8); after the fourth pass's ECO, sign-off -451.4 ps setup at SS and -13.8 ps hold at FF (top-signoff-7 on top-final-4), flat -478.4 ps setup at SS and -28.2 ps hold at FF (own-flat) | top-place-10; top-place-7, top-place-8, top-signoff-7, own-flat on top-final-4 | closed at placement; open on the routed layouts, and the repaired RTL not yet routed |
+| Clock, top | 1.0 GHz, within about -50 ps at placement | repaired RTL: +0.5 ps WNS at SS after repair on placement estimates (top-place-11, commit 1a081bd); at eb437c6 +1.2 ps, and -40.9 ps on the trial global route (top-place-10). Frozen RTL: -5.2 ps (top-place-7), +3.9 ps (top-place-8); after the fourth pass's ECO, sign-off -451.4 ps setup at SS and -13.8 ps hold at FF (top-signoff-7 on top-final-4), flat -478.4 ps setup at SS and -28.2 ps hold at FF (own-flat) | top-place-11, top-place-10; top-place-7, top-place-8, top-signoff-7, own-flat on top-final-4 | closed at placement; open on the routed layouts, and the repaired RTL not yet routed |
 | Clock, partition | 1.0 GHz | sign-off: setup +2.26 ps, hold +4.33 ps over both modes and every corner, 46,671 endpoints, on port-eco-4 (port-signoff-2) and on its rebuild port-eco-5 (port-signoff-4) | port-signoff-2, port-eco-5, port-signoff-4 | closed, SIGNOFF PASS on port-eco-4 and port-eco-5 |
 | Cells as placed | about 208,000 | 292,547 synthesized (8 x 27,578 + 71,923); 420,808 on the final layouts (8 x 40,774 + 94,616) | synth-d4, own-levels on port-eco-4 and top-final-4 | open: twice the estimate, see runs/sizing.rst |
 | `STREAM_QDEPTH` | 4 to 12, nearest 208,000 | 4 | synth-d4 | closed |
@@ -52,7 +52,7 @@ Closed: the interface and specification, the design review with its later rounds
 Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`); the repairs add about 5,400 cells to the top (77,281 synthesized). Neither level is padded nor cut.
-- Top level, layout of the repaired RTL. Only the placement of commit eb437c6 has a result (top-place-10); the placement of commit 1a081bd, which moves the arbiter's write bar off the choice path, was running at this commit. Its clock tree, global route, route, ECO, final layout and GDS, its sign-off, flat timing and own measurements, and the scan shift through its final netlist have not run on it. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
+- Top level, layout of the repaired RTL. Only the placement of commit eb437c6 has a result (top-place-10); the placement of commit 1a081bd, which moves the arbiter's write bar off the choice path, meets setup on placement estimates (top-place-11, +0.5 ps), and its trial global route and later stages were running at this commit. Its clock tree, global route, route, ECO, final layout and GDS, its sign-off, flat timing and own measurements, and the scan shift through its final netlist have not run on it. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
 - Top level, route and ECO. On a routed database the detailed router finds no access point on scan flops' scan-enable pins (DRT-1231), also with nothing changed, so the ECO stage removes every wire and routes the whole top again, globally and in detail, and gives every clock net the route stage's guides back after its global route (commit ced2429; top-eco-8 to top-eco-12 in `runs/gateway_frq_flow.rst`). On the frozen design's fourth pass the stage (top-eco-15) left 14 route violations, and sign-off's DRC found 29 markers where the trunk's double-width rule breaks W.3; the sixth pass draws the trunk at three times the minimum width and the nets to the partitions' cclk pins on the default rule, which has not yet been routed. The worst setup paths after that ECO were behind the synchronized core reset, behind the tag table's write flag into the tag managers' counters, and from the order unit's due vector into the ROB address (-110.7 to -104.7 ps); the reset and tag paths need RTL changes (a reset stage, and a register in each path) with that report as their reason.
 - Top level, clock. The flat cclk tree was over 590 ps and 100 ps on every layout of the frozen design: 752.9 ps and 205.4 ps at SS on top-final-4, with the gated branches up to 48 ps after the ungated ones and the partitions' flops 45 ps after the registers' mean. Meeting 100 ps needs the gated branches balanced against the ungated ones in the clock stage.
 - Top level, timing. Sign-off on top-final-4 (top-signoff-7, frozen design) missed setup by 451.4 ps at SS, 205.9 ps at TT and 14.4 ps at FF, outputs by 51.7 ps at SS, and hold by 13.8 ps at FF and 2.7 ps at TT; flat timing missed setup by 478.4 ps at SS and hold by 28.2 ps at FF. The worst paths end on partition inputs that the top's broadcast reaches with slow edges, which the partition views show since commit fc52af9. Hold out of a partition stays kinder on the views than flat by 14 to 41 ps, since the views' clock-to-output arcs are late arrivals, so flat timing remains the measure for hold (own-flat-5).
