@@ -32,7 +32,7 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - 184 s
      - No error found
 
-``make model-seeds`` writes each of the 25 seeded faults into its model and fails unless every one stops on the named property. It takes about 21 minutes. The table lists the testbench runs that contain the case of each fault. No run has yet been shown to contain the cases of the five park queue faults.
+``make model-seeds`` writes each of the 25 seeded faults into its model and fails unless every one stops on the named property. It takes about 21 minutes. The table lists the testbench runs that contain the case of each fault. The five park queue faults were also written into the RTL of the order unit, one copy each, and the twelve bench runs and the sustained workloads of ``make sim-depth`` were run against each copy (run sim-park-1). Every copy fails at least one run. The dropped entry is caught only by ``test=credits`` with seed 7, in one completion, because its stale row must be reused before the entry leaves the queue, so that catch depends on the bench's timing.
 
 .. list-table::
    :header-rows: 1
@@ -78,19 +78,19 @@ Stream order, tag reuse, timeout, reissue and the hold of reissued tags, late, d
      - ``test=reorder``
    * - release read ignoring a full park queue
      - ROB read and write in one cycle
-     - none shown
+     - ``test=workload``, ``test=credits``, ``test=axi_reset``, ``make sim-depth`` (read data differs)
    * - ROB port kept for the candidate while the park queue is full
      - every request completes
-     - none shown
+     - ``test=workload``, ``test=credits``, ``test=axi_reset``, ``make sim-depth`` (requests left open)
    * - release read ignoring a queued beat of its row
      - release reads a row before its beat is queued or written
-     - none shown
+     - ``test=workload``, ``test=credits``, ``test=axi_reset``, ``make sim-depth`` (read data differs)
    * - park queue hit decided on the line alone
      - released data not the beat parked for its row
-     - none shown
+     - ``test=workload``, ``test=credits``, ``test=axi_reset``, ``make sim-depth`` (read data differs)
    * - dropped park queue entry still written to the ROB
      - ROB row written after its line is freed
-     - none shown
+     - ``test=credits`` with seed 7 only (read data differs)
    * - read's second beat parking behind a released beat (R3-3)
      - busy stream with its last beat on its way
      - ``test=workload`` (throughput)
@@ -150,7 +150,7 @@ Testbench
 
 The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels, the passthrough and the AXI4-Lite slave. Its link controller and fabric models keep the interface's credit loops, and its fabric keeps Gateway-FRQ interface, Fabric contract, except in the runs that drive the contract's edges. A scoreboard checks every completion's host tag, status, data and stream order, every fabric request, and every register read. Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The eight ``hN_rxclk`` run at periods from 1.000 to 1.009 ns with random phases, and ``cclk`` and ``aclk`` at their stated periods.
 
-The scoreboard takes the larger of ``TIMEOUT`` and ``RSP_BOUND`` as the timeout, as Gateway-FRQ interface, Registers states, both for the earliest and latest reissue and for a final timeout.
+The scoreboard takes the larger of ``TIMEOUT`` and ``RSP_BOUND`` as the timeout, as Gateway-FRQ interface, Registers states, both for the earliest and latest reissue and for a final timeout. The latest reissue is counted as Gateway-FRQ interface, Timeout states, in cycles in which the channel holds a request credit, and each reissue sent on the channel starts a new allowance for the requests still waiting behind it.
 
 ``make sim`` builds the testbench with Verilator and runs the twelve runs of the run list, each with its own seed. The same runs, with the same seeds, are the bench of both levels' sign-off configurations. They simulate 27,352 cycles together. They were timed one run at a time on one core of a machine shared with place-and-route jobs, at a load average of 5 to 10 on 15 cores, three passes of each build. The sign-off command's own build ran them in 8.3 to 9.7 s, well under the 40 s that it asks for. The build of ``make sim``, which takes the kit's cell models, ran them in 37.8 to 39.6 s, so its margin rests on the load of the machine. The partition has no bench of its own. It is tested where it stands, in the top's bench, and all eight copies count.
 

@@ -38,6 +38,11 @@ module frq_tb_fabric (
   answer_t current;
   longint scan_at = 0;
 
+  // reissue wait, in cycles with a request credit
+  longint credit_cycles = 0;
+  longint wait_from[256];
+  bit timeouts_were_on = 1;
+
   initial begin
     rq_crd = 1'b0;
     rs_valid = 1'b0;
@@ -75,6 +80,11 @@ module frq_tb_fabric (
       cycles_in_reset = 0;
       if (rq_crd)
         rq_held++;
+      if (rq_held > 0)
+        credit_cycles++;
+      if (timeout_en && !timeouts_were_on)
+        pull_back_waits();
+      timeouts_were_on = timeout_en;
       if (rs_crd)
         take_response_credit();
       if (rq_valid)
@@ -257,6 +267,7 @@ module frq_tb_fabric (
       end
       tag_owner[c][tag] = id;
       tag_free_at[c][tag] = 0;
+      wait_from[tag] = credit_cycles;
       n_first_issue++;
       grant_total++;
       port_grant_cycle[req[i].port] = cycle;
@@ -290,9 +301,9 @@ module frq_tb_fabric (
       if (cycle < req[i].last_issue + bench::timeout_cycles() - 2)
         bench::fail($sformatf("fabric channel %0d request %0d reissued %0d cycles after its last issue, timeout %0d", c,
                        id, cycle - req[i].last_issue, bench::timeout_cycles()));
-      if (cycle > req[i].last_issue + bench::timeout_cycles() + 1024 + 8)
-        bench::fail($sformatf("fabric channel %0d request %0d reissued %0d cycles after its last issue, later than allowed",
-                       c, id, cycle - req[i].last_issue));
+      if (credit_cycles - wait_from[tag] > bench::timeout_cycles() + 1024 + 8)
+        bench::fail($sformatf("fabric channel %0d request %0d reissued after %0d credit cycles of wait, %0d in all", c,
+                       id, credit_cycles - wait_from[tag], cycle - req[i].last_issue));
       if (req[i].issues >= retry_limit + 1)
         bench::fail($sformatf("fabric channel %0d request %0d reissued beyond the retry limit", c, id));
       if (cycle - req[i].last_issue - bench::timeout_cycles() > reissue_late_max)
@@ -300,6 +311,8 @@ module frq_tb_fabric (
       req[i].issues++;
       req[i].last_issue = cycle;
       n_reissue++;
+      pull_back_waits();
+      wait_from[tag] = credit_cycles;
     end
 
     if (kind == FRQ_KIND_WRITE) begin
@@ -435,13 +448,21 @@ module frq_tb_fabric (
       if (id > 0) begin
         i = bench::idx(id);
         if (req[i].id == id && !req[i].answered && timeout_en && req[i].issues < retry_limit + 1 &&
-            cycle > req[i].last_issue + bench::timeout_cycles() + 1024 + 16) begin
-          bench::fail($sformatf("fabric channel %0d request %0d not reissued %0d cycles after its last issue", c, id,
-                         cycle - req[i].last_issue));
-          req[i].last_issue = cycle;
+            credit_cycles - wait_from[t] > bench::timeout_cycles() + 1024 + 16) begin
+          bench::fail($sformatf("fabric channel %0d request %0d not reissued after %0d credit cycles of wait, %0d in all",
+                         c, id, credit_cycles - wait_from[t], cycle - req[i].last_issue));
+          wait_from[t] = credit_cycles;
         end
       end
     end
   endtask
+
+  // Reissues of a channel leave one at a time in the scanner's row order. Each one sent starts a new allowance
+  // of 1,024 credit cycles for every request still waiting behind it, and so does switching timeouts on again.
+  function automatic void pull_back_waits();
+    for (int t = 0; t < 256; t++)
+      if (credit_cycles - wait_from[t] > bench::timeout_cycles())
+        wait_from[t] = credit_cycles - bench::timeout_cycles();
+  endfunction
 
 endmodule
