@@ -277,10 +277,10 @@ Four faults were found in the frozen design by a self-checking top-level simulat
    * - R4-10
      - The bench of the frozen design failed ``test=wdb`` at depths 8 and 12 with seed 2 ("not reissued 1144 cycles after its last issue"), on the frozen RTL and the repaired RTL alike.
      - minor (bench)
-     - The design follows Gateway-FRQ interface, Timeout: the write was the 15th reissue waiting on its channel, and the 1,024-cycle bound holds only for a reissue that waits alone. The bench's check counts every cycle from the last issue and fails such a request. The current bench passes the case, but its check is unchanged. A check that counts only cycles with a request credit and restarts the wait at each reissue sent ahead was tried on a copy and passes, and it fails on an RTL whose scanner never reissues one row. Open: the check in the bench.
-     - none yet
+     - The design follows Gateway-FRQ interface, Timeout: the write was the 15th reissue waiting on its channel, and the 1,024-cycle bound holds only for a reissue that waits alone. The bench now counts a reissue's wait in cycles in which its channel holds a request credit, and each reissue sent on the channel, or timeouts switched on again, starts a new allowance for every request waiting behind it. With that check the older bench passes the case at depths 8 and 12 (124 cycles of counted wait against 1,096), and the check fails on an RTL whose scanner never reissues one row and on one that reissues 3,200 cycles late.
+     - every bench run with timeouts on (``test=timeout``, ``test=wdb``)
    * - R4-11
-     - Found by reading the RTL, not simulated: the WDB's reissue lock is shared by both channels and held through a write reissue's wait for five credits, so a write reissue on a channel without credits can hold up a lone write reissue of the other channel beyond the bound of Gateway-FRQ interface, Timeout.
-     - open
-     - Not yet worked through.
-     - none yet
+     - Channel 0 withholds its request credits while its write reissue waits for five of them, and a lone write of channel 1 times out with credits held. The channel 1 reissue is sent 19,969 cycles after its issue, against 64 + 1,024 cycles, and 19 cycles after channel 0's credits return (run sim-r411-1). ``make sim-reissue-lock`` returns channel 0's credits after twice the bound, and the reissue then leaves after 2,196 cycles with a request credit (run sim-r411-2).
+     - serious
+     - Open. The WDB's reissue lock is shared by both channels and released only when the write reissue that holds it has sent its last data beat, and a write header needs five credits, so a channel without credits holds the lock for as long as the fabric withholds them. The other channel's scanner then cannot start a reissue. A repair needs a lock that a channel takes only once it holds the credits for the write, or one lock a channel, and is not in the layout of the repaired RTL. The interface counts the wait in cycles with a request credit, and a write reissue needs five: it does not say which count applies to a write.
+     - ``make sim-reissue-lock`` (fails), with a read in place of channel 0's write as its control (passes)

@@ -208,6 +208,8 @@ The case of a timeout below the bound was also run on a copy of the RTL, outside
 
 ``make sim-random-streams SIM_RANDOM_DEPTH=12`` (or 4 or 8) runs the random-stream workload on the build of that depth, and ``SIM_RANDOM_ARGS`` adds plusargs, for example the window of ``make sim-depth``.
 
+``make sim-reissue-lock`` runs ``test=reissue_lock`` on the build of ``make sim``. Channel 0's fabric withholds its request credits from a write whose first answer is lost, while reads of other ports take the credits that it still holds, and a lone write of channel 1 then times out with credits held. The run fails when the channel 1 reissue waits more than the timeout plus 1,024 cycles with a request credit, and channel 0's credits are returned after twice that. The same run with ``+channel0_read`` puts a read on channel 0 and must pass. It measures R4-11 of the design review and fails on the repaired RTL (2,196 cycles against 1,088 at seed 13, run sim-r411-2), so it is a listed miss and runs outside ``make sim`` and CI.
+
 The only multicycle paths are those to the transmit outputs in the functional constraints of both levels (``tx_*`` of the partition and ``hN_tx_*`` of the top). Their data leaves on the rxclk edge that makes the falling txclk edge, so setup is checked on that edge (``set_multicycle_path -setup 0``) and hold moves with it (``-hold -1``). The host model of the testbench asserts in every run that the transmit pins change only at the falling txclk edge. The assertion was seen to fail on a copy of the RTL in which the transmit launch register (``frq_port_tx_launch``) is clocked on the falling rxclk edge. ``test=latency`` stops there at the bench's limit of 20 errors. All 20 are this assertion, spread over the eight ports, and the first is ``port 7 transmit pins change away from the falling txclk edge`` at 31.0 ns. The same run passes on the unmodified RTL of commit 5f4fd69. ``make sim-txedge-bad`` repeats the case and fails unless the assertion fires. It runs outside CI.
 
 Four-state and scan simulation

@@ -15,7 +15,7 @@ SIM_JOBS ?= 4
 SIM_VERILATOR = verilator --binary --timing -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style --top-module gateway_frq_tb
 
-.PHONY: sim sim-build sim-depth sim-txedge-bad sim-random-streams
+.PHONY: sim sim-build sim-depth sim-txedge-bad sim-random-streams sim-reissue-lock
 
 sim-build: $(SIM_DIR)/obj/Vgateway_frq_tb
 
@@ -150,3 +150,30 @@ sim-random-streams: $(SIM_RANDOM_BIN)
 		echo "sim-random-streams: FAIL, the run did not pass (exit $$code), see $$log"; exit 1; \
 	fi; \
 	echo "sim-random-streams: PASS, $$rsp response and $$req request beats per 1,000 cycles ($(SIM_RANDOM_NAME))"
+
+# A lone write reissue on channel 1 while channel 0 withholds its request credits from a write reissue of its own
+# (R4-11 of the design review), then the same case with a read on channel 0, which must pass. Both runs take the
+# build of make sim and stay outside make sim and CI.
+SIM_LOCK_TIME_LIMIT := 120
+
+sim-reissue-lock: $(SIM_DIR)/obj/Vgateway_frq_tb
+	@mkdir -p $(SIM_DIR)/logs
+	@failed=0; \
+	for first in write read; do \
+		args=""; \
+		[ $$first = read ] && args="+channel0_read"; \
+		log=$(SIM_DIR)/logs/reissue_lock_$$first.log; \
+		timeout $(SIM_LOCK_TIME_LIMIT) $(SIM_DIR)/obj/Vgateway_frq_tb +test=reissue_lock +seed=13 $$args \
+			+period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+		code=$$?; \
+		grep -e '^reissue_lock' -e '^FIGURE' -e '^ERROR' -e '^BENCH' -e '^%Error' $$log | head -n 8; \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		if [ $$code -eq 124 ]; then \
+			failed=$$((failed + 1)); echo "FAIL reissue_lock with a $$first on channel 0: no end within $(SIM_LOCK_TIME_LIMIT) s, see $$log"; \
+		elif [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' -e '^ERROR' $$log; then \
+			echo "PASS reissue_lock with a $$first on channel 0"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL reissue_lock with a $$first on channel 0 (exit $$code), see $$log"; \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -1026,3 +1026,43 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - sim-park-1
+     - ``gateway_frq``
+     - RTL bench of commit 03b8ec5 against five copies of the order unit, each with one of the pipeline model's park queue faults (release read ignoring a full park queue, ROB port kept for the candidate while the queue is full, release read ignoring a queued beat of its row, queue hit decided on the line alone, dropped entry still written), the 12 bench runs and the workloads of ``make sim-depth``: every copy fails at least one run; the dropped entry only ``test=credits`` with seed 7 (of seeds 1 to 11, seeds 2, 7, 9 and 10 catch it); the unchanged RTL passes every run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 
+   * - sim-r410-1
+     - ``gateway_frq``
+     - bench of commit fed5a5a (reissue wait counted in cycles with a request credit): 12 of 12 runs pass, 13.3 s in the sign-off command's build; ``test=wdb`` and ``test=timeout`` with seeds 2 and 12 pass at depths 8 and 12; the bench of the frozen design fails ``test=wdb`` with seed 2 at depths 8 and 12 with the every-cycle count (1,144 cycles) and passes with the new one; RTL copies whose scanner never reissues bank 0's row 0, or reissues 3,200 cycles late, fail ``test=timeout`` and ``test=wdb`` ("not reissued after 1125 credit cycles of wait")
+     -
+     -
+     -
+     -
+     -
+     -
+     - 
+   * - sim-r411-1
+     - ``gateway_frq``
+     - scratch bench run on the RTL of commit 03b8ec5: channel 0 withholds its request credits for 20,000 cycles from the moment its write reissue takes the WDB's lock (cycle 303), and a lone write of channel 1, issued at cycle 353 with its first answer lost, is reissued at cycle 20,322, 19,969 cycles after its issue, every one with a channel 1 credit, against 64 + 1,024; with a read in place of channel 0's write the channel 1 reissue leaves after 196 cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - 
+   * - sim-r411-2
+     - ``gateway_frq``
+     - ``make sim-reissue-lock`` on the RTL of commit fed5a5a (seed 13): FAIL, channel 1's lone write issued in cycle 1405 and reissued in cycle 3601, 2,196 cycles with a request credit against 1,088, right after channel 0's withheld credits return; with ``+channel0_read`` PASS, reissued after 119 cycles; ``make sim`` 12 passed and the sign-off command's bench 24 of 24 items
+     -
+     -
+     -
+     -
+     -
+     -
+     -

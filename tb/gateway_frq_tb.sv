@@ -1410,6 +1410,100 @@ module gateway_frq_tb;
     drive::set_timing(256, 128, 3);
   endtask
 
+  // A lone write reissue on channel 1 must leave within its bound while a reissue on channel 0 waits for request
+  // credits that the fabric withholds. With +channel0_read the request on channel 0 is a read.
+  task automatic test_reissue_lock();
+    int first;
+    int lone;
+    int reads;
+    int id;
+    int tag;
+    bit first_read;
+    string first_kind;
+    longint start;
+    longint bound;
+    longint credit_from;
+    longint credit_wait;
+    longint reissue_cycle;
+    watchdog_cycles = 12000;
+    first_read = $test$plusargs("channel0_read");
+
+    // channel 0 stops returning credits, then takes a request whose first answer is lost
+    fab_rq_hold[0] = 1;
+    drive::set_ctrl(1, 0, 1);
+    first = bench::new_request(0, 0, !first_read);
+    req[bench::idx(first)].drop_issues = 1;
+    drive::wait_issued(first, 500);
+
+    // reads of other ports use up the credits that channel 0 still holds
+    reads = 0;
+    start = cycle;
+    while (g_channel[0].u_fabric.rq_held > 0 && cycle < start + 2000) begin
+      id = bench::new_request(1 + reads % 7, (reads / 7) % STREAMS, 0);
+      drive::wait_issued(id, 500);
+      reads++;
+      drive::cycles(4);
+    end
+    if (g_channel[0].u_fabric.rq_held != 0)
+      bench::fail($sformatf("channel 0 still holds %0d request credits after %0d reads", g_channel[0].u_fabric.rq_held,
+                            reads));
+
+    // The short timeout expires the request on channel 0 at the scanner's next visit. The scanner visits every
+    // entry within the 1,024 cycles allowed between expiry and reissue, so its reissue waits for credits after this.
+    drive::set_timing(4, 2, 3);
+    bound = bench::timeout_cycles() + 1024;
+    drive::cycles(int'(bound) + 8);
+    if (req[bench::idx(first)].issues != 1)
+      bench::fail($sformatf("request %0d reissued on channel 0 without a request credit", first));
+
+    // a lone write on channel 1, first answer lost
+    drive::set_ctrl(0, 1, 1);
+    lone = bench::new_request(2, 1, 1);
+    req[bench::idx(lone)].drop_issues = 1;
+    drive::wait_issued(lone, 500);
+    tag = req[bench::idx(lone)].tag;
+    drive::set_ctrl(1, 1, 1);
+
+    // The fabric model marks its count of credit cycles at each issue of a tag, so the wait is taken from its
+    // marks and not from the cycle in which this sequence sees the issue.
+    credit_from = g_channel[1].u_fabric.wait_from[tag];
+
+    // channel 0's credits stay withheld until the lone write is reissued or has waited twice its bound
+    reissue_cycle = 0;
+    credit_wait = 0;
+    while (reissue_cycle == 0 && credit_wait < 2 * bound) begin
+      drive::cycles(1);
+      credit_wait = g_channel[1].u_fabric.credit_cycles - credit_from;
+      if (req[bench::idx(lone)].issues >= 2)
+        reissue_cycle = req[bench::idx(lone)].last_issue;
+    end
+    fab_rq_hold[0] = 0;
+    start = cycle;
+    while (reissue_cycle == 0 && cycle < start + 2 * bound) begin
+      drive::cycles(1);
+      credit_wait = g_channel[1].u_fabric.credit_cycles - credit_from;
+      if (req[bench::idx(lone)].issues >= 2)
+        reissue_cycle = req[bench::idx(lone)].last_issue;
+    end
+    if (reissue_cycle != 0)
+      credit_wait = g_channel[1].u_fabric.wait_from[tag] - credit_from;
+
+    // figures of the lone write
+    first_kind = first_read ? "read" : "write";
+    $display("reissue_lock: %s on channel 0 after %0d reads, request %0d on channel 1 issued in cycle %0d, reissued in cycle %0d, %0d cycles with a request credit, bound %0d",
+             first_kind, reads, lone, req[bench::idx(lone)].first_issue, reissue_cycle, credit_wait, bound);
+    if (reissue_cycle == 0)
+      bench::fail($sformatf("request %0d on channel 1 not reissued %0d cycles after channel 0's credits returned", lone,
+                            cycle - start));
+    else if (credit_wait > bound)
+      bench::fail($sformatf("request %0d on channel 1 reissued after %0d cycles with a request credit, bound %0d", lone,
+                            credit_wait, bound));
+
+    drive::wait_done(3000, "reissue lock");
+    drive::check_counters("reissue lock");
+    drive::set_timing(256, 128, 3);
+  endtask
+
   // Port 1's host withholds its transmit credits until its streams hold completions with no queue credit, some
   // parked on channel 0. Completions of other ports that park on channel 0 must still be released (R3-2).
   task automatic stalled_host();
@@ -2015,6 +2109,7 @@ module gateway_frq_tb;
       "axi_reset": test_axi_reset();
       "reset_min": test_reset_min();
       "wdb": test_wdb();
+      "reissue_lock": test_reissue_lock();
       "queue_full": test_queue_full();
       "release_credits": test_release_credits();
       default: bench::fail($sformatf("unknown test %s", name));

@@ -67,7 +67,7 @@ Open, with the reason where it is known:
 
 `make ci` is what `.ci/run` calls on every landing. It runs, in order: the sign-off command's `lock`, `design` and `bench` checks at both levels (`make check-rtl`), its coverage and mutant checks at both levels (`make check-coverage`, `make check-mutants`), the partition through synthesis, floorplan and global placement with its placement gate (`make check-place`: SDC objects that match nothing, unconstrained endpoints, illegal placement or loose supply pins fail it), the sign-off command's early check of constraints and taps at both levels (`make check-early`), and the floorplan and scan targets on the placed partition (`make check-floorplan`).
 
-Other targets: `make sim` (the twelve bench runs on the RTL), `make sim-depth` (the queue-full case and the sustained workload at depths 4, 8 and 12), `make model` (the two protocol models, outside CI), `make model-test`, `make fourstate`, `make port-place`, `make port-scan`, `make scan-shift-port`, `make scan-shift-top`, `make sim-txedge-bad` (the transmit-edge assertion on a broken copy of the RTL, which must fail), `make sim-random-streams` (the workload with random streams, which measures R3-1, at the depth given by `SIM_RANDOM_DEPTH`), `make port-all` (the partition to GDS and its views), `make top-place`, `make own-checks` (the project's own measurements of the targets that the sign-off command does not measure), `make handoff` (the hand-off views of both levels from their final databases, outside CI), and `make signoff` (every level from a clean checkout to GDS, the sign-off command at each level, the own checks, the scan shift through the final netlists of both levels (`make scan-shift-port-final`, `make scan-shift-top-final`) and the four-state simulation; it takes hours and runs outside CI).
+Other targets: `make sim` (the twelve bench runs on the RTL), `make sim-depth` (the queue-full case and the sustained workload at depths 4, 8 and 12), `make model` (the two protocol models, outside CI), `make model-test`, `make fourstate`, `make port-place`, `make port-scan`, `make scan-shift-port`, `make scan-shift-top`, `make sim-txedge-bad` (the transmit-edge assertion on a broken copy of the RTL, which must fail), `make sim-random-streams` (the workload with random streams, which measures R3-1, at the depth given by `SIM_RANDOM_DEPTH`), `make sim-reissue-lock` (a lone write reissue while the other channel withholds its credits, which measures R4-11 and fails), `make port-all` (the partition to GDS and its views), `make top-place`, `make own-checks` (the project's own measurements of the targets that the sign-off command does not measure), `make handoff` (the hand-off views of both levels from their final databases, outside CI), and `make signoff` (every level from a clean checkout to GDS, the sign-off command at each level, the own checks, the scan shift through the final netlists of both levels (`make scan-shift-port-final`, `make scan-shift-top-final`) and the four-state simulation; it takes hours and runs outside CI).
 
 ## Tools
 
