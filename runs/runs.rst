@@ -1066,3 +1066,33 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      -
+   * - top-clock-7
+     - ``gateway_frq``
+     - clock stage of the sixth pass on top-place-11 (commit 1a081bd's RTL, flow of 03b8ec5), 8 threads: after repair -132.3 ps at SS at ``g_channel[1].u_request.u_fab_gate`` ENA (the clock gate's pin 369 ps before its launch register; the arbiter's grant path of 17 cells), -97.5 ps from the tag table's write flag into ``read_ok[0]``; hold -52.9 ps at SS and -46.6 ps at FF on estimates; cclk registers 540.5 to 705.6 ps at SS. A scratch copy that cloned the 59 large clock gates into 501 copies of at most 24 registers reached -104.4 ps after setup repair and was stopped
+     - -132.3
+     -
+     - -52.9
+     - 
+     -
+     -
+     - gateway_frq_flow
+   * - top-groute-14
+     - ``gateway_frq``
+     - global route stage on top-clock-7 (``make top-groute``, 8 threads): the first global route needed 46 extra rounds (2 h 9 min) to clear its overflow, 2,674,333 um of wire, setup -6,054.8 ps at SS before repair; repair_design then stopped on two long-wire buffers that detailed placement could not legalize (DPL-0036); no database written
+     - -6,054.8
+     -
+     - 
+     - 0
+     -
+     -
+     - gateway_frq_flow
+   * - top-gr-diag-1
+     - ``gateway_frq``
+     - scratch global route of top-clock-7 with the stage's settings and 3 extra rounds: overflow 951, setup -361.1 ps at SS; congestion at the channels between u_port2 and u_port3 and between u_port5 and u_port6 and across u_port3 (one net from a buffer in one channel to a buffer in the next, 114 gcells without capacity), and along x 352 to 379 um, y 53 to 159 um; 1,631 placement buffers and 74 registers stood in the channels beside the partitions
+     - -361.1
+     -
+     - 
+     - 951
+     -
+     -
+     - gateway_frq_flow

@@ -169,6 +169,24 @@ foreach row [$block getRows] {
   }
 }
 
+# no cells beside the partitions
+# The partitions block M2 to M6, so a net between cells in two channels beside them can only cross a
+# partition through gcells with no capacity. In the sixth pass 1,631 placement buffers and 74 registers stood
+# in the channels, and the first global route took 46 extra rounds to clear the overflow there, with
+# detours that left setup at -6.05 ns before repair (top-groute-14). The channels and the end margins
+# beside the partitions carry wires only.
+set edges [list $core_margin]
+foreach number [lsort -integer [array names port_inst]] {
+  set box [$port_inst($number) getBBox]
+  lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+lappend edges [expr {$die_width - $core_margin}]
+foreach {left right} $edges {
+  if {$right > $left} {
+    create_blockage -region [list $left $port_y $right [expr {$die_height - $core_margin}]]
+  }
+}
+
 # pins
 proc pin_layer_grid {layer} {
   set layer [[ord::get_db_tech] findLayer $layer]

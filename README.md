@@ -16,11 +16,11 @@ The scan shift simulation now also runs through every chain of the final netlist
 
 The machine that held the builds was replaced. `make port-all` rebuilt the partition from committed files (run port-eco-5, partition inputs of commit bc8c404, which later commits leave unchanged): 40,774 cells, +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction, transmit setup +2.3 ps and hold +4.3 ps against the window, no route violation, and the same layout picture as port-eco-4. `signoff run` gave SIGNOFF PASS frq_port on it in both modes and every corner (run port-signoff-4 at commit 3f1d98d, after the bench and power figures that the repaired top's bench moved were recorded again; port-signoff-3 had failed only that record check).
 
-The top `gateway_frq` is not closed and not signed off. Its last complete layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL, and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst). The repaired RTL is being laid out in a sixth pass (`make top-groute` from commit eb437c6, with the trunk drawn at three times the minimum width, which the DRC deck allows, and the nets to the partitions' cclk pins on the default rule). Its placement (top-place-10) met setup at SS with ideal clocks, +1.2 ps after repair on placement estimates, and -40.9 ps on its trial global route's estimate, every worst path through the arbiter's new write bar; the bar was then moved off the arbiter's choice path (commit 1a081bd), and the sixth pass was started again from synthesis. Its placement (top-place-11) has 4 endpoints below zero before the final repair (-19.1 ps at `read_ok[0]`, against 108 and -47.6 ps) and +0.5 ps after it on placement estimates; its trial global route and later stages were running when this commit was made.
+The top `gateway_frq` is not closed and not signed off. Its last complete layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL, and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst). The repaired RTL is being laid out in a sixth pass (`make top-groute` from commit 1a081bd, with the trunk drawn at three times the minimum width, which the DRC deck allows, and the nets to the partitions' cclk pins on the default rule). Its placement (top-place-11) met setup with ideal clocks (+0.5 ps on placement estimates). After the clock tree (top-clock-7) setup was -132.3 ps at SS, from the arbiter's write heads into the enable of a request clock gate whose clock comes 369 ps before its launch register. Its global route (top-groute-14) stopped: the first route took 46 extra rounds to clear its overflow, setup fell to -6,054.8 ps on the detours, and repair stopped on two buffers that could not be legalized. The cause was cells that the placer had put in the channels between the partitions, whose nets cross the partitions where M2 to M6 are blocked (top-gr-diag-1). The floorplan now keeps the channels beside the partitions free of cells; that change has not yet been placed or routed.
 
-The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation, coverage and mutants pass on the repaired RTL, and CI is green: a dry run of `.ci/run` on a clean clone of commit 1b54c36 with an empty HOME passed in 41 minutes beside the flow runs (the later commits change only the README, `runs/` and `doc/`).
+The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation, coverage and mutants pass on the repaired RTL, and CI is green: a dry run of `.ci/run` on a clean clone of commit 2ad22a5 with an empty HOME passed in 37 minutes beside the flow runs (the later commit changes the top's floorplan script, which CI does not run, `runs/` and this README).
 
-Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6, top-place-9t an earlier, uncommitted state of the repairs, and the restarted sixth pass (top-place-11) commit 1a081bd; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9.
+Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6, top-place-9t an earlier, uncommitted state of the repairs, the restarted sixth pass (top-place-11, top-clock-7, top-groute-14 and the scratch route top-gr-diag-1) commit 1a081bd's RTL with the flow scripts of commit 03b8ec5, sim-park-1 and sim-r411-1 commit 03b8ec5, sim-r410-1 commit fed5a5a and sim-r411-2 the bench of commit 2ad22a5; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -52,13 +52,13 @@ Closed: the interface and specification, the design review with its later rounds
 Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`); the repairs add about 5,400 cells to the top (77,281 synthesized). Neither level is padded nor cut.
-- Top level, layout of the repaired RTL. Only the placement of commit eb437c6 has a result (top-place-10); the placement of commit 1a081bd, which moves the arbiter's write bar off the choice path, meets setup on placement estimates (top-place-11, +0.5 ps), and its trial global route and later stages were running at this commit. Its clock tree, global route, route, ECO, final layout and GDS, its sign-off, flat timing and own measurements, and the scan shift through its final netlist have not run on it. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
+- Top level, layout of the repaired RTL. Its placement (top-place-11) and clock tree (top-clock-7, -132.3 ps at SS on estimates) have run; its global route stopped on the channel cells described above (top-groute-14), and the floorplan's blockage of the channels has not been judged. The clock gate enables behind the arbiter's grant lose the depth of the gates' own trees, and splitting the large gates was tried without a clear gain (-104.4 ps). Its route, ECO, final layout and GDS, its sign-off, flat timing and own measurements, and the scan shift through its final netlist have not run. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
 - Top level, route and ECO. On a routed database the detailed router finds no access point on scan flops' scan-enable pins (DRT-1231), also with nothing changed, so the ECO stage removes every wire and routes the whole top again, globally and in detail, and gives every clock net the route stage's guides back after its global route (commit ced2429; top-eco-8 to top-eco-12 in `runs/gateway_frq_flow.rst`). On the frozen design's fourth pass the stage (top-eco-15) left 14 route violations, and sign-off's DRC found 29 markers where the trunk's double-width rule breaks W.3; the sixth pass draws the trunk at three times the minimum width and the nets to the partitions' cclk pins on the default rule, which has not yet been routed. The worst setup paths after that ECO were behind the synchronized core reset, behind the tag table's write flag into the tag managers' counters, and from the order unit's due vector into the ROB address (-110.7 to -104.7 ps); the reset and tag paths need RTL changes (a reset stage, and a register in each path) with that report as their reason.
 - Top level, clock. The flat cclk tree was over 590 ps and 100 ps on every layout of the frozen design: 752.9 ps and 205.4 ps at SS on top-final-4, with the gated branches up to 48 ps after the ungated ones and the partitions' flops 45 ps after the registers' mean. Meeting 100 ps needs the gated branches balanced against the ungated ones in the clock stage.
 - Top level, timing. Sign-off on top-final-4 (top-signoff-7, frozen design) missed setup by 451.4 ps at SS, 205.9 ps at TT and 14.4 ps at FF, outputs by 51.7 ps at SS, and hold by 13.8 ps at FF and 2.7 ps at TT; flat timing missed setup by 478.4 ps at SS and hold by 28.2 ps at FF. The worst paths end on partition inputs that the top's broadcast reaches with slow edges, which the partition views show since commit fc52af9. Hold out of a partition stays kinder on the views than flat by 14 to 41 ps, since the views' clock-to-output arcs are late arrivals, so flat timing remains the measure for hold (own-flat-5).
 - Sign-off. The top has not been signed off. Its last run (top-signoff-7 on the frozen design's top-final-4) passed equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics, lvs, sdc, constrained and exceptions, and failed size, routing, slack, electrical, clocks and drc, with the deck on 410 of the die's 2,048 windows. LVS traces metal and vias to the cells' pins (the kit has no LVS deck). The partition's run (port-signoff-2) passed with these notes: equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.
 - Hand-off. `make handoff` collects GDS, LEF, timing models, netlist, SPEF and SDC of both levels and checks the top's models against the top timed directly (within 1.7 ps on top-final-2r, run handoff-1); the top's set is preliminary until the top closes, and it has not been made again since the timing models took tables over the input transition (commit fc52af9).
-- Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port) is open in `doc/design_review.rst`: the workload with each request's stream drawn at random (`make sim-random-streams`) stays below 1,900 at depth 4 (1,398 response beats per 1,000 cycles on the repaired RTL, seed 1), and reaches it at depths 8 and 12 (1,935 and 1,941; run sim-random-2). R4-10 and R4-11 are open: the bench's reissue check counts every cycle from the last issue, so it failed `test=wdb` at depths 8 and 12 on a write that waited behind 14 other reissues, which the interface allows (the current bench passes the case with the check unchanged), and the WDB's reissue lock, shared by both channels, may hold up a lone write reissue beyond its bound (found by reading, not simulated). The read pacing caps the response rate at 1,937 beats per 1,000 cycles in every workload, and neither it nor the release backlog rule was measured with fabric latencies outside 32 to 96 cycles. No bench run has been shown to reach the five park queue faults that the pipeline model catches. The reference model does not model request credits, so it has no case of R4-1.
+- Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port) is open in `doc/design_review.rst`: the workload with each request's stream drawn at random (`make sim-random-streams`) stays below 1,900 at depth 4 (1,398 response beats per 1,000 cycles on the repaired RTL, seed 1), and reaches it at depths 8 and 12 (1,935 and 1,941; run sim-random-2). R4-10 is closed: the bench now counts a reissue's wait in cycles with a request credit, restarted by each reissue sent ahead, as the interface states (run sim-r410-1). R4-11 is open and confirmed: the WDB's reissue lock, shared by both channels, is held through a write header's wait for five credits, so a channel whose credits the fabric withholds holds up a lone write reissue of the other channel (19,969 cycles against 1,088 in run sim-r411-1). `make sim-reissue-lock` fails on it (2,196 against 1,088, run sim-r411-2) and is a listed miss outside CI. The repair needs an RTL change that is not in the layout of the repaired RTL, and the interface does not say whether a write's wait counts cycles with one credit or with five. The read pacing caps the response rate at 1,937 beats per 1,000 cycles in every workload, and neither it nor the release backlog rule was measured with fabric latencies outside 32 to 96 cycles. The five park queue faults that the pipeline model catches, written into the RTL one at a time, each fail the bench, the dropped entry only in `test=credits` with seed 7 (run sim-park-1). The reference model does not model request credits, so it has no case of R4-1.
 - Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
 
 ## Test
