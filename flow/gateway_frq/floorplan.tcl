@@ -174,16 +174,12 @@ foreach row [$block getRows] {
 # partition through gcells with no capacity. In the sixth pass 1,631 placement buffers and 74 registers stood
 # in the channels, and the first global route took 46 extra rounds to clear the overflow there, with
 # detours that left setup at -6.05 ns before repair (top-groute-14). The channels and the end margins
-# beside the partitions carry wires only.
-set edges [list $core_margin]
-foreach number [lsort -integer [array names port_inst]] {
-  set box [$port_inst($number) getBBox]
-  lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
-}
-lappend edges [expr {$die_width - $core_margin}]
-foreach {left right} $edges {
-  if {$right > $left} {
-    create_blockage -region [list $left $port_y $right [expr {$die_height - $core_margin}]]
+# beside the partitions carry wires only, so the band of the partitions has no rows. A hard placement
+# blockage there instead left the end caps that the tap step put into the channel rows outside any row
+# (8,008 cells, DPL-0004 at placement, run top-place-12).
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= [um $port_y]} {
+    odb::dbRow_destroy $row
   }
 }
 
