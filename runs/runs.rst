@@ -1096,3 +1096,53 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - top-place-12
+     - ``gateway_frq``
+     - placement stage of the sixth pass on the floorplan of commit 6839acd (hard placement blockage over the channels and end margins beside the partitions), 8 threads: stopped at its placement check, 8,008 end caps that the tap step had put into the channel rows outside any row (DPL-0004); no database
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - top-place-13
+     - ``gateway_frq``
+     - placement stage on the floorplan of commit d5604bb (no rows in the band of the partitions; RTL of commit 1a081bd), 8 threads: +16.8 ps setup at SS with ideal clocks after repair, hold -12.0 ps at FF before the tree; its trial global route had no overflow
+     - +16.8
+     - 0.0
+     - -12.0
+     - 0
+     -
+     - 12,481
+     - gateway_frq_flow
+   * - top-clock-8
+     - ``gateway_frq``
+     - clock stage on top-place-13 (scan stage between), 8 threads: -24.0 ps at SS after repair on estimates, from the arbiter's write flag into ``read_ok[0]`` and the tag table's write flag into channel 1's reissue state; no clock gate enable among the worst; hold -54.9 ps at SS and -55.4 ps at FF; cclk registers 532.0 to 670.8 ps at SS (mean 556.9), ungated 537.9 to 601.6 ps
+     - -24.0
+     - -738.3
+     - -55.4 (FF)
+     -
+     -
+     - 14,193
+     - gateway_frq_flow
+   * - top-groute-15
+     - ``gateway_frq``
+     - global route stage on top-clock-8 (``make top-groute`` at commit d5604bb), 8 threads: first global route without overflow after 12 extra rounds, 2,346,850 um; setup -211.7 ps at SS before repair and -116.9 ps after it (TNS -618.2 ps), at the enable of ``u_order.g_candidate[0]``'s clock gate, whose enable logic stands 115 um from the gate; hold +10.0 ps at both corners; 1 h 13 min, of which the first hold repair took about 45 min. Beyond the route stage's bar of -100 ps and -500 ps
+     - -116.9
+     - -618.2
+     - +10.0
+     - 0
+     -
+     - 14,502
+     - gateway_frq_flow
+   * - top-gr-rep-1
+     - ``gateway_frq``
+     - scratch setup repair on top-groute-15's database and global route wires, outside make, 8 threads: two calls of up to 100 passes (the first without the last gasp) took setup from -116.9 ps to -52.2 ps and then +0.2 ps at SS, with 37 buffers, 5 clones and 254 resized cells; no incremental route, not kept
+     - +0.2
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow

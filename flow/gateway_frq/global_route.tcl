@@ -140,7 +140,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 detailed_placement
 balance_register_root
-repair_timing -setup -repair_tns 100 -max_passes 10
+# Setup repair gets up to 100 passes here, in two calls, the first without the last gasp: with 10 passes the
+# stage stopped at -116.9 ps at SS, on the enable of u_order.g_candidate[0]'s clock gate (top-groute-15),
+# and the same two calls on that stage's database reached +0.2 ps on its global route's wires (top-gr-rep-1).
+repair_timing -setup -repair_tns 100 -max_passes 100 -skip_last_gasp
+repair_timing -setup -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 end_incremental_route global_congestion_balance
