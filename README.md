@@ -6,7 +6,7 @@ Gateway-FRQ is the CXL fabric requester of a memory-pooling switch. It takes CXL
 
 <img src="runs/gateway_frq_final4.png" alt="gateway_frq final" height="320">
 
-The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with its link pins on the north edge and its core pins on the south edge, and the fourth pass of `gateway_frq` after its ECO and final stage (630.5 x 315.1 um, run top-final-4), with the eight partitions in a row along the north edge, the SRAMs and the hub in the south band and the fabric pins in the middle third of the south edge. Earlier layouts are in `runs/` (the fourth pass as routed in `gateway_frq_route14.png`, the ECO'd third pass in `gateway_frq_final3g.png`).
+The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with its link pins on the north edge and its core pins on the south edge, and the fourth pass of `gateway_frq` after its ECO and final stage (630.5 x 315.1 um, run top-final-4), with the eight partitions in a row along the north edge, the SRAMs and the hub in the south band and the fabric pins in the middle third of the south edge. Earlier layouts are in `runs/` (the fourth pass as routed in `gateway_frq_route14.png`, the ECO'd third pass in `gateway_frq_final3g.png`), and the repaired RTL's sixth pass at its global route, with the channels beside the partitions free of cells, in `gateway_frq_groute16.png` (run top-groute-16).
 
 ## Status
 
@@ -16,15 +16,15 @@ The scan shift simulation now also runs through every chain of the final netlist
 
 The machine that held the builds was replaced. `make port-all` rebuilt the partition from committed files (run port-eco-5, partition inputs of commit bc8c404, which later commits leave unchanged): 40,774 cells, +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction, transmit setup +2.3 ps and hold +4.3 ps against the window, no route violation, and the same layout picture as port-eco-4. `signoff run` gave SIGNOFF PASS frq_port on it in both modes and every corner (run port-signoff-4 at commit 3f1d98d, after the bench and power figures that the repaired top's bench moved were recorded again; port-signoff-3 had failed only that record check).
 
-The top `gateway_frq` is not closed and not signed off. Its last complete layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL, and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst). The repaired RTL is being laid out in a sixth pass (`make top-groute` from commit 1a081bd, with the trunk drawn at three times the minimum width, which the DRC deck allows, and the nets to the partitions' cclk pins on the default rule). Its placement (top-place-11) met setup with ideal clocks (+0.5 ps on placement estimates). After the clock tree (top-clock-7) setup was -132.3 ps at SS, from the arbiter's write heads into the enable of a request clock gate whose clock comes 369 ps before its launch register. Its global route (top-groute-14) stopped: the first route took 46 extra rounds to clear its overflow, setup fell to -6,054.8 ps on the detours, and repair stopped on two buffers that could not be legalized. The cause was cells that the placer had put in the channels between the partitions, whose nets cross the partitions where M2 to M6 are blocked (top-gr-diag-1). The floorplan now keeps the channels beside the partitions free of cells; that change has not yet been placed or routed.
+The top `gateway_frq` is not closed and not signed off. Its last complete layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL, and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst). The repaired RTL is being laid out in a sixth pass (RTL of commit 1a081bd, with the trunk drawn at three times the minimum width, which the DRC deck allows, and the nets to the partitions' cclk pins on the default rule). Its first global route (top-groute-14, on the placement top-place-11 and the clock tree top-clock-7) stopped: the placer had put 1,631 buffers and 74 registers in the channels between the partitions, whose nets cross the partitions where M2 to M6 are blocked (top-gr-diag-1). Since commit d5604bb the floorplan has no rows in the band of the partitions, so the channels hold no cells. On that floorplan the placement met setup with ideal clocks (+16.8 ps at SS, top-place-13) and its trial global route had no overflow; the clock stage ended at -24.0 ps at SS on estimates (top-clock-8, against -132.3 ps with cells in the channels); the global route stage routed the top without overflow (12 extra rounds, 2,353,591 um of wire) and, with its last setup repair given up to 100 passes (commit 9455da7), ended at -28.7 ps setup at SS (TNS -50.0 ps, on two clock gate enables of the order unit) and +10.0 ps hold at both corners on the global route's wires (top-groute-16; with 10 passes it ended at -116.9 ps, top-groute-15). Its detailed route (top-route-15: `make top-route TOP_ROUTE_PASSES=16` at commit 9455da7, to be followed by `make top-final` for the ECO and final stages) was running when this README was written; its result, the ECO, the final layout and GDS, and the sign-off of this layout have not been read.
 
-The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation, coverage and mutants pass on the repaired RTL, and CI is green: a dry run of `.ci/run` on a clean clone of commit 2ad22a5 with an empty HOME passed in 37 minutes beside the flow runs (the later commit changes the top's floorplan script, which CI does not run, `runs/` and this README).
+The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation, coverage and mutants pass on the repaired RTL, and CI is green: a dry run of `.ci/run` on a clean clone of commit 8939037 with an empty HOME passed in 32 minutes beside the flow runs (the later commits change the top's floorplan and global route scripts, which CI does not run, `runs/` and this README).
 
-Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6, top-place-9t an earlier, uncommitted state of the repairs, the restarted sixth pass (top-place-11, top-clock-7, top-groute-14 and the scratch route top-gr-diag-1) commit 1a081bd's RTL with the flow scripts of commit 03b8ec5, sim-park-1 and sim-r411-1 commit 03b8ec5, sim-r410-1 commit fed5a5a and sim-r411-2 the bench of commit 2ad22a5; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9.
+Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6, top-place-9t an earlier, uncommitted state of the repairs, the restarted sixth pass (top-place-11, top-clock-7, top-groute-14 and the scratch route top-gr-diag-1) commit 1a081bd's RTL with the flow scripts of commit 03b8ec5, and its runs on the floorplan without channel rows the same RTL with the flow scripts of commit 6839acd (top-place-12), d5604bb (top-place-13, top-clock-8, top-groute-15 and the scratch repair top-gr-rep-1) and 9455da7 (top-groute-16, top-route-15), sim-park-1 and sim-r411-1 commit 03b8ec5, sim-r410-1 commit fed5a5a and sim-r411-2 the bench of commit 2ad22a5; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock, top | 1.0 GHz, within about -50 ps at placement | repaired RTL: +0.5 ps WNS at SS after repair on placement estimates (top-place-11, commit 1a081bd); at eb437c6 +1.2 ps, and -40.9 ps on the trial global route (top-place-10). Frozen RTL: -5.2 ps (top-place-7), +3.9 ps (top-place-8); after the fourth pass's ECO, sign-off -451.4 ps setup at SS and -13.8 ps hold at FF (top-signoff-7 on top-final-4), flat -478.4 ps setup at SS and -28.2 ps hold at FF (own-flat) | top-place-11, top-place-10; top-place-7, top-place-8, top-signoff-7, own-flat on top-final-4 | closed at placement; open on the routed layouts, and the repaired RTL not yet routed |
+| Clock, top | 1.0 GHz, within about -50 ps at placement | repaired RTL: +16.8 ps WNS at SS after repair on placement estimates (top-place-13, RTL of commit 1a081bd, floorplan of d5604bb), -24.0 ps after the clock tree on estimates (top-clock-8) and -28.7 ps on the global route's wires (top-groute-16); on the earlier floorplan +0.5 ps (top-place-11); at eb437c6 +1.2 ps, and -40.9 ps on the trial global route (top-place-10). Frozen RTL: -5.2 ps (top-place-7), +3.9 ps (top-place-8); after the fourth pass's ECO, sign-off -451.4 ps setup at SS and -13.8 ps hold at FF (top-signoff-7 on top-final-4), flat -478.4 ps setup at SS and -28.2 ps hold at FF (own-flat) | top-place-13, top-clock-8, top-groute-16, top-place-11, top-place-10; top-place-7, top-place-8, top-signoff-7, own-flat on top-final-4 | closed at placement; open on the routed layouts, and the repaired RTL's detailed route not yet read |
 | Clock, partition | 1.0 GHz | sign-off: setup +2.26 ps, hold +4.33 ps over both modes and every corner, 46,671 endpoints, on port-eco-4 (port-signoff-2) and on its rebuild port-eco-5 (port-signoff-4) | port-signoff-2, port-eco-5, port-signoff-4 | closed, SIGNOFF PASS on port-eco-4 and port-eco-5 |
 | Cells as placed | about 208,000 | 292,547 synthesized (8 x 27,578 + 71,923); 420,808 on the final layouts (8 x 40,774 + 94,616) | synth-d4, own-levels on port-eco-4 and top-final-4 | open: twice the estimate, see runs/sizing.rst |
 | `STREAM_QDEPTH` | 4 to 12, nearest 208,000 | 4 | synth-d4 | closed |
@@ -52,7 +52,7 @@ Closed: the interface and specification, the design review with its later rounds
 Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`); the repairs add about 5,400 cells to the top (77,281 synthesized). Neither level is padded nor cut.
-- Top level, layout of the repaired RTL. Its placement (top-place-11) and clock tree (top-clock-7, -132.3 ps at SS on estimates) have run; its global route stopped on the channel cells described above (top-groute-14), and the floorplan's blockage of the channels has not been judged. The clock gate enables behind the arbiter's grant lose the depth of the gates' own trees, and splitting the large gates was tried without a clear gain (-104.4 ps). Its route, ECO, final layout and GDS, its sign-off, flat timing and own measurements, and the scan shift through its final netlist have not run. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
+- Top level, layout of the repaired RTL. Its placement (top-place-13), clock tree (top-clock-8) and global route (top-groute-16) have run on the floorplan without rows beside the partitions, and the global route ends at -28.7 ps setup at SS on two clock gate enables of the order unit, whose gates stand about 115 um from their enable logic. Its detailed route (top-route-15) was running when this README was written; its ECO, final layout and GDS, its sign-off, flat timing and own measurements, and the scan shift through its final netlist have not run. The register tree's spread was 159.6 ps at SS on the global route (531.5 to 691.1 ps, the gated registers the widest), over the flat limit of 100 ps. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
 - Top level, route and ECO. On a routed database the detailed router finds no access point on scan flops' scan-enable pins (DRT-1231), also with nothing changed, so the ECO stage removes every wire and routes the whole top again, globally and in detail, and gives every clock net the route stage's guides back after its global route (commit ced2429; top-eco-8 to top-eco-12 in `runs/gateway_frq_flow.rst`). On the frozen design's fourth pass the stage (top-eco-15) left 14 route violations, and sign-off's DRC found 29 markers where the trunk's double-width rule breaks W.3; the sixth pass draws the trunk at three times the minimum width and the nets to the partitions' cclk pins on the default rule, which has not yet been routed. The worst setup paths after that ECO were behind the synchronized core reset, behind the tag table's write flag into the tag managers' counters, and from the order unit's due vector into the ROB address (-110.7 to -104.7 ps); the reset and tag paths need RTL changes (a reset stage, and a register in each path) with that report as their reason.
 - Top level, clock. The flat cclk tree was over 590 ps and 100 ps on every layout of the frozen design: 752.9 ps and 205.4 ps at SS on top-final-4, with the gated branches up to 48 ps after the ungated ones and the partitions' flops 45 ps after the registers' mean. Meeting 100 ps needs the gated branches balanced against the ungated ones in the clock stage.
 - Top level, timing. Sign-off on top-final-4 (top-signoff-7, frozen design) missed setup by 451.4 ps at SS, 205.9 ps at TT and 14.4 ps at FF, outputs by 51.7 ps at SS, and hold by 13.8 ps at FF and 2.7 ps at TT; flat timing missed setup by 478.4 ps at SS and hold by 28.2 ps at FF. The worst paths end on partition inputs that the top's broadcast reaches with slow edges, which the partition views show since commit fc52af9. Hold out of a partition stays kinder on the views than flat by 14 to 41 ps, since the views' clock-to-output arcs are late arrivals, so flat timing remains the measure for hold (own-flat-5).
