@@ -1148,7 +1148,7 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-groute-16
      - ``gateway_frq``
-     - global route stage on top-clock-8 (``make top-groute`` at commit 9455da7), 8 threads: the same first route as top-groute-15 and the same repairs up to the balance, then setup repair in two calls of up to 100 passes (-60.0 ps, then +0.04 ps at SS before the incremental route); after the incremental route -28.7 ps at SS (TNS -50.0 ps, two endpoints: the enables of ``u_order.g_candidate[1]`` and ``[0]``), hold +10.0 ps at both corners, no overflow, 2,353,591 um; cclk registers 531.5 to 691.1 ps at SS; 2 h 35 min
+     - global route stage on top-clock-8 (``make top-groute`` at commit 9455da7), 8 threads: the same first route as top-groute-15 and the same repairs up to the balance, then setup repair in two calls of up to 100 passes (-60.0 ps, then +0.04 ps at SS before the incremental route); after the incremental route -28.7 ps at SS (TNS -50.0 ps, two endpoints: the enables of ``u_order.g_candidate[1]`` and ``[0]``), hold +10.0 ps at both corners, no overflow, 2,353,591 um; cclk registers 531.5 to 691.1 ps at SS; 1 h 15 min
      - -28.7
      - -50.0
      - +10.0
