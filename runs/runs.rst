@@ -1158,7 +1158,7 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-route-15
      - ``gateway_frq``
-     - detailed route of top-groute-16 (``make top-route TOP_ROUTE_PASSES=16`` at commit 9455da7, 12 threads), started at 20:25 and running when this record was written; 1,834 violations at 10% of its first pass
+     - detailed route of top-groute-16 (``make top-route TOP_ROUTE_PASSES=16`` at commit 9455da7, 12 threads), started at 20:25 and running when this record was written; 55,857 violations after its first pass (the fourth pass's route, top-route-14: 51,321)
      -
      -
      -

@@ -16,9 +16,9 @@ The scan shift simulation now also runs through every chain of the final netlist
 
 The machine that held the builds was replaced. `make port-all` rebuilt the partition from committed files (run port-eco-5, partition inputs of commit bc8c404, which later commits leave unchanged): 40,774 cells, +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction, transmit setup +2.3 ps and hold +4.3 ps against the window, no route violation, and the same layout picture as port-eco-4. `signoff run` gave SIGNOFF PASS frq_port on it in both modes and every corner (run port-signoff-4 at commit 3f1d98d, after the bench and power figures that the repaired top's bench moved were recorded again; port-signoff-3 had failed only that record check).
 
-The top `gateway_frq` is not closed and not signed off. Its last complete layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL, and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst). The repaired RTL is being laid out in a sixth pass (RTL of commit 1a081bd, with the trunk drawn at three times the minimum width, which the DRC deck allows, and the nets to the partitions' cclk pins on the default rule). Its first global route (top-groute-14, on the placement top-place-11 and the clock tree top-clock-7) stopped: the placer had put 1,631 buffers and 74 registers in the channels between the partitions, whose nets cross the partitions where M2 to M6 are blocked (top-gr-diag-1). Since commit d5604bb the floorplan has no rows in the band of the partitions, so the channels hold no cells. On that floorplan the placement met setup with ideal clocks (+16.8 ps at SS, top-place-13) and its trial global route had no overflow; the clock stage ended at -24.0 ps at SS on estimates (top-clock-8, against -132.3 ps with cells in the channels); the global route stage routed the top without overflow (12 extra rounds, 2,353,591 um of wire) and, with its last setup repair given up to 100 passes (commit 9455da7), ended at -28.7 ps setup at SS (TNS -50.0 ps, on two clock gate enables of the order unit) and +10.0 ps hold at both corners on the global route's wires (top-groute-16; with 10 passes it ended at -116.9 ps, top-groute-15). Its detailed route (top-route-15: `make top-route TOP_ROUTE_PASSES=16` at commit 9455da7, to be followed by `make top-final` for the ECO and final stages) was running when this README was written; its result, the ECO, the final layout and GDS, and the sign-off of this layout have not been read.
+The top `gateway_frq` is not closed and not signed off. Its last complete layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL, and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst). The repaired RTL is being laid out in a sixth pass (RTL of commit 1a081bd, with the trunk drawn at three times the minimum width, which the DRC deck allows, and the nets to the partitions' cclk pins on the default rule). Its first global route (top-groute-14, on the placement top-place-11 and the clock tree top-clock-7) stopped: the placer had put 1,631 buffers and 74 registers in the channels between the partitions, whose nets cross the partitions where M2 to M6 are blocked (top-gr-diag-1). Since commit d5604bb the floorplan has no rows in the band of the partitions, so the channels hold no cells. On that floorplan the placement met setup with ideal clocks (+16.8 ps at SS, top-place-13) and its trial global route had no overflow; the clock stage ended at -24.0 ps at SS on estimates (top-clock-8, against -132.3 ps with cells in the channels); the global route stage routed the top without overflow (12 extra rounds, 2,353,591 um of wire) and, with its last setup repair given up to 100 passes (commit 9455da7), ended at -28.7 ps setup at SS (TNS -50.0 ps, on two clock gate enables of the order unit) and +10.0 ps hold at both corners on the global route's wires (top-groute-16; with 10 passes it ended at -116.9 ps, top-groute-15). Its detailed route (top-route-15: `make top-route TOP_ROUTE_PASSES=16` at commit 9455da7, to be followed by `make top-final` for the ECO and final stages) was running when this README was written, with 55,857 violations after its first of 16 passes; its result, the ECO, the final layout and GDS, and the sign-off of this layout have not been read.
 
-The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation, coverage and mutants pass on the repaired RTL, and CI is green: a dry run of `.ci/run` on a clean clone of commit 8939037 with an empty HOME passed in 32 minutes beside the flow runs (the later commits change the top's floorplan and global route scripts, which CI does not run, `runs/` and this README).
+The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation, coverage and mutants pass on the repaired RTL, and CI is green: a dry run of `.ci/run` on a clean clone of commit 6c9f59a with an empty HOME passed in 42 minutes beside the top's detailed route (the later commit changes only `runs/` and this README).
 
 Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6, top-place-9t an earlier, uncommitted state of the repairs, the restarted sixth pass (top-place-11, top-clock-7, top-groute-14 and the scratch route top-gr-diag-1) commit 1a081bd's RTL with the flow scripts of commit 03b8ec5, and its runs on the floorplan without channel rows the same RTL with the flow scripts of commit 6839acd (top-place-12), d5604bb (top-place-13, top-clock-8, top-groute-15 and the scratch repair top-gr-rep-1) and 9455da7 (top-groute-16, top-route-15), sim-park-1 and sim-r411-1 commit 03b8ec5, sim-r410-1 commit fed5a5a and sim-r411-2 the bench of commit 2ad22a5; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9.
 
