@@ -77,12 +77,19 @@ module frq_axil_slave (
           end
         end
 
+        // The handshake takes place at this edge only if both valids are still high. A master that enters reset
+        // drops them, and this slave sees its own reset two edges later, so an access without the handshake is
+        // abandoned here without a response.
         WRITE_ACCEPT: begin
           axil_awready <= 1'b0;
           axil_wready <= 1'b0;
-          write_req <= 1'b1;
-          prefer_read <= 1'b1;
-          state <= WRITE_COMMIT;
+          if (axil_awvalid && axil_wvalid) begin
+            write_req <= 1'b1;
+            prefer_read <= 1'b1;
+            state <= WRITE_COMMIT;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         WRITE_COMMIT: begin
@@ -101,8 +108,12 @@ module frq_axil_slave (
 
         READ_ACCEPT: begin
           axil_arready <= 1'b0;
-          prefer_read <= 1'b0;
-          state <= READ_FETCH;
+          if (axil_arvalid) begin
+            prefer_read <= 1'b0;
+            state <= READ_FETCH;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         READ_FETCH: begin
@@ -127,12 +138,12 @@ module frq_axil_slave (
 
   // data of an access, and the read data zeroed when the core is in reset
   always_ff @(posedge aclk) begin
-    if (state == WRITE_ACCEPT) begin
+    if (state == WRITE_ACCEPT && axil_awvalid && axil_wvalid) begin
       write_addr <= axil_awaddr[11:2];
       write_data <= axil_wdata;
       write_strb <= axil_wstrb;
     end
-    if (state == READ_ACCEPT) begin
+    if (state == READ_ACCEPT && axil_arvalid) begin
       read_addr <= axil_araddr[11:2];
     end
     if (state == READ_FETCH) begin

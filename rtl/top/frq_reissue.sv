@@ -18,6 +18,7 @@ module frq_reissue (
   input  logic [45:0]  addr,
 
   // write data from the WDB
+  input  logic         write_ready,
   output logic         lock_req,
   input  logic         lock_grant,
   output logic         lock_done,
@@ -42,6 +43,7 @@ module frq_reissue (
     IDLE,
     ADDR,
     ADDR_DATA,
+    CREDIT,
     LOCK,
     ROW0,
     READY,
@@ -74,9 +76,14 @@ module frq_reissue (
       end
       ADDR_DATA: begin
         if (write_q) begin
-          state_next = LOCK;
+          state_next = CREDIT;
         end else begin
           state_next = READY;
+        end
+      end
+      CREDIT: begin
+        if (write_ready) begin
+          state_next = LOCK;
         end
       end
       LOCK: begin
@@ -129,8 +136,12 @@ module frq_reissue (
     end
   end
 
-  // the channel is held from the header to the last data beat, as seen by the next cycle's grant
-  assign claim_next = rst_n && (state_next == READY || state_next == DATA0 || state_next == DATA1
+  // The channel is held from the wait for credits to the last data beat, as seen by the next cycle's grant, so
+  // that its credits only grow from then on. A write takes the WDB's read lock, which both channels share, only
+  // once its channel holds five credits and sends no other write's data, so that the lock is never held
+  // through a wait for one channel's credits.
+  assign claim_next = rst_n && (state_next == CREDIT || state_next == LOCK || state_next == ROW0
+                                || state_next == READY || state_next == DATA0 || state_next == DATA1
                                 || state_next == ROW1 || state_next == DATA2 || state_next == DATA3);
 
   always_ff @(posedge clk) begin

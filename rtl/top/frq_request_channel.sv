@@ -41,6 +41,7 @@ module frq_request_channel #(
   input  logic              response_pending,
   input  logic [7:0]        response_tag,
   output logic              reissue_header_sent,
+  output logic              reissue_write_ready,
 
   // write data beat now at the pins, for the WDB
   output logic              wdb_beat_valid,
@@ -165,6 +166,9 @@ module frq_request_channel #(
   assign reissue_header_sent = reissue_header_req && !active_q
                                && (reissue_write ? write_credit_q : read_credit_q)
                                && !(response_pending && response_tag == reissue_tag);
+
+  // a held channel's credits only grow, so a reissued write that finds five here still has them at its header
+  assign reissue_write_ready = !active_q && write_credit_q;
 
   assign spend_five = (grant && grant_write) || (reissue_header_sent && reissue_write);
   assign spend_one = (grant || reissue_header_sent) && !spend_five;

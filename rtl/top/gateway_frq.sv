@@ -433,6 +433,7 @@ module gateway_frq (
   logic [1:0][7:0] port_busy_next;
   logic [1:0][7:0] wd_pop;
   logic [1:0] reissue_sent;
+  logic [1:0] reissue_write_ready;
   logic [1:0] stray;
   logic [1:0][8:0] tags_used;
   logic [1:0] fab_rq_valid;
@@ -690,6 +691,7 @@ module gateway_frq (
       .addr_req(addr_req),
       .addr_tag(addr_tag),
       .addr(addr),
+      .write_ready(reissue_write_ready[c]),
       .lock_req(lock_req[c]),
       .lock_grant(lock_grant[c]),
       .lock_done(lock_done[c]),
@@ -820,6 +822,7 @@ module gateway_frq (
       .response_pending(pending_valid),
       .response_tag(pending_tag),
       .reissue_header_sent(reissue_sent[c]),
+      .reissue_write_ready(reissue_write_ready[c]),
       .wdb_beat_valid(wdb_beat_valid[c]),
       .wdb_beat_num(wdb_beat_num[c]),
       .wdb_beat_line(wdb_beat_line[c]),
