@@ -52,8 +52,8 @@ A serious finding loses, duplicates or corrupts data, hangs the block or misses 
    * - DR-8
      - A first answer at the fabric bound frees a reissued tag, and the reissue's answer lands on its next owner. An AXI reset alone changes live CSRs.
      - serious
-     - Reissued tags held until the bound has passed, answered-entry vector, CSRs in ``cclk`` kept through the AXI reset.
-     - ``test=timeout`` with answers at the bound, duplicated and stray, ``test=axi_reset``, ``make model`` (message model)
+     - Reissued tags held until the bound has passed, answered-entry vector, CSRs in ``cclk`` kept through the AXI reset. The slave takes an access only where its valids are high at the accepting edge, since it sees the AXI reset two edges after the pin and a master in reset drops the valids while the address and data lines are free.
+     - ``test=timeout`` with answers at the bound, duplicated and stray, ``test=axi_reset`` with a reset in the cycle after the write readies rise and every register read back, ``make model`` (message model)
    * - DR-9
      - The kit's scan flop has no reset pin, so asynchronously reset registers stay off the chains.
      - serious
@@ -282,5 +282,5 @@ Four faults were found in the frozen design by a self-checking top-level simulat
    * - R4-11
      - Channel 0 withholds its request credits while its write reissue waits for five of them, and a lone write of channel 1 times out with credits held. The channel 1 reissue is sent 19,969 cycles after its issue, against 64 + 1,024 cycles, and 19 cycles after channel 0's credits return (run sim-r411-1). ``make sim-reissue-lock`` returns channel 0's credits after twice the bound, and the reissue then leaves after 2,196 cycles with a request credit (run sim-r411-2).
      - serious
-     - Open. The WDB's reissue lock is shared by both channels and released only when the write reissue that holds it has sent its last data beat, and a write header needs five credits, so a channel without credits holds the lock for as long as the fabric withholds them. The other channel's scanner then cannot start a reissue. A repair needs a lock that a channel takes only once it holds the credits for the write, or one lock a channel, and is not in the layout of the repaired RTL. The interface counts the wait in cycles with a request credit, and a write reissue needs five: it does not say which count applies to a write.
-     - ``make sim-reissue-lock`` (fails), with a read in place of channel 0's write as its control (passes)
+     - Repaired. A write reissue holds its channel and waits until the channel holds five request credits and sends no other write's data, and only then takes the WDB's read lock, so the lock is held for a bounded number of cycles and never through a wait for one channel's credits. The interface counts a write reissue's wait in cycles with five credits (Gateway-FRQ interface, Timeout). The channel 1 reissue then leaves after 171 cycles with a request credit, against 1,088 (run sim-r411-3).
+     - ``make sim-reissue-lock``, part of ``make sim`` and CI, with a read in place of channel 0's write as its control

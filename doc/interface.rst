@@ -448,7 +448,7 @@ Header latency. The latency of a request counts the ``cclk`` cycles from the one
 
 Tags. A tag is allocated at grant. A tag freed in cycle t can be allocated again in cycle t+1. A read frees its tag when its last response beat is taken and a write when its completion is taken, unless the request was reissued. A reissued request's tag is held, after its answer, until ``RSP_BOUND`` times 16 cycles have passed since its last issue, so that the other answer still finds it answered.
 
-Timeout. A request that is not answered within ``TIMEOUT`` times 16 cycles of its last issue (``RSP_BOUND`` times 16 where that is larger) is reissued on the same channel with the same tag and ``reissue`` set, at most ``RETRY_LIMIT`` times. A reissue is sent no later than ``TIMEOUT`` (or ``RSP_BOUND`` where that is larger) times 16 plus 1,024 cycles after the last issue, counting only cycles in which its channel holds a request credit, when it is the only reissue waiting on its channel. Reissues of one channel are sent one at a time, in the order of the scanner's visits to their rows and not in the order in which they expired, so each one waiting ahead adds its own wait. A request that times out once more after its last reissue completes to the host with status 2, in its place in the stream, and is recorded in ``ERR_LOG``. Its tag is held as a reissued tag. A reissued write sends the same four data beats again. A read completion carries the status of its first response beat, and its data is zero when that status is not OK.
+Timeout. A request that is not answered within ``TIMEOUT`` times 16 cycles of its last issue (``RSP_BOUND`` times 16 where that is larger) is reissued on the same channel with the same tag and ``reissue`` set, at most ``RETRY_LIMIT`` times. A reissue is sent no later than ``TIMEOUT`` (or ``RSP_BOUND`` where that is larger) times 16 plus 1,024 cycles after the last issue, counting only cycles in which its channel holds a request credit, or five for a write, when it is the only reissue waiting on its channel. Reissues of one channel are sent one at a time, in the order of the scanner's visits to their rows and not in the order in which they expired, so each one waiting ahead adds its own wait. A request that times out once more after its last reissue completes to the host with status 2, in its place in the stream, and is recorded in ``ERR_LOG``. Its tag is held as a reissued tag. A reissued write sends the same four data beats again. A read completion carries the status of its first response beat, and its data is zero when that status is not OK.
 
 Response path. Every response beat is taken. A beat whose request is due in its stream, with room in the stream's queue, goes to the port directly; other read beats wait in the reorder buffer. A stream's completions reach its queue in request order, and one completion's beats are never mixed with another's.
 

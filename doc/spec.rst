@@ -325,7 +325,7 @@ Arbiter
 
 A request is granted on a channel under the conditions of Gateway-FRQ interface, Requests and tags. One round-robin pointer serves both channels, and the channels take turns to pick first. The second channel's first two choices are found in parallel with the first channel's pick, and it takes its second choice only when the first clashes. A port whose write is in its data phase gets no second write until that write's data has been sent. A port's headers are granted in the order in which the partition offers them, so a stream's requests are granted in admission order.
 
-A channel that holds a tag and a WDB line for a write but cannot take it yet (below five credits, or held by a write's data phase or a reissue) grants no port that comes after the write's port in round-robin order. The pointer therefore never passes the write, and once the write's port is next, that channel grants nothing, so that its returning credits gather for the write. Otherwise the reads of other ports would spend each credit as it returns, and under steady reads a channel below five credits would never grant the write. A write that has its tag and WDB line is therefore granted after at most seven grants of other ports and the time that the fabric takes to return five credits. A write that waits for a WDB line or a tag does not hold back the reads, since reads free neither.
+A channel that holds a tag and a WDB line for a write but cannot take it yet (below five credits, or held by a write's data phase or a reissue) grants no port that comes after the write's port in round-robin order. The pointer therefore never passes the write, and once the write's port is next, that channel grants nothing, so that its returning credits gather for the write. Otherwise the reads of other ports would spend each credit as it returns, and under steady reads a channel below five credits would never grant the write. A write that has its tag and WDB line is therefore granted after at most seven grants of other ports and the time that the fabric takes to return five credits. A write that waits for a WDB line does not hold back the reads, since reads free none, and a write that waits for a tag takes a freed tag in its round-robin turn like a read.
 
 The arbiter starts from registers only. Each port's head is registered as a read or a write that may be granted, and each channel's read and write conditions (grant enable, request credits, no write data phase or reissue holding the channel, a free tag within the cap, and a ROB or WDB line, and for a read the pacing and release backlog rules of Reorder bound) are registered as well, all computed from the next state of the port stages, the channels and their pools. The pointer is kept as a mask of the ports at or above it. The headers of both choices of each channel, and whether each is a write, are selected while the clash is resolved, and the clash only picks one of them.
 
@@ -383,7 +383,7 @@ Timeout scanner and reissue
 
 Each channel's scanner reads table entries on bank read ports that the response path leaves idle. An entry is read and registered, and its age is taken in the next cycle. In the cycle after that the age is compared with ``TIMEOUT`` and ``RSP_BOUND`` and the live and held flags of its tag are looked up, and the decision is taken in the following cycle from these registered results. Between the lookup and the decision only an answer can change the flags of the entry, and the lookup allows for it: a grant of the tag writes the table, which makes the entry stale, and the scanner's own action of that cycle is on a different row. The scanner takes one action a cycle, and an entry that cannot act yet is read again. An entry that has been written since its read is not acted on, and an entry whose tag has an answer in the response register is read again.
 
-An expired request whose retry count is below ``RETRY_LIMIT`` is reissued on the same channel with the same tag, its retry count raised and the ``reissue`` bit set, and for a write its data read again from the WDB. A channel sends one reissue at a time. A reissue waits a cycle if an answer for its tag is in the response register, so that its table write never meets that answer's lookup. After ``RETRY_LIMIT`` reissues, the next timeout completes the request to the host with status 2 in its place in the stream and records it in ``ERR_LOG``. Each channel holds a final timeout in its own error register until the single error event takes it, and times out nothing else meanwhile.
+An expired request whose retry count is below ``RETRY_LIMIT`` is reissued on the same channel with the same tag, its retry count raised and the ``reissue`` bit set, and for a write its data read again from the WDB. A channel sends one reissue at a time. A write reissue holds its channel and waits until the channel holds five request credits and sends no other write's data, and only then takes the WDB's read port, which both channels share, for the two row reads of its data. Credits of a held channel only grow, so the header then leaves at once, and neither channel's reissue waits on the other channel's credits. A reissue waits a cycle if an answer for its tag is in the response register, so that its table write never meets that answer's lookup. After ``RETRY_LIMIT`` reissues, the next timeout completes the request to the host with status 2 in its place in the stream and records it in ``ERR_LOG``. Each channel holds a final timeout in its own error register until the single error event takes it, and times out nothing else meanwhile.
 
 The scanner's bound on visits is analytic and is not enforced by taking ports from the response path (see Timeout scanner visits). Because a channel sends one reissue at a time, a burst of timeouts on one channel can take longer than the 1,024 cycles that Gateway-FRQ interface, Requests and tags allows between expiry and reissue.
 
@@ -394,7 +394,7 @@ The registers are in ``cclk`` so that the counters see every ``cclk`` event. Cou
 
 The registers sit with the slave at the west end, and ``CTRL``, ``TIMEOUT``, ``RSP_BOUND``, ``RETRY_LIMIT`` and ``POOL_CAP`` are copied to the hub through one register stage, so that no path from the slave ends in the grant or timeout logic. With the registered grant conditions, a write to these registers acts on grants from the third cycle after the cycle in which it is written, and on timeouts from the fourth, since the scanner registers the larger of ``TIMEOUT`` and ``RSP_BOUND`` once more.
 
-The slave waits for both ``axil_awvalid`` and ``axil_wvalid`` before it raises ``axil_awready`` and ``axil_wready``. The response is valid at the second ``aclk`` edge after the handshake edge, and a waiting read and write are taken in turn.
+The slave waits for both ``axil_awvalid`` and ``axil_wvalid`` before it raises ``axil_awready`` and ``axil_wready``, and takes the access at the next edge only if both valids are still high there, and a read only if ``axil_arvalid`` is. Otherwise it returns to idle without a response. A master that enters reset drops its valids, while the slave sees ``axil_aresetn`` two edges later, so an access without a handshake has no effect. The response is valid at the second ``aclk`` edge after the handshake edge, and a waiting read and write are taken in turn.
 
 The slave raises its readies only after it has seen the core out of reset at an ``aclk`` edge, so a ready can stay high for up to one ``aclk`` cycle after the synchronized core reset is asserted. An access gets SLVERR when the core is seen in reset at its response edge. This catches every access that a core reset overtakes, because the reset lasts at least 16 cycles, and a write that acted just before the reset is cleared by it. SLVERR read data is zero, and a response already presented keeps OKAY. A write acts once its handshake completes, so an AXI reset before its response leaves it in effect.
 
@@ -529,7 +529,7 @@ Reorder bound
 
 A parked read beat costs its channel one ROB write and later one ROB read and one broadcast cycle. A bypassed beat costs one broadcast cycle. With a fraction p of a channel's read beats parked at one beat a cycle, the ROB port carries 2p accesses a cycle and the broadcast (1 - p) + p = 1. The channel keeps its full rate while p is at most 0.5, so while at most half of its read beats park. With four reads a stream answered in random order, about 48% of the beats park, which is inside the bound. Answers returned youngest first would park three quarters of them, and the channel then slows to the rate that its ROB port allows.
 
-The bound holds only while releases keep pace. A stream whose due completion waits for its release parks every later answer, so a release that falls behind raises p, and a p above 0.5 slows the releases further. The broadcast register has exactly the channel's rate, so at the fabric's full rate a released beat, which yields to bypassed beats, finds no free cycle for long stretches. At depths 8 and 12, where four or six answers of a stream can wait behind its due completion, the parked share then ran from about 25% to about 80%, and a channel fell to about 600 beats per 1,000 cycles. Three rules keep the releases in pace:
+The bound holds only while releases keep pace. A stream whose due completion waits for its release parks every later answer, so a release that falls behind raises p, and a p above 0.5 slows the releases further. The broadcast register has exactly the channel's rate, so at the fabric's full rate a released beat, which yields to bypassed beats, finds no free cycle for long stretches. At depths 8 and 12 four or six answers of a stream can wait behind its due completion, so without a limit the parked share runs far above 0.5 and the channel falls to the rate of its ROB port. Three rules keep the releases in pace:
 
 * A release read takes the ROB port ahead of parking writes, which wait in the park queue (see Order unit and ROB).
 * Read grants are paced. Each channel earns 31/64 of a read grant a cycle, holds at most four, and grants a read only while it holds a whole one, so that its broadcast register keeps about 3% of its cycles free. This caps the response rate at 1,937 beats per 1,000 cycles, above the goal of 1,900, and lets a read that follows a quiet spell go at once.

@@ -10,7 +10,7 @@ The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4), with i
 
 ## Status
 
-Both levels are written at full size and pipelined for 1.0 GHz. The RTL was frozen at commit 8a9fcb5, and the die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline). After freeze it was repaired at commit eb437c6 for three faults that a self-checking top-level simulation showed at the pins: a write that reads of other ports starved of request credits, a held tag that the scanner and the response path both freed, and a response rate far below 1,900 beats per 1,000 cycles at queue depths 8 and 12 (Gateway-FRQ design review, R4-1 to R4-3). The repairs were reviewed in turn, and the review's findings are folded into them (R4-5 to R4-9). They change only the top's arbiter, response path, order unit and read-grant conditions; the partition's RTL is unchanged. On the repaired RTL the twelve bench runs pass, the sustained workload gives 1,939, 1,936 and 1,938 response beats per 1,000 cycles at depths 4, 8 and 12 (run sim-depth-1; the frozen RTL gave 1,952, 999 and 1,203), and the three faults' checks, which fail on the frozen RTL, pass. Reads are now paced at 31/64 of a grant a cycle on each channel, so the response rate cannot exceed 1,937 (Gateway-FRQ specification, Reorder bound).
+Both levels are written at full size and pipelined for 1.0 GHz. The RTL was frozen at commit 8a9fcb5, and the die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline). After freeze it was repaired at commit eb437c6 for three faults that a self-checking top-level simulation showed at the pins: a write that reads of other ports starved of request credits, a held tag that the scanner and the response path both freed, and a response rate far below 1,900 beats per 1,000 cycles at queue depths 8 and 12 (Gateway-FRQ design review, R4-1 to R4-3). The repairs were reviewed in turn, and the review's findings are folded into them (R4-5 to R4-9). They change only the top's arbiter, response path, order unit and read-grant conditions; the partition's RTL is unchanged. On the repaired RTL the twelve bench runs pass, the sustained workload gives 1,939, 1,936 and 1,938 response beats per 1,000 cycles at depths 4, 8 and 12 (run sim-depth-1), and the three faults' checks, which fail on the frozen RTL, pass. Reads are now paced at 31/64 of a grant a cycle on each channel, so the response rate cannot exceed 1,937 (Gateway-FRQ specification, Reorder bound).
 
 The scan shift simulation now also runs through every chain of the final netlists, after the stages that buffer the scan ports and repair hold, and `make signoff` runs it and the four-state simulation (R4-4). It passes on the partition's final netlist (port-eco-5), and its cut copy fails the cut chain. The top's final netlist does not exist yet, so the top's final-netlist shift has not run.
 
