@@ -46,4 +46,4 @@ check-place: port-place
 	PLACE_DB=build/frq_port/place.odb PLACE_SDC=constraints/frq_port_func.sdc PLACE_LOG=build/check_place/frq_port.log \
 	  scripts/check_place/run.sh
 
-ci: check-rtl check-coverage check-mutants check-place check-early check-floorplan
+ci: check-rtl check-coverage check-mutants check-place check-early check-floorplan sim-reissue-lock

@@ -152,7 +152,7 @@ The testbench (``gateway_frq_tb``) drives all eight ports, both fabric channels,
 
 The scoreboard takes the larger of ``TIMEOUT`` and ``RSP_BOUND`` as the timeout, as Gateway-FRQ interface, Registers states, both for the earliest and latest reissue and for a final timeout. The latest reissue is counted as Gateway-FRQ interface, Timeout states, in cycles in which the channel holds a request credit, and each reissue sent on the channel starts a new allowance for the requests still waiting behind it.
 
-``make sim`` builds the testbench with Verilator and runs the twelve runs of the run list, each with its own seed. The same runs, with the same seeds, are the bench of both levels' sign-off configurations. They simulate 27,352 cycles together. They were timed one run at a time on one core of a machine shared with place-and-route jobs, at a load average of 5 to 10 on 15 cores, three passes of each build. The sign-off command's own build ran them in 8.3 to 9.7 s, well under the 40 s that it asks for. The build of ``make sim``, which takes the kit's cell models, ran them in 37.8 to 39.6 s, so its margin rests on the load of the machine. The partition has no bench of its own. It is tested where it stands, in the top's bench, and all eight copies count.
+``make sim`` builds the testbench with Verilator and runs the twelve runs of the run list, each with its own seed, and then the two runs of ``make sim-reissue-lock``. It fails when any of the fourteen fails. The twelve runs, with the same seeds, are the bench of both levels' sign-off configurations, and they simulate 29,012 cycles together. The build of ``make sim`` takes the kit's cell models and compiles the model at ``-O1`` in place of Verilator's ``-Os``, which halves the time of the runs. Its runs were timed one at a time in three passes, at a load average of 1.4 to 3.4 on 15 cores. They took 19.8 to 25.2 s for the twelve and 22.4 to 28.5 s for all fourteen, against the 40 s that the sign-off command allows the twelve. The sign-off command's own build ran the twelve in 14.0 s. The partition has no bench of its own. It is tested where it stands, in the top's bench, and all eight copies count.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ The scoreboard takes the larger of ``TIMEOUT`` and ``RSP_BOUND`` as the timeout,
      - core reset alone in mid-traffic on every port, with an AXI4-Lite write waiting through it, no repeated or invented request at the fabric, an access in the first cycle after release
      - DR-7, R2-5
    * - ``test=axi_reset``
-     - AXI reset alone in mid-traffic and in mid-access, registers kept, an access in the first cycle after release
+     - AXI reset alone in mid-traffic and in mid-access, registers kept, an access in the first cycle after release. Then, still in mid-traffic, four writes of 0x0000_0184 to ``TIMEOUT`` and two reads of it are abandoned after the slave has raised its readies: before the next ``aclk`` edge the master asserts ``axil_aresetn``, drops the valids and puts another address and data on the lines that are free in reset (``TIMEOUT`` with 0x0000_02E4, ``POOL_CAP`` at 0x017, ``REQ_COUNT``, ``CTRL``, and for the reads ``CPL_COUNT`` and ``RSP_BOUND``). The reset is asserted a quarter or five quarters of a ``cclk`` cycle after the readies' edge and lasts 8 to 11 ``aclk`` cycles. No ``axil_bvalid`` or ``axil_rvalid`` may appear until the release, every register is then read back, the read-write ones unchanged, the counters not below their values from before, ``ERR_LOG`` unchanged and ``TAGS_USED`` within the caps
      - DR-8, R2-5
    * - ``test=reset_min``
      - every reset at its minimum length, all together from a random point in traffic, a link reset in each cycle of a request crossing and of a completion crossing, a core reset in each cycle of a request crossing, AXI and core resets in each ``aclk`` cycle of a register access. The fabric and every link controller grant five credits, the fewest that the interface allows, from the first cycle after power-on and after every reset, so a credit lost at a release stops a channel or a port
@@ -208,7 +208,7 @@ The case of a timeout below the bound was also run on a copy of the RTL, outside
 
 ``make sim-random-streams SIM_RANDOM_DEPTH=12`` (or 4 or 8) runs the random-stream workload on the build of that depth, and ``SIM_RANDOM_ARGS`` adds plusargs, for example the window of ``make sim-depth``.
 
-``make sim-reissue-lock`` runs ``test=reissue_lock`` on the build of ``make sim``. Channel 0's fabric withholds its request credits from a write whose first answer is lost, while reads of other ports take the credits that it still holds, and a lone write of channel 1 then times out with credits held. The run fails when the channel 1 reissue waits more than the timeout plus 1,024 cycles with a request credit, and channel 0's credits are returned after twice that. The same run with ``+channel0_read`` puts a read on channel 0 and must pass. It measures R4-11 of the design review and fails on the repaired RTL (2,196 cycles against 1,088 at seed 13, run sim-r411-2), so it is a listed miss and runs outside ``make sim`` and CI.
+``make sim-reissue-lock`` runs ``test=reissue_lock`` with seed 13 on the build of ``make sim``, and ``make sim`` and CI both run it. Channel 0's fabric withholds its request credits from a write whose first answer is lost, while reads of other ports take the credits that it still holds, and a lone write of channel 1 then times out with credits held. The run fails when the channel 1 reissue waits more than the timeout plus 1,024 cycles with a request credit, and channel 0's credits are returned after twice that. The same run with ``+channel0_read`` puts a read on channel 0. The two runs cover R4-11 of the design review. They stay off the sign-off bench, which takes twelve runs at most.
 
 The only multicycle paths are those to the transmit outputs in the functional constraints of both levels (``tx_*`` of the partition and ``hN_tx_*`` of the top). Their data leaves on the rxclk edge that makes the falling txclk edge, so setup is checked on that edge (``set_multicycle_path -setup 0``) and hold moves with it (``-hold -1``). The host model of the testbench asserts in every run that the transmit pins change only at the falling txclk edge. The assertion was seen to fail on a copy of the RTL in which the transmit launch register (``frq_port_tx_launch``) is clocked on the falling rxclk edge. ``test=latency`` stops there at the bench's limit of 20 errors. All 20 are this assertion, spread over the eight ports, and the first is ``port 7 transmit pins change away from the falling txclk edge`` at 31.0 ns. The same run passes on the unmodified RTL of commit 5f4fd69. ``make sim-txedge-bad`` repeats the case and fails unless the assertion fires. It runs outside CI.
 

@@ -11,8 +11,12 @@ SIM_RTL ?= rtl/common/frq_pkg.sv \
 	$(wildcard rtl/top/*.sv)
 SIM_TB := tb/frq_bench_pkg.sv tb/frq_tb_host.sv tb/frq_tb_fabric.sv tb/gateway_frq_tb.sv
 SIM_RUNS := tests/cases/bench_runs.txt
+SIM_LOCK_RUNS := tests/cases/reissue_lock_runs.txt
 SIM_JOBS ?= 4
+
+# The model is compiled at -O1 in place of Verilator's -Os, which halves the time of the runs.
 SIM_VERILATOR = verilator --binary --timing -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) --timescale 1ns/1ps \
+	-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
 	-Wno-fatal -Wno-lint -Wno-style --top-module gateway_frq_tb
 
 .PHONY: sim sim-build sim-depth sim-txedge-bad sim-random-streams sim-reissue-lock
@@ -25,7 +29,7 @@ $(SIM_DIR)/obj/Vgateway_frq_tb: $(SIM_RTL) $(SIM_TB)
 		|| (tail -n 40 $(SIM_DIR)/build.log; exit 1)
 
 # each run passes when its last own line is BENCH PASS and no error was printed
-sim: $(SIM_DIR)/obj/Vgateway_frq_tb
+define sim_run_lists
 	@mkdir -p $(SIM_DIR)/logs
 	@passed=0; failed=0; \
 	while IFS= read -r args; do \
@@ -41,10 +45,15 @@ sim: $(SIM_DIR)/obj/Vgateway_frq_tb
 		else \
 			failed=$$((failed + 1)); echo "FAIL $$name ($$seconds s)"; grep -e '^ERROR' -e 'BENCH FAIL' -e '^%Error' $$log | head -n 5; \
 		fi; \
-		grep '^FIGURE' $$log | sed 's/^/  /'; \
-	done < $(SIM_RUNS); \
+		grep -e '^FIGURE' -e '^reissue_lock' $$log | sed 's/^/  /'; \
+	done < <(cat $(1)); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+# the twelve runs of the sign-off bench, then the reissue lock pair
+sim: $(SIM_DIR)/obj/Vgateway_frq_tb $(SIM_RUNS) $(SIM_LOCK_RUNS)
+	$(call sim_run_lists,$(SIM_RUNS) $(SIM_LOCK_RUNS))
 
 # testbench builds at the stream queue depths that the interface allows, smallest, planned and largest
 SIM_DEPTHS := 4 8 12
@@ -151,29 +160,8 @@ sim-random-streams: $(SIM_RANDOM_BIN)
 	fi; \
 	echo "sim-random-streams: PASS, $$rsp response and $$req request beats per 1,000 cycles ($(SIM_RANDOM_NAME))"
 
-# A lone write reissue on channel 1 while channel 0 withholds its request credits from a write reissue of its own
-# (R4-11 of the design review), then the same case with a read on channel 0, which must pass. Both runs take the
-# build of make sim and stay outside make sim and CI.
-SIM_LOCK_TIME_LIMIT := 120
-
-sim-reissue-lock: $(SIM_DIR)/obj/Vgateway_frq_tb
-	@mkdir -p $(SIM_DIR)/logs
-	@failed=0; \
-	for first in write read; do \
-		args=""; \
-		[ $$first = read ] && args="+channel0_read"; \
-		log=$(SIM_DIR)/logs/reissue_lock_$$first.log; \
-		timeout $(SIM_LOCK_TIME_LIMIT) $(SIM_DIR)/obj/Vgateway_frq_tb +test=reissue_lock +seed=13 $$args \
-			+period_ns=$(SIM_PERIOD) > $$log 2>&1; \
-		code=$$?; \
-		grep -e '^reissue_lock' -e '^FIGURE' -e '^ERROR' -e '^BENCH' -e '^%Error' $$log | head -n 8; \
-		last=$$(grep -v '^- ' $$log | tail -n 1); \
-		if [ $$code -eq 124 ]; then \
-			failed=$$((failed + 1)); echo "FAIL reissue_lock with a $$first on channel 0: no end within $(SIM_LOCK_TIME_LIMIT) s, see $$log"; \
-		elif [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' -e '^ERROR' $$log; then \
-			echo "PASS reissue_lock with a $$first on channel 0"; \
-		else \
-			failed=$$((failed + 1)); echo "FAIL reissue_lock with a $$first on channel 0 (exit $$code), see $$log"; \
-		fi; \
-	done; \
-	[ $$failed -eq 0 ]
+# A lone write reissue on channel 1 while channel 0 withholds its request credits from a write reissue of its own,
+# and the same case with a read on channel 0. Both runs are part of make sim and CI, and stay off the sign-off
+# bench, which takes twelve runs at most.
+sim-reissue-lock: $(SIM_DIR)/obj/Vgateway_frq_tb $(SIM_LOCK_RUNS)
+	$(call sim_run_lists,$(SIM_LOCK_RUNS))

@@ -1166,3 +1166,33 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      - gateway_frq_flow
+   * - sim-r411-3
+     - ``gateway_frq``
+     - ``make sim-reissue-lock`` on the RTL of commit 459e53e (write reissues take the WDB's lock only with five credits held; seed 13): PASS, channel 1's lone write issued in cycle 1405 and reissued in cycle 1576, 171 cycles with a request credit against 1,088; with ``+channel0_read`` PASS after 120 cycles; ``make sim`` 12 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - sim-depth-2
+     - ``gateway_frq``
+     - RTL bench, ``make sim-depth`` at commit 459e53e: queue-full and workload pass at depths 4, 8 and 12, with 1,937, 1,937 and 1,938 response beats per 1,000 cycles over cycles 2,500 to 8,500, and the reorder run at depth 12 passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - order_unit_depth
+   * - sim-axi-1
+     - ``gateway_frq``
+     - ``make sim`` with ``test=axi_reset`` extended by six accesses abandoned at an AXI reset after the readies rise: on the RTL of commit 459e53e 14 passed (12 bench runs and the reissue lock pair, 22.4 s); on the RTL of commit a10c437 ``test=axi_reset`` FAILS (``TIMEOUT`` reads 0x0000_02E4 written by no handshake, ``POOL_CAP`` 0x0033_0045, ``CTRL`` 0x5, a counter cleared, ``axil_bvalid`` or ``axil_rvalid`` raised in reset) and ``test=reissue_lock`` FAILS (2,196 cycles with a request credit against 1,088); the sign-off command's bench on 459e53e: 24 of 24 items, the twelve runs in 14.0 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -319,8 +319,12 @@ module gateway_frq_tb;
   int axi_writes_open = 0;
   int axi_reads_open = 0;
   int aclk_in_core_reset = 0;
+  bit axi_abandoned = 0;
 
   always @(posedge aclk) begin
+    if (axi_abandoned && (axil_bvalid || axil_rvalid))
+      bench::fail($sformatf("axil_bvalid %b, axil_rvalid %b for an access abandoned at an axi reset", axil_bvalid,
+                            axil_rvalid));
     if (!axil_aresetn) begin
       axi_writes_open = 0;
       axi_reads_open = 0;
@@ -799,9 +803,106 @@ module gateway_frq_tb;
     timeout_units = 256;
     drive::axi_reset(8);
     drive::csr_write(A_CTRL, 32'h7);
+
+    // accesses abandoned between the readies and the next edge, with other values on the free lines
+    abandoned_access(1, A_TIMEOUT, 32'h0000_02e4, cclk_ns / 4.0, 8);
+    abandoned_access(1, A_POOL_CAP | 12'h3, 32'h0033_0045, cclk_ns * 1.25, 9);
+    abandoned_access(1, A_REQ_COUNT, 32'h0000_0000, cclk_ns / 4.0, 10);
+    abandoned_access(1, A_CTRL, 32'h0000_0005, cclk_ns * 1.25, 11);
+    abandoned_access(0, A_CPL_COUNT, 32'h0000_0000, cclk_ns / 4.0, 8);
+    abandoned_access(0, A_RSP_BOUND, 32'h0000_0000, cclk_ns * 1.25, 11);
+
     gen_on = 0;
     drive::wait_done(3000, "axi reset");
     drive::check_counters("axi reset");
+  endtask
+
+  // The master raises the valids of a write of 0x184 to TIMEOUT, or of a read of it, and the slave raises its
+  // readies at edge A0. Before edge A1 the master asserts axil_aresetn and drops the valids, as AXI4-Lite asks in
+  // reset, and puts other values on the address, data and strobe lines, which are free then. No transfer takes
+  // place at A1, so no register may change and no response may follow.
+  task automatic abandoned_access(bit write, logic [11:0] free_addr, logic [31:0] free_data, real reset_after,
+                                  int length);
+    logic [11:0] counters[5];
+    logic [31:0] counts_before[5];
+    logic [31:0] err_log_before;
+    longint timeouts_before;
+    logic [31:0] data;
+    string what;
+    int waited;
+    counters = '{A_REQ_COUNT, A_CPL_COUNT, A_REISSUE_COUNT, A_TIMEOUT_COUNT, A_STRAY_COUNT};
+    what = $sformatf("read abandoned at an axi reset, free lines %h %h", free_addr, free_data);
+    if (write)
+      what = $sformatf("write abandoned at an axi reset, free lines %h %h", free_addr, free_data);
+
+    // counters and error log before, as they move with the traffic
+    foreach (counters[i])
+      drive::csr_read(counters[i], counts_before[i]);
+    drive::csr_read(A_ERR_LOG, err_log_before);
+    timeouts_before = n_final_timeout;
+
+    // valids up until the slave's readies rise
+    @(posedge aclk);
+    #(cclk_ns / 4.0);
+    if (write) begin
+      axil_awaddr = A_TIMEOUT;
+      axil_wdata = 32'h0000_0184;
+      axil_wstrb = 4'hf;
+      axil_awvalid = 1'b1;
+      axil_wvalid = 1'b1;
+    end else begin
+      axil_araddr = A_TIMEOUT;
+      axil_arvalid = 1'b1;
+    end
+    waited = 0;
+    do begin
+      @(posedge aclk);
+      #(cclk_ns / 8.0);
+      waited++;
+    end while (!(write ? (axil_awready && axil_wready) : axil_arready) && waited < 20);
+    if (waited >= 20)
+      bench::fail($sformatf("%s: readies never rose", what));
+
+    // reset, valids low and the free lines changed, all before the next aclk edge
+    #(reset_after - cclk_ns / 8.0);
+    axil_rst_drive = 1'b0;
+    axi_abandoned = 1;
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_awaddr = free_addr;
+    axil_araddr = free_addr;
+    axil_wdata = free_data;
+    axil_wstrb = 4'hf;
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    drive::aclks(length);
+    #(cclk_ns / 4.0);
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+    axil_rst_drive = 1'b1;
+    axi_abandoned = 0;
+
+    // every register, from the first cycle after the release
+    drive::csr_expect(A_TIMEOUT, 32'(timeout_units), {what, ", TIMEOUT"});
+    drive::csr_expect(A_ID, 32'h4652_0100, {what, ", ID"});
+    drive::csr_expect(A_CTRL, {29'd0, timeout_en, grant_en[1], grant_en[0]}, {what, ", CTRL"});
+    drive::csr_expect(A_RSP_BOUND, 32'(bound_units), {what, ", RSP_BOUND"});
+    drive::csr_expect(A_RETRY_LIMIT, 32'(retry_limit), {what, ", RETRY_LIMIT"});
+    drive::csr_expect(A_POOL_CAP, {7'd0, 9'(pool_cap[1]), 7'd0, 9'(pool_cap[0])}, {what, ", POOL_CAP"});
+
+    // counters only grow while nothing writes them, and they stop at their maximum
+    foreach (counters[i]) begin
+      drive::csr_read(counters[i], data);
+      if (data < counts_before[i])
+        bench::fail($sformatf("%s: counter %h reads %0d, %0d before", what, counters[i], data, counts_before[i]));
+    end
+    drive::csr_read(A_ERR_LOG, data);
+    if (n_final_timeout == timeouts_before && data !== err_log_before)
+      bench::fail($sformatf("%s: ERR_LOG reads %h, %h before", what, data, err_log_before));
+    drive::csr_read(A_TAGS_USED, data);
+    if (data[15:9] != 0 || data[31:25] != 0 || data[8:0] > pool_cap[0] || data[24:16] > pool_cap[1])
+      bench::fail($sformatf("%s: TAGS_USED reads %h", what, data));
   endtask
 
   // tag pools: exhaustion, a cap lowered below the tags held, reuse of a freed tag
