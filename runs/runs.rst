@@ -1196,3 +1196,13 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      -
+   * - port-signoff-5
+     - ``frq_port``
+     - ``signoff run --record`` on port-eco-5 at commit 71efa30 (4 jobs, about 27 min), with the bench of the repairs of commit 459e53e: SIGNOFF PASS frq_port, 26 checks passed, both modes and every corner, 46,671 endpoints; the bench's reissue wait figures moved from 263 and 288 to 285 and 319 cycles and the reissue delay from 139 to 140, and were recorded in ``runs/signoff.csv``; equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of 112 windows
+     - +2.3
+     -
+     - +4.3
+     -
+     - 0
+     - 7,605.2
+     - frq_port_flow

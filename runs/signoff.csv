@@ -1,10 +1,10 @@
 name,figure,value
 frq_port,bench_answer_to_completion_cycles,19
-frq_port,bench_bound_reissue_wait_max_cycles,288
-frq_port,bench_bound_reissue_wait_min_cycles,263
+frq_port,bench_bound_reissue_wait_max_cycles,319
+frq_port,bench_bound_reissue_wait_min_cycles,285
 frq_port,bench_cycles,2458
 frq_port,bench_header_latency_cycles,9
-frq_port,bench_reissue_delay_cycles,139
+frq_port,bench_reissue_delay_cycles,140
 frq_port,bench_req_beats_per_kcycle,2000
 frq_port,bench_rsp_beats_per_kcycle,1941
 frq_port,bench_tag_reuse_cycles,5
