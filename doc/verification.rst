@@ -246,7 +246,7 @@ The sign-off command measures line and branch coverage over all runs, with a bar
 
 Coverage over the runs of commit 8a9fcb5 was 99.7% of lines and 98.9% of branches at the top, and 100% and 98.7% in the partition, and the runs of commit ed5f1e0 give the same figures. ``make check-coverage`` took 120 to 124 s for both levels on three cores. The parts that no run reaches are the ``test_mode`` arms of the reset synchronizers, two case defaults that no register value selects, the saturated arm of the request channel's credit count and the upper-bank arm of the tag table's address mux.
 
-In the draw of commit fc26452 the runs caught 28 of 30 mutants at the top (19 of 20 in control logic) and 27 of 30 in the partition (18 of 20), the same counts as on commit bc4ee1b. ``make check-mutants`` took 20 minutes for both levels on three cores. The survivors of the recent draws, and why no run catches them:
+In the draw of commit 71efa30 the runs caught 28 of 30 mutants at the top (20 of 20 in control logic) and 27 of 30 in the partition (18 of 20). ``make check-mutants`` took 20 minutes for both levels on three cores. The survivors of the recent draws, and why no run catches them:
 
 .. list-table::
    :header-rows: 1

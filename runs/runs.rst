@@ -1206,3 +1206,53 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - 0
      - 7,605.2
      - frq_port_flow
+   * - top-place-14
+     - ``gateway_frq``
+     - seventh pass, RTL of commit 459e53e: placement stage from ``make top-groute`` (flow of commit 9455da7), 8 threads: +0.2 ps at SS after repair on placement estimates with ideal clocks, -40.1 ps (TNS -1,037.1 ps) on the stage's trial global route, from the arbiter's write head into channel 0's tag counters; hold -11.4 ps at FF before the tree; trial global route without overflow
+     - -40.1
+     - -1,037.1
+     - -11.4 (FF)
+     - 0
+     -
+     - 12,503
+     - gateway_frq_flow
+   * - top-clock-9
+     - ``gateway_frq``
+     - seventh pass: clock stage on top-place-14 (scan stage between), 8 threads: -183.2 ps before its setup repair and -100.7 ps after it at SS on estimates (TNS -14,957.9 ps), at the enable of channel 1's fabric request clock gate and from channel 1's answer tag into its scan row, stray counter and tag counters; hold +4.8 ps at SS and -22.7 ps at FF after 1,773 hold buffers; cclk registers 525.4 to 660.3 ps at SS (134.9 ps)
+     - -100.7
+     - -14,957.9
+     - -22.7 (FF)
+     -
+     -
+     - 14,294
+     - gateway_frq_flow
+   * - shift-top-7
+     - ``gateway_frq``
+     - scan shift simulation of the stitched netlist of the seventh pass (top-place-14's scan stage) with the partition's stitched netlist, the command of ``make scan-shift-top`` run outside make on 3 jobs: PASS, 19 chains, 109,781 registers, 256 bits through each
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - fourstate-7
+     - ``gateway_frq``
+     - ``scripts/fourstate/run.sh`` on the RTL of commit 459e53e: FOURSTATE PASS, no control output unknown in 400 cclk cycles after reset
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-dry-6
+     - both
+     - ``.ci/run`` on a clean clone of commit 71efa30 with an empty HOME, beside the seventh pass's clock and global route stages: CI_EXIT 0 in 34 min 37 s; coverage top 99.7% of lines and 98.9% of branches, partition 100% and 98.7%; mutants top 28 of 30 and 20 of 20 in control, partition 27 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
