@@ -4,7 +4,8 @@ source $flow_dir/lib/reports.tcl
 
 # detailed routing starts only with setup nearly met at global route
 # A few endpoints down to -100 ps are left to the ECO stage, as long as the total stays within -500 ps.
-# Anything more needs a new placement or tree.
+# Anything more needs a new placement or tree. TOP_ROUTE_PAST_BAR=1 routes such a database anyway, for an
+# ECO on extracted wires, and the run record must say so.
 set handle [open $build_dir/global.rpt]
 set text [read $handle]
 close $handle
@@ -12,7 +13,7 @@ if {![regexp {setup wns at SS (\S+) ps} $text -> wns]
     || ![regexp {global_slack\n[^\n]*\nslow\s+(\S+)\s+(\S+)} $text -> table_wns tns]} {
   error "no setup figures in $build_dir/global.rpt"
 }
-if {$wns < -100.0 || $tns < -500.0} {
+if {($wns < -100.0 || $tns < -500.0) && ![setting TOP_ROUTE_PAST_BAR 0]} {
   error "setup WNS of $wns ps and TNS of $tns ps at global route are beyond what the ECO stage repairs"
 }
 
