@@ -126,6 +126,7 @@ $(PORT_BUILD)/final.odb: $(PORT_BUILD)/final.inputs
 
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.
 $(PORT_BUILD)/final.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(PORT_LEFS) --reference-dir $(PORT_BUILD)
 

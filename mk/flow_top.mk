@@ -128,6 +128,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.inputs
 
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.
 $(TOP_DIR)/final.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
 
