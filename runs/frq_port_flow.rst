@@ -162,3 +162,13 @@ The bench and power figures were recorded again (``--only bench,power --record``
     SIGNOFF PASS frq_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Setup slack is +2.3 ps and hold slack +4.3 ps over both modes and every corner, as in port-signoff-2. Equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.
+
+Second rebuild and sign-off (runs port-eco-6 and port-signoff-6)
+----------------------------------------------------------------
+
+The machine was replaced again, and ``make -j2 port-all`` with 8 threads rebuilt the partition at commit c841ba3 in 3 h 2 min (port-eco-6). Its figures, cell count and area are those of port-eco-5 above, and ``make port-picture`` wrote the committed picture again byte for byte. ``signoff run signoff/frq_port.toml`` on it gave SIGNOFF PASS frq_port with every recorded figure within its band (port-signoff-6)::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS frq_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+``make scan-shift-port-final`` passes on its final netlist (2 chains, 11,711 registers; shift-port-final-2).

@@ -1158,7 +1158,7 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-route-15
      - ``gateway_frq``
-     - detailed route of top-groute-16 (``make top-route TOP_ROUTE_PASSES=16`` at commit 9455da7, 12 threads), started at 20:25 and running when this record was written; 55,857 violations after its first pass (the fourth pass's route, top-route-14: 51,321)
+     - detailed route of top-groute-16 (``make top-route TOP_ROUTE_PASSES=16`` at commit 9455da7, 12 threads), 55,857 violations after its first pass (the fourth pass's route, top-route-14: 51,321); its end was not read before the seventh pass took its build folder over, and it left no database that was kept
      -
      -
      -
@@ -1256,3 +1256,93 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      -
      -
      -
+   * - top-groute-17
+     - ``gateway_frq``
+     - seventh pass: global route stage on top-clock-9 (``make top-groute``, flow of commit 9455da7), 8 threads: first global route without overflow after 9 extra rounds; -317.5 ps at SS before repair, -205.9 ps after the first setup repair (the enable of ``u_order.g_candidate[0]``), -70.2 ps after the balance and the two repairs of up to 100 passes; after the incremental route -70.5 ps at SS (TNS -5,303.7 ps), hold +24.5 ps at SS and +8.8 ps at FF, no overflow; cclk registers 574.7 to 707.7 ps at SS (133.0 ps); worst paths from channel 1's stream check into the park queue's gate enables, from channel 1's answer tag into the stray counter, the tag counters, the scan row and the held and live flags, and into the candidate gate's enable (-55.8 ps); beyond the route stage's bar of -100 ps and -500 ps on TNS
+     - -70.5
+     - -5,303.7
+     - +8.8 (FF)
+     - 0
+     -
+     -
+     - gateway_frq_flow
+   * - top-route-16
+     - ``gateway_frq``
+     - seventh pass: detailed route of top-groute-17 with ``TOP_ROUTE_PAST_BAR=1`` (``make top-route TOP_ROUTE_PASSES=16 TOP_ROUTE_THREADS=12`` at commit 61e10d6), routed beyond the route stage's bar so that the ECO stage can repair on extracted wires; the machine that held the build was replaced before its end was read, and no database or log of it is left
+     -
+     -
+     -
+     -
+     -
+     -
+     - gateway_frq_flow
+   * - ci-dry-7
+     - both
+     - ``.ci/run`` on a clean clone of commit c841ba3 with an empty HOME, beside the partition's rebuild: CI_EXIT 0 in 38 min 7 s; mutants top 28 of 30 and 20 of 20 in control, partition 27 of 30 and 18 of 20, the same survivors as ci-dry-6
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - port-eco-6
+     - ``frq_port``
+     - ``make -j2 port-all`` with 8 threads on a replaced machine, at commit c841ba3 (partition inputs of commit bc8c404), synthesis to final, GDS, link reports and views in 3 h 2 min: the same figures as port-eco-5, 40,774 cells, +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction, transmit setup +2.3 ps and hold +4.3 ps against the window, no route violation
+     - +4.2
+     - 0.0
+     - +8.7 (FF)
+     -
+     - 0
+     - 7,605.2
+     - frq_port_flow
+   * - port-signoff-6
+     - ``frq_port``
+     - ``signoff run signoff/frq_port.toml`` on port-eco-6 at commit c841ba3 (4 jobs, 27 min), beside the top's floorplan and placement: SIGNOFF PASS frq_port, 27 checks passed, record 26 of 26 items, both modes and every corner, setup +2.26 ps and hold +4.33 ps; equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of 112 windows
+     - +2.3
+     -
+     - +4.3
+     -
+     - 0
+     - 7,605.2
+     - frq_port_flow
+   * - shift-port-final-2
+     - ``frq_port``
+     - ``make scan-shift-port-final`` on port-eco-6's final netlist: PASS, 2 chains, 11,711 registers (9,273 on cclk, 2,438 on rxclk), 256 bits through each
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-place-15
+     - ``gateway_frq``
+     - seventh pass rebuilt on a replaced machine: placement stage from ``make top-groute`` at commit c841ba3 (flow scripts of commit 9455da7, partition views of port-eco-6), 8 threads: the same figures as top-place-14, -40.1 ps (TNS -1,037.1 ps) on the trial global route, 84,840 cells, no overflow; picture ``gateway_frq_place15.png``
+     - -40.1
+     - -1,037.1
+     - -11.4 (FF)
+     - 0
+     -
+     - 12,503
+     - gateway_frq_flow
+   * - top-clock-10
+     - ``gateway_frq``
+     - clock stage on top-place-15, 8 threads: the same figures as top-clock-9, -183.2 ps before and -100.7 ps after its setup repair at SS on estimates (TNS -14,957.9 ps), hold +4.8 ps at SS and -22.7 ps at FF; 99,211 cells; cclk registers 525.4 to 660.3 ps at SS
+     - -100.7
+     - -14,957.9
+     - -22.7 (FF)
+     -
+     -
+     - 14,294
+     - gateway_frq_flow
+   * - top-groute-18
+     - ``gateway_frq``
+     - global route stage on top-clock-10, 8 threads, started at 04:07 and running when this record was written; so far the same as top-groute-17: first global route without overflow (2,337,412 um), -205.9 ps at SS after its first setup repair, at the enable of ``u_order.g_candidate[0]``; to be followed in the same chain by ``TOP_ROUTE_PAST_BAR=1 make top-route TOP_ROUTE_PASSES=16 TOP_ROUTE_THREADS=14`` and ``make top-final``
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - gateway_frq_flow
