@@ -1338,11 +1338,21 @@ One row for each run of a level through the flow. Times are picoseconds at the s
      - gateway_frq_flow
    * - top-groute-18
      - ``gateway_frq``
-     - global route stage on top-clock-10, 8 threads, started at 04:07 and running when this record was written; so far the same as top-groute-17: first global route without overflow (2,337,412 um), -205.9 ps at SS after its first setup repair, at the enable of ``u_order.g_candidate[0]``; to be followed in the same chain by ``TOP_ROUTE_PAST_BAR=1 make top-route TOP_ROUTE_PASSES=16 TOP_ROUTE_THREADS=14`` and ``make top-final``
-     -
-     -
-     -
+     - global route stage on top-clock-10, 8 threads, 1 h 10 min: the same figures as top-groute-17, -317.5 ps at SS before repair, -205.9 ps after the first setup repair, and after the incremental route -70.5 ps at SS (TNS -5,303.7 ps), hold +24.5 ps at SS and +8.8 ps at FF, no overflow, 2,340,199 um; cclk registers 574.7 to 707.7 ps at SS; 102,013 cells; picture ``gateway_frq_groute18.png``
+     - -70.5
+     - -5,303.7
+     - +8.8 (FF)
      - 0
+     -
+     - 14,607
+     - gateway_frq_flow
+   * - top-route-17
+     - ``gateway_frq``
+     - detailed route of top-groute-18 with ``TOP_ROUTE_PAST_BAR=1`` (``make top-route TOP_ROUTE_PASSES=16 TOP_ROUTE_THREADS=14`` at commit c841ba3), routed beyond the route stage's bar for an ECO on extracted wires; started at 05:17 and running when this record was written, to be followed in the same chain by ``make top-final``
+     -
+     -
+     -
+     -
      -
      -
      - gateway_frq_flow

@@ -25,11 +25,11 @@ The top `gateway_frq` is not closed and not signed off, and no finished layout h
 
 The sixth pass (RTL of commit 1a081bd) lacks the repairs of commit 459e53e. It reached -28.7 ps setup at SS on its global route (top-groute-16); its detailed route top-route-15 had 55,857 violations after its first pass, and its end was not read before the seventh pass took its build folder over. The layout under way is the seventh pass on the RTL of commit 459e53e, with the flow of commit 9455da7 and the partition views of port-eco-5, on the floorplan without rows beside the partitions: its placement met setup with ideal clocks (+0.2 ps at SS on estimates, -40.1 ps on its trial global route; top-place-14), its clock stage ended at -100.7 ps at SS on estimates (TNS -14,957.9 ps, hold -22.7 ps at FF; top-clock-9), and its global route stage at -70.5 ps at SS (TNS -5,303.7 ps), hold +8.8 ps at FF and no overflow (top-groute-17), on clock gate enables of the order unit and on the high-fanout decodes behind channel 1's answer tag. Its TNS is beyond the route stage's bar (-500 ps TNS, -100 ps WNS); `TOP_ROUTE_PAST_BAR=1` (commit 61e10d6) routes it for an ECO on extracted wires, and its detailed route top-route-16 was lost with the machine before its end was read. The detailed route, ECO, final layout and GDS, sign-off, flat timing and own measurements of the repaired RTL's top have not run.
 
-The machine that held the builds was replaced again after the seventh pass's detailed route had started. `make -j2 port-all` rebuilt the partition at commit c841ba3 with the same figures and layout picture (port-eco-6), `signoff run` gave SIGNOFF PASS frq_port on it again (port-signoff-6, 27 checks, setup +2.26 ps and hold +4.33 ps), and `make scan-shift-port-final` passes on its final netlist (shift-port-final-2). The top's seventh pass was started again from synthesis on these views, and repeated its placement and clock stage exactly (top-place-15 and top-clock-10, the figures of top-place-14 and top-clock-9). Its global route stage (top-groute-18) had repeated top-groute-17's first route and first setup repair and was running when this README was written, followed in the same chain by the detailed route with `TOP_ROUTE_PAST_BAR=1` and `make top-final`; none of these has a result yet. The placement of this pass is in `runs/gateway_frq_place15.png`.
+The machine that held the builds was replaced again after the seventh pass's detailed route had started. `make -j2 port-all` rebuilt the partition at commit c841ba3 with the same figures and layout picture (port-eco-6), `signoff run` gave SIGNOFF PASS frq_port on it again (port-signoff-6, 27 checks, setup +2.26 ps and hold +4.33 ps), and `make scan-shift-port-final` passes on its final netlist (shift-port-final-2). The top's seventh pass was started again from synthesis on these views, and repeated its placement and clock stage exactly (top-place-15 and top-clock-10, the figures of top-place-14 and top-clock-9). So did its global route stage (top-groute-18: -70.5 ps at SS, TNS -5,303.7 ps, hold +8.8 ps at FF, no overflow). Its detailed route with `TOP_ROUTE_PAST_BAR=1` (top-route-17, 16 passes on 14 threads) was running when this README was written, to be followed in the same chain by `make top-final` (ECO, final stage and GDS); neither has a result yet. The placement and global route of this pass are in `runs/gateway_frq_place15.png` and `runs/gateway_frq_groute18.png`.
 
 The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation, coverage and mutants pass on the repaired RTL, and CI is green: a dry run of `.ci/run` on a clean clone of commit c841ba3 with an empty HOME passed in 38 minutes beside the partition's rebuild (ci-dry-7).
 
-Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6; top-place-9t an earlier, uncommitted state of the repairs; the restarted sixth pass (top-place-11, top-clock-7, top-groute-14 and the scratch route top-gr-diag-1) commit 1a081bd's RTL with the flow scripts of commit 03b8ec5, and its runs on the floorplan without channel rows the same RTL with the flow scripts of commit 6839acd (top-place-12), d5604bb (top-place-13, top-clock-8, top-groute-15 and the scratch repair top-gr-rep-1) and 9455da7 (top-groute-16, top-route-15); the seventh pass (top-place-14, top-clock-9, top-groute-17, shift-top-7) the RTL of commit 459e53e with the flow scripts of commit 9455da7, and its route top-route-16 the route stage of commit 61e10d6; sim-r411-3, sim-axi-1, sim-depth-2 and fourstate-7 the RTL of commit 459e53e, and port-signoff-5 the configuration and bench of commit 71efa30; sim-park-1 and sim-r411-1 commit 03b8ec5, sim-r410-1 commit fed5a5a and sim-r411-2 the bench of commit 2ad22a5; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats from the partition inputs of commit bc8c404, which later commits leave unchanged. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9. The rebuild's runs (port-eco-6, port-signoff-6, shift-port-final-2, ci-dry-7, top-place-15, top-clock-10, top-groute-18) were made at commit c841ba3, whose flow scripts for the top are those of commit 9455da7 with the route stage of commit 61e10d6; the commit after it that holds this README changes only documents, run records, pictures and the pending list.
+Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6; top-place-9t an earlier, uncommitted state of the repairs; the restarted sixth pass (top-place-11, top-clock-7, top-groute-14 and the scratch route top-gr-diag-1) commit 1a081bd's RTL with the flow scripts of commit 03b8ec5, and its runs on the floorplan without channel rows the same RTL with the flow scripts of commit 6839acd (top-place-12), d5604bb (top-place-13, top-clock-8, top-groute-15 and the scratch repair top-gr-rep-1) and 9455da7 (top-groute-16, top-route-15); the seventh pass (top-place-14, top-clock-9, top-groute-17, shift-top-7) the RTL of commit 459e53e with the flow scripts of commit 9455da7, and its route top-route-16 the route stage of commit 61e10d6; sim-r411-3, sim-axi-1, sim-depth-2 and fourstate-7 the RTL of commit 459e53e, and port-signoff-5 the configuration and bench of commit 71efa30; sim-park-1 and sim-r411-1 commit 03b8ec5, sim-r410-1 commit fed5a5a and sim-r411-2 the bench of commit 2ad22a5; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats from the partition inputs of commit bc8c404, which later commits leave unchanged. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9. The rebuild's runs (port-eco-6, port-signoff-6, shift-port-final-2, ci-dry-7, top-place-15, top-clock-10, top-groute-18, top-route-17) were made at commit c841ba3, whose flow scripts for the top are those of commit 9455da7 with the route stage of commit 61e10d6; the commit after it that holds this README changes only documents, run records, pictures and the pending list.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -61,7 +61,7 @@ Closed: the interface and specification, the design review with its later rounds
 Open, with the reason where it is known:
 
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`); the repairs add about 5,400 cells to the top (77,281 synthesized at commit eb437c6). Neither level is padded nor cut.
-- Top level, layout of the repaired RTL. No layout of the top with the repairs has been finished. The seventh pass (RTL of commit 459e53e) ended its global route stage at -70.5 ps setup at SS (TNS -5,303.7 ps, top-groute-17), beyond the route stage's bar, on the enables of the order unit's park queue and candidate clock gates, whose gates are clocked before their enable logic's registers, and on the decodes behind channel 1's answer tag into the stray counter, the tag counters, the scan row and the held and live flags. Its detailed route (top-route-16) was lost with its machine before its end was read. After the machine was replaced again, the pass was repeated from synthesis with the same results up to its global route stage (top-place-15, top-clock-10), whose second run (top-groute-18) and the stages after it had not ended when this README was written. The register tree's spread was 133.0 ps at SS on the global route (574.7 to 707.7 ps), over the flat limit of 100 ps. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
+- Top level, layout of the repaired RTL. No layout of the top with the repairs has been finished. The seventh pass (RTL of commit 459e53e) ended its global route stage at -70.5 ps setup at SS (TNS -5,303.7 ps, top-groute-17), beyond the route stage's bar, on the enables of the order unit's park queue and candidate clock gates, whose gates are clocked before their enable logic's registers, and on the decodes behind channel 1's answer tag into the stray counter, the tag counters, the scan row and the held and live flags. Its detailed route (top-route-16) was lost with its machine before its end was read. After the machine was replaced again, the pass was repeated from synthesis with the same results through its global route stage (top-place-15, top-clock-10, top-groute-18); its detailed route (top-route-17) had not ended when this README was written. The register tree's spread was 133.0 ps at SS on the global route (574.7 to 707.7 ps), over the flat limit of 100 ps. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
 - Top level, route and ECO. On a routed database the detailed router finds no access point on scan flops' scan-enable pins (DRT-1231), also with nothing changed, so the ECO stage removes every wire and routes the whole top again, globally and in detail, and gives every clock net the route stage's guides back after its global route (commit ced2429; top-eco-8 to top-eco-12 in `runs/gateway_frq_flow.rst`). On the frozen design's fourth pass the stage (top-eco-15) left 14 route violations, and sign-off's DRC found 29 markers where the trunk's double-width rule breaks W.3; since the sixth pass the trunk is drawn at three times the minimum width and the nets to the partitions' cclk pins on the default rule, which has not yet been routed in detail. The worst setup paths after that ECO were behind the synchronized core reset, behind the tag table's write flag into the tag managers' counters, and from the order unit's due vector into the ROB address (-110.7 to -104.7 ps); the reset and tag paths need RTL changes (a reset stage, and a register in each path) with that report as their reason.
 - Top level, clock. The flat cclk tree was over 590 ps and 100 ps on every layout of the frozen design: 752.9 ps and 205.4 ps at SS on top-final-4, with the gated branches up to 48 ps after the ungated ones and the partitions' flops 45 ps after the registers' mean. Meeting 100 ps needs the gated branches balanced against the ungated ones in the clock stage.
 - Top level, timing. Sign-off on top-final-4 (top-signoff-7, frozen design) missed setup by 451.4 ps at SS, 205.9 ps at TT and 14.4 ps at FF, outputs by 51.7 ps at SS, and hold by 13.8 ps at FF and 2.7 ps at TT; flat timing missed setup by 478.4 ps at SS and hold by 28.2 ps at FF. The worst paths end on partition inputs that the top's broadcast reaches with slow edges, which the partition views show since commit fc52af9. Hold out of a partition stays kinder on the views than flat by 14 to 41 ps, since the views' clock-to-output arcs are late arrivals, so flat timing remains the measure for hold (own-flat-5).
