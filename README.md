@@ -10,31 +10,31 @@ The pictures are the routed `frq_port` (69.3 x 153.6 um, run port-eco-4, which p
 
 ## Status
 
-Both levels are written at full size and pipelined for 1.0 GHz. The RTL was frozen at commit 8a9fcb5, and the die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline). After freeze the top's RTL was repaired twice; the partition's RTL is unchanged by both.
+Both levels are written at full size and pipelined for 1.0 GHz. The RTL was frozen at commit 8a9fcb5, and the die outline derived from it is 630.504 x 315.09 um (Gateway-FRQ specification, Die outline). After freeze the top's RTL was repaired; the partition's RTL is unchanged by the repairs.
 
-- Commit eb437c6, with the arbiter's write bar moved onto each channel's choices at commit 1a081bd: a write that reads of other ports starved of request credits (Gateway-FRQ design review, R4-1), a held tag that the scanner and the response path both freed (R4-2), and a response rate far below 1,900 beats per 1,000 cycles at queue depths 8 and 12 (R4-3); the review of these repairs is folded into them (R4-5 to R4-9).
-- Commit 459e53e: a write reissue takes the WDB's reissue lock only once its channel holds five request credits, so a channel whose credits the fabric withholds no longer holds up the other channel's lone write reissue (R4-11; `make sim-reissue-lock` passes with 171 cycles against 1,088, run sim-r411-3), and the AXI4-Lite slave takes an access only at an edge with its valids high, so an AXI reset in the cycle before a handshake edge writes no register (DR-8; `test=axi_reset` with six abandoned accesses passes, run sim-axi-1).
+- Commit eb437c6, with the arbiter's write bar on each channel's choices at commit 1a081bd: a write starved of request credits by reads of other ports (Gateway-FRQ design review, R4-1), a held tag freed twice (R4-2), and the response rate at queue depths 8 and 12 (R4-3); the review of these repairs is folded into them (R4-5 to R4-9).
+- Commit 459e53e: a write reissue takes the WDB's reissue lock only once its channel holds five request credits (R4-11), and the AXI4-Lite slave takes an access only at an edge with its valids high (DR-8).
 
-On the RTL of commit 459e53e `make sim` passes all 14 runs (the twelve bench runs and the reissue-lock pair, run sim-axi-1), the sustained workload gives 1,937, 1,937 and 1,938 response beats per 1,000 cycles at depths 4, 8 and 12 (run sim-depth-2), and the four-state simulation passes (fourstate-7). Each fault's run fails on the RTL before its repair. Reads are paced at 31/64 of a grant a cycle on each channel, so the response rate cannot exceed 1,937 (Gateway-FRQ specification, Reorder bound).
+RTL. On the RTL of commit 459e53e, which the current commit keeps, `make sim` passes all 14 runs (run sim-axi-1), the sustained workload gives 1,937, 1,937 and 1,938 response beats per 1,000 cycles at depths 4, 8 and 12 (sim-depth-2), `make sim-reissue-lock` passes (sim-r411-3), and the four-state simulation passes (fourstate-7). Each fault's run fails on the RTL before its repair.
 
-The scan shift simulation also runs through every chain of the final netlists, after the stages that buffer the scan ports and repair hold, and `make signoff` runs it and the four-state simulation (R4-4). It passes on the partition's final netlist (port-eco-5, and port-eco-6 below), and its cut copy fails the cut chain. The top of the repaired RTL has no final netlist yet, so the top's final-netlist shift has not run; the seventh pass's stitched netlist shifts through all 19 chains (shift-top-7).
+Scan. The shift simulation runs through every chain of the stitched netlists of both levels and of the final netlists, after the stages that buffer the scan ports and repair hold; `make signoff` runs it on the final netlists, with the four-state simulation (R4-4). It passes on the partition's final netlist (shift-port-final-2), and a copy of that netlist with one chain cut fails on that chain; the seventh pass's stitched top netlist shifts through all 19 chains (shift-top-7).
 
-The partition `frq_port` is closed: `make port-all` rebuilt it on a replaced machine from committed files (run port-eco-5): 40,774 cells, +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction, transmit setup +2.3 ps and hold +4.3 ps against the window, no route violation, and the same layout picture as port-eco-4. `signoff run` gives SIGNOFF PASS frq_port on it in both modes and every corner with the bench of the repairs of commit 459e53e (run port-signoff-5 at commit 71efa30).
+Partition `frq_port`: closed. `make port-all` builds it from committed files to GDS and views: 40,774 cells, +4.2 ps setup at SS and +8.7 ps hold at FF on the flow's extraction, no route violation (port-eco-5, repeated exactly by port-eco-6 at commit c841ba3). `signoff run` gives SIGNOFF PASS frq_port on it in both modes and every corner with the bench of commit 459e53e (port-signoff-6), and `make scan-shift-port-final` passes through every chain of its final netlist (shift-port-final-2).
 
-The top `gateway_frq` is not closed and not signed off, and no finished layout holds any of the repairs. Its last finished layout, top-final-4 (`make top-final` at commit 9aa7dc7), and that layout's sign-off (top-signoff-7) are of the frozen RTL (8a9fcb5), and every figure below that names them is a figure of the frozen design. On that layout equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics and lvs passed, and size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`: setup -451.4 ps at SS behind the response broadcast's slow edges at the partition inputs, hold -13.8 ps at FF, 14 route violations and 29 DRC markers at the clock trunk's double-width wires, and a flat cclk tree of 752.9 ps and 205.4 ps spread at SS (runs/gateway_frq_flow.rst).
+Top `gateway_frq`: not closed, not signed off, and no finished layout of it holds the repairs. The last finished layout, top-final-4 (`make top-final` at commit 9aa7dc7), and its sign-off top-signoff-7 are of the frozen RTL (8a9fcb5) and carry all five faults above. On it equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics, lvs, sdc, constrained and exceptions passed; size, routing, slack, electrical, clocks and drc failed, with their figures in `signoff/pending`.
 
-The sixth pass (RTL of commit 1a081bd) lacks the repairs of commit 459e53e. It reached -28.7 ps setup at SS on its global route (top-groute-16); its detailed route top-route-15 had 55,857 violations after its first pass, and its end was not read before the seventh pass took its build folder over. The layout under way is the seventh pass on the RTL of commit 459e53e, with the flow of commit 9455da7 and the partition views of port-eco-5, on the floorplan without rows beside the partitions: its placement met setup with ideal clocks (+0.2 ps at SS on estimates, -40.1 ps on its trial global route; top-place-14), its clock stage ended at -100.7 ps at SS on estimates (TNS -14,957.9 ps, hold -22.7 ps at FF; top-clock-9), and its global route stage at -70.5 ps at SS (TNS -5,303.7 ps), hold +8.8 ps at FF and no overflow (top-groute-17), on clock gate enables of the order unit and on the high-fanout decodes behind channel 1's answer tag. Its TNS is beyond the route stage's bar (-500 ps TNS, -100 ps WNS); `TOP_ROUTE_PAST_BAR=1` (commit 61e10d6) routes it for an ECO on extracted wires, and its detailed route top-route-16 was lost with the machine before its end was read. The detailed route, ECO, final layout and GDS, sign-off, flat timing and own measurements of the repaired RTL's top have not run.
+The layout of the repaired RTL (the seventh pass: RTL of commit 459e53e, top flow scripts of commit 9455da7 with the route stage of commit 61e10d6, partition views of port-eco-6) stands at its global route: placement +0.2 ps setup at SS on estimates and -40.1 ps on its trial global route (top-place-15), clock stage -100.7 ps at SS on estimates (top-clock-10), global route stage -70.5 ps at SS, TNS -5,303.7 ps, hold +8.8 ps at FF and no overflow (top-groute-18, the figures of top-groute-17 to the last digit). Its worst paths are the clock gate enables of the order unit's park queue and candidate gates and the decodes behind channel 1's answer tag. Its TNS is beyond the route stage's bar, and `TOP_ROUTE_PAST_BAR=1` routes it for an ECO on extracted wires. No detailed route of it has ended: the machines that held top-route-16 and top-route-17 were replaced before their ends were read, and no database of either is left. So the repaired top has no detailed route, ECO, final layout, GDS, sign-off, flat timing, own measurement or final-netlist scan shift, and `make signoff` has not run at one commit on layouts of the repaired RTL. Its placement and global route are in `runs/gateway_frq_place15.png` and `runs/gateway_frq_groute18.png`.
 
-The machine that held the builds was replaced again after the seventh pass's detailed route had started. `make -j2 port-all` rebuilt the partition at commit c841ba3 with the same figures and layout picture (port-eco-6), `signoff run` gave SIGNOFF PASS frq_port on it again (port-signoff-6, 27 checks, setup +2.26 ps and hold +4.33 ps), and `make scan-shift-port-final` passes on its final netlist (shift-port-final-2). The top's seventh pass was started again from synthesis on these views, and repeated its placement and clock stage exactly (top-place-15 and top-clock-10, the figures of top-place-14 and top-clock-9). So did its global route stage (top-groute-18: -70.5 ps at SS, TNS -5,303.7 ps, hold +8.8 ps at FF, no overflow). Its detailed route with `TOP_ROUTE_PAST_BAR=1` (top-route-17, 16 passes on 14 threads) was running when this README was written, to be followed in the same chain by `make top-final` (ECO, final stage and GDS); neither has a result yet. The placement and global route of this pass are in `runs/gateway_frq_place15.png` and `runs/gateway_frq_groute18.png`.
+Build time. From an empty build folder on 15 cores, `make -j2 port-all` took 3 h 2 min on 8 threads (port-eco-6). The top then takes about 2 h to the end of its global route stage (top-groute-18: 1 h 10 min for that stage on 8 threads), and its detailed route and the ECO's full reroute take more than 2 h each (top-eco-15: 2 h 21 min on 12 threads), before the sign-off runs.
 
-The summed IR drop met 3% on both rails on the frozen design's layouts (2.37% on VDD and 1.84% on VSS: own-ir on port-signoff-2 and top-signoff-7). The bench, both protocol models, the four-state simulation, coverage and mutants pass on the repaired RTL, and CI is green: a dry run of `.ci/run` on a clean clone of commit c841ba3 with an empty HOME passed in 38 minutes beside the partition's rebuild (ci-dry-7).
+CI is green: a dry run of `.ci/run` on a clean clone of commit aea6179 with an empty HOME passed in 58 minutes beside the partition's rebuild (ci-dry-8).
 
-Where the figures come from: each figure names its run, and `runs/runs.rst` gives each run's stage, commit and record. Runs named port-route-1 and top-place-3 used commit ee58430's RTL; sim-depth-1, sim-random-2, port-signoff-3, port-signoff-4 and top-place-10 the repaired RTL of commit eb437c6; top-place-9t an earlier, uncommitted state of the repairs; the restarted sixth pass (top-place-11, top-clock-7, top-groute-14 and the scratch route top-gr-diag-1) commit 1a081bd's RTL with the flow scripts of commit 03b8ec5, and its runs on the floorplan without channel rows the same RTL with the flow scripts of commit 6839acd (top-place-12), d5604bb (top-place-13, top-clock-8, top-groute-15 and the scratch repair top-gr-rep-1) and 9455da7 (top-groute-16, top-route-15); the seventh pass (top-place-14, top-clock-9, top-groute-17, shift-top-7) the RTL of commit 459e53e with the flow scripts of commit 9455da7, and its route top-route-16 the route stage of commit 61e10d6; sim-r411-3, sim-axi-1, sim-depth-2 and fourstate-7 the RTL of commit 459e53e, and port-signoff-5 the configuration and bench of commit 71efa30; sim-park-1 and sim-r411-1 commit 03b8ec5, sim-r410-1 commit fed5a5a and sim-r411-2 the bench of commit 2ad22a5; all others the frozen RTL (8a9fcb5). The partition's final layout and sign-off (port-eco-4, port-signoff-2) used the flow scripts of commit e2555d0, which port-eco-5 repeats from the partition inputs of commit bc8c404, which later commits leave unchanged. The flow commits of the top's earlier passes are given in `runs/gateway_frq_flow.rst`. The fourth pass ended in top-final-4 (ECO stage of commit 9aa7dc7), whose sign-off top-signoff-7 used the configuration and partition views of commit fc52af9. The rebuild's runs (port-eco-6, port-signoff-6, shift-port-final-2, ci-dry-7, top-place-15, top-clock-10, top-groute-18, top-route-17) were made at commit c841ba3, whose flow scripts for the top are those of commit 9455da7 with the route stage of commit 61e10d6; the commit after it that holds this README changes only documents, run records, pictures and the pending list.
+Where the figures come from: each figure names its run; `runs/runs.rst` gives each run's stage and record, and its section 'Commits of the runs' the commit of each run's RTL and flow scripts. Runs that it does not name there are of the frozen RTL (8a9fcb5). The later commits that hold this README change only documents, run records, pictures and the pending list.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock, top | 1.0 GHz, within about -50 ps at placement | repaired RTL of commit 459e53e (seventh pass): +0.2 ps WNS at SS after repair on placement estimates and -40.1 ps on the trial global route (top-place-14), -100.7 ps after the clock tree on estimates (top-clock-9) and -70.5 ps (TNS -5,303.7 ps) on the global route's wires (top-groute-17); sixth pass (RTL of commit 1a081bd, without the repairs of 459e53e): +16.8 ps (top-place-13), -24.0 ps (top-clock-8), -28.7 ps (top-groute-16). Frozen RTL: -5.2 ps (top-place-7), +3.9 ps (top-place-8); after the fourth pass's ECO, sign-off -451.4 ps setup at SS and -13.8 ps hold at FF (top-signoff-7 on top-final-4), flat -478.4 ps setup at SS and -28.2 ps hold at FF (own-flat) | top-place-14, top-clock-9, top-groute-17, top-place-13, top-clock-8, top-groute-16; top-place-7, top-place-8, top-signoff-7, own-flat on top-final-4 | closed at placement; open after the clock tree and on every routed layout, and the repaired RTL not yet routed in detail |
-| Clock, partition | 1.0 GHz | sign-off: setup +2.26 ps, hold +4.33 ps over both modes and every corner, 46,671 endpoints, on port-eco-4 (port-signoff-2) and on its rebuild port-eco-5 (port-signoff-4, and port-signoff-5 with the bench of commit 459e53e) | port-signoff-2, port-eco-5, port-signoff-5 | closed, SIGNOFF PASS on port-eco-4 and port-eco-5 |
+| Clock, top | 1.0 GHz, within about -50 ps at placement | repaired RTL of commit 459e53e (seventh pass): +0.2 ps WNS at SS on placement estimates and -40.1 ps on the trial global route (top-place-15), -100.7 ps after the clock tree on estimates (top-clock-10), -70.5 ps (TNS -5,303.7 ps) on the global route's wires (top-groute-18); not routed in detail. Frozen RTL, last finished layout: sign-off -451.4 ps setup at SS and -13.8 ps hold at FF (top-signoff-7 on top-final-4), flat -478.4 ps setup at SS and -28.2 ps hold at FF (own-flat) | top-place-15, top-clock-10, top-groute-18; top-signoff-7, own-flat on top-final-4 | closed at placement; open after the clock tree and on every routed layout |
+| Clock, partition | 1.0 GHz | sign-off: setup +2.26 ps, hold +4.33 ps over both modes and every corner, 46,671 endpoints (port-signoff-6 on port-eco-6, as port-signoff-2 on port-eco-4) | port-signoff-6 | closed, SIGNOFF PASS |
 | Cells as placed | about 208,000 | 292,547 synthesized (8 x 27,578 + 71,923); 420,808 on the final layouts (8 x 40,774 + 94,616) | synth-d4, own-levels on port-eco-4 and top-final-4 | open: twice the estimate, see runs/sizing.rst |
 | `STREAM_QDEPTH` | 4 to 12, nearest 208,000 | 4 | synth-d4 | closed |
 | Response beats per 1,000 cycles | at least 1,900 | sustained (cycles 2,500 to 8,500) 1,937, 1,937 and 1,938 at depths 4, 8 and 12 on the RTL of commit 459e53e, against at most 1,937 that the read pacing allows on average; with each request's stream drawn at random, 1,398 at depth 4 on the RTL of commit eb437c6 (R3-1, below) | bench test=workload, sim-depth-2, sim-random-2 | closed on the bench for the specified workload; open for random streams at depth 4 |
@@ -56,18 +56,18 @@ Where the figures come from: each figure names its run, and `runs/runs.rst` give
 
 ## Closed and open
 
-Closed: the interface and specification, the design review with its later rounds and the reviews of the repairs after freeze, both protocol models (`make model`), the reference model's tests, the RTL of both levels at full size with its repairs (R4-1 to R4-3 and the review's R4-5 to R4-9 at commit eb437c6, R4-11 and DR-8 at commit 459e53e), the queue depth, the bench (14 of 14 runs of `make sim`, both throughput goals at depths 4, 8 and 12, coverage above 90% and mutants at both levels), the four-state simulation (`make fourstate`), the scan chains of both levels with their shift simulation on the stitched netlists (`make scan-shift-port`, `make scan-shift-top`) and on the partition's final netlist (`make scan-shift-port-final`), the partition signed off on its final layout and GDS (port-signoff-2 on port-eco-4, port-signoff-4 and port-signoff-5 on its rebuild port-eco-5), the top's placement within the timing target on the repaired RTL of commit 459e53e (top-place-14, -40.1 ps on its trial global route), the LVS and the summed static IR drop of the frozen design's top layout (top-signoff-7, top-final-4), and the project's own measurement scripts (`make own-checks`, each seen to fail on a bad input with `make own-checks-bad`).
+Closed: the interface and specification, the design review with its later rounds and the reviews of the repairs after freeze, both protocol models (`make model`), the reference model's tests, the RTL of both levels at full size with its repairs (R4-1 to R4-3 and R4-5 to R4-9 at commit eb437c6, R4-11 and DR-8 at commit 459e53e), the queue depth, the bench (14 of 14 runs of `make sim`, both throughput goals at depths 4, 8 and 12, coverage above 90% and mutants at both levels), the four-state simulation (`make fourstate`), the scan chains of both levels with their shift simulation on the stitched netlists (`make scan-shift-port`, `make scan-shift-top`) and on the partition's final netlist (`make scan-shift-port-final`), the partition signed off on its final layout and GDS (port-signoff-6 on port-eco-6), the top's placement within the timing target on the repaired RTL (top-place-15), the LVS and the summed static IR drop of the frozen design's top layout (top-signoff-7 on top-final-4), and the project's own measurement scripts (`make own-checks`, each seen to fail on a bad input with `make own-checks-bad`).
 
 Open, with the reason where it is known:
 
+- Top level, layout of the repaired RTL. No layout of the top with the repairs is finished; the seventh pass stands at its global route stage, -70.5 ps setup at SS (TNS -5,303.7 ps, top-groute-18), beyond the route stage's bar, on the enables of the order unit's park queue and candidate clock gates, whose gates are clocked before their enable logic's registers, and on the decodes behind channel 1's answer tag into the stray counter, the tag counters, the scan row and the held and live flags. These are left to the ECO stage on extracted wires. The register tree's spread is 133.0 ps at SS on that global route (574.7 to 707.7 ps), over the flat limit of 100 ps. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
+- Sign-off. The top has not been signed off, and `make signoff` has not run at one commit on layouts of the repaired RTL; the top's final-netlist scan shift (`make scan-shift-top-final`) has never run. The partition's runs pass with these notes: equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck runs on 36 of the partition's 112 windows. On the frozen design's top-final-4 the deck ran on 410 of the die's 2,048 windows, and LVS traces metal and vias to the cells' pins (the kit has no LVS deck).
 - Size. The total is about 292,000 cells synthesized against about 208,000, and the top's own logic is over what the sign-off size check allows for its specified 32,000 (`signoff/pending`); the repairs add about 5,400 cells to the top (77,281 synthesized at commit eb437c6). Neither level is padded nor cut.
-- Top level, layout of the repaired RTL. No layout of the top with the repairs has been finished. The seventh pass (RTL of commit 459e53e) ended its global route stage at -70.5 ps setup at SS (TNS -5,303.7 ps, top-groute-17), beyond the route stage's bar, on the enables of the order unit's park queue and candidate clock gates, whose gates are clocked before their enable logic's registers, and on the decodes behind channel 1's answer tag into the stray counter, the tag counters, the scan row and the held and live flags. Its detailed route (top-route-16) was lost with its machine before its end was read. After the machine was replaced again, the pass was repeated from synthesis with the same results through its global route stage (top-place-15, top-clock-10, top-groute-18); its detailed route (top-route-17) had not ended when this README was written. The register tree's spread was 133.0 ps at SS on the global route (574.7 to 707.7 ps), over the flat limit of 100 ps. The figures of `signoff/pending` are of the frozen design's layout top-final-4.
-- Top level, route and ECO. On a routed database the detailed router finds no access point on scan flops' scan-enable pins (DRT-1231), also with nothing changed, so the ECO stage removes every wire and routes the whole top again, globally and in detail, and gives every clock net the route stage's guides back after its global route (commit ced2429; top-eco-8 to top-eco-12 in `runs/gateway_frq_flow.rst`). On the frozen design's fourth pass the stage (top-eco-15) left 14 route violations, and sign-off's DRC found 29 markers where the trunk's double-width rule breaks W.3; since the sixth pass the trunk is drawn at three times the minimum width and the nets to the partitions' cclk pins on the default rule, which has not yet been routed in detail. The worst setup paths after that ECO were behind the synchronized core reset, behind the tag table's write flag into the tag managers' counters, and from the order unit's due vector into the ROB address (-110.7 to -104.7 ps); the reset and tag paths need RTL changes (a reset stage, and a register in each path) with that report as their reason.
-- Top level, clock. The flat cclk tree was over 590 ps and 100 ps on every layout of the frozen design: 752.9 ps and 205.4 ps at SS on top-final-4, with the gated branches up to 48 ps after the ungated ones and the partitions' flops 45 ps after the registers' mean. Meeting 100 ps needs the gated branches balanced against the ungated ones in the clock stage.
-- Top level, timing. Sign-off on top-final-4 (top-signoff-7, frozen design) missed setup by 451.4 ps at SS, 205.9 ps at TT and 14.4 ps at FF, outputs by 51.7 ps at SS, and hold by 13.8 ps at FF and 2.7 ps at TT; flat timing missed setup by 478.4 ps at SS and hold by 28.2 ps at FF. The worst paths end on partition inputs that the top's broadcast reaches with slow edges, which the partition views show since commit fc52af9. Hold out of a partition stays kinder on the views than flat by 14 to 41 ps, since the views' clock-to-output arcs are late arrivals, so flat timing remains the measure for hold (own-flat-5).
-- Sign-off. The top has not been signed off, and `make signoff` has not run at one commit on layouts of the repaired RTL. The top's last run (top-signoff-7 on the frozen design's top-final-4) passed equiv, structure, placement, rtl, gatesim, grid, crossings, power, ir, macros, levels, corners, parasitics, lvs, sdc, constrained and exceptions, and failed size, routing, slack, electrical, clocks and drc, with the deck on 410 of the die's 2,048 windows. LVS traces metal and vias to the cells' pins (the kit has no LVS deck). The partition's runs (port-signoff-2 to port-signoff-5) passed with these notes: equivalence rests on random cycles for 4 of 35,390 compare points, and the DRC deck ran on 36 of the partition's 112 windows.
-- Hand-off. `make handoff` collects GDS, LEF, timing models, netlist, SPEF and SDC of both levels and checks the top's models against the top timed directly (within 1.7 ps on top-final-2r, run handoff-1); the top's set is preliminary until the top closes, and it has not been made again since the timing models took tables over the input transition (commit fc52af9).
-- Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port) is open in `doc/design_review.rst`: the workload with each request's stream drawn at random (`make sim-random-streams`) stays below 1,900 at depth 4 (1,398 response beats per 1,000 cycles on the RTL of commit eb437c6, seed 1), and reaches it at depths 8 and 12 (1,935 and 1,941; run sim-random-2). R4-10 is closed: the bench counts a reissue's wait in cycles with a request credit, restarted by each reissue sent ahead, as the interface states (run sim-r410-1). R4-11 is repaired in the RTL of commit 459e53e: `make sim-reissue-lock` passes (run sim-r411-3); the repair is not yet in a finished layout. The read pacing caps the response rate at 1,937 beats per 1,000 cycles in every workload, and neither it nor the release backlog rule was measured with fabric latencies outside 32 to 96 cycles. The five park queue faults that the pipeline model catches, written into the RTL one at a time, each fail the bench, the dropped entry only in `test=credits` with seed 7 (run sim-park-1). The reference model does not model request credits, so it has no case of R4-1 or R4-11.
+- Top level, route and ECO. On a routed database the detailed router finds no access point on scan flops' scan-enable pins (DRT-1231), also with nothing changed, so the ECO stage removes every wire and routes the whole top again, globally and in detail, and gives every clock net the route stage's guides back after its global route (top-eco-8 to top-eco-12 in `runs/gateway_frq_flow.rst`). On the frozen design's fourth pass it left 14 route violations (top-eco-15), and sign-off's DRC found 29 markers where the trunk's double-width rule breaks W.3; the trunk is now drawn at three times the minimum width and the nets to the partitions' cclk pins on the default rule, which has not been routed in detail.
+- Top level, clock. The flat cclk tree was over 590 ps and 100 ps on every finished layout: 752.9 ps and 205.4 ps at SS on top-final-4, with the gated branches up to 48 ps after the ungated ones and the partitions' flops 45 ps after the registers' mean. Meeting 100 ps needs the gated branches balanced against the ungated ones in the clock stage.
+- Top level, timing. On the frozen design's top-final-4 sign-off missed setup by 451.4 ps at SS, 205.9 ps at TT and 14.4 ps at FF, outputs by 51.7 ps at SS, and hold by 13.8 ps at FF and 2.7 ps at TT (top-signoff-7); flat timing missed setup by 478.4 ps at SS and hold by 28.2 ps at FF. Those worst paths end on partition inputs that the top's broadcast reaches with slow edges, which the partition views show since commit fc52af9. Of its flow's own worst paths after the ECO (-110.7 to -104.7 ps on the earlier views), those behind the synchronized core reset and behind the tag table's write flag into the tag managers' counters need RTL changes (a reset stage, and a register in each path), which the repairs do not make. Hold out of a partition is kinder on the views than flat by 14 to 41 ps, since the views' clock-to-output arcs are late arrivals, so flat timing is the measure for hold (own-flat-5).
+- Hand-off. `make handoff` collects GDS, LEF, timing models, netlist, SPEF and SDC of both levels and checks the top's models against the top timed directly (within 1.7 ps on top-final-2r, run handoff-1); it has not been made on a layout of the repaired RTL, nor since the timing models took tables over the input transition (commit fc52af9).
+- Review. R3-1 (a random choice of stream at depth 4 lets one full stream block its port) is open in `doc/design_review.rst`: with each request's stream drawn at random (`make sim-random-streams`) the response rate is 1,398 beats per 1,000 cycles at depth 4 (RTL of commit eb437c6, seed 1), and 1,935 and 1,941 at depths 8 and 12 (sim-random-2). The read pacing caps the response rate at 1,937 beats per 1,000 cycles in every workload, and neither it nor the release backlog rule was measured with fabric latencies outside 32 to 96 cycles. The reference model does not model request credits, so it has no case of R4-1 or R4-11.
 - Mutant survivors that no short test reaches are listed with their reasons in `doc/verification.rst`.
 
 ## Test
