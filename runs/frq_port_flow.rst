@@ -172,3 +172,8 @@ The machine was replaced again, and ``make -j2 port-all`` with 8 threads rebuilt
     SIGNOFF PASS frq_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 ``make scan-shift-port-final`` passes on its final netlist (2 chains, 11,711 registers; shift-port-final-2).
+
+Third rebuild (run port-eco-7)
+------------------------------
+
+The machine was replaced again, and ``make -j2 port-all`` with 8 threads was started from the committed files of commit aea6179 (the partition inputs of commit bc8c404). Its route stage repeated port-route-2: 13,679 violations after its first pass and 0 at its end, and on its extraction setup -23.1 ps (TNS -40.0 ps) and hold +11.2 ps at SS, hold +2.2 ps at FF, with the routed clock table above to the last digit. It took 2 h 54 min, the first hour beside a CI dry run (ci-dry-8); port-route-2 took about 65 minutes. The ECO stage's reroute had 13,654 violations after its first pass (31 minutes, alone on the machine) and 2,336 after its second (43 minutes), against about 72 minutes for the whole ECO stage of port-eco-4, so this machine ran the router at less than half the earlier speed. The ECO was stopped with the session before its end: this rebuild left no final database, views, sign-off or scan shift, and port-eco-6 with port-signoff-6 stays the partition's signed-off layout.

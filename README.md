@@ -25,11 +25,11 @@ Top `gateway_frq`: not closed, not signed off, and no finished layout of it hold
 
 The layout of the repaired RTL (the seventh pass: RTL of commit 459e53e, top flow scripts of commit 9455da7 with the route stage of commit 61e10d6, partition views of port-eco-6) stands at its global route: placement +0.2 ps setup at SS on estimates and -40.1 ps on its trial global route (top-place-15), clock stage -100.7 ps at SS on estimates (top-clock-10), global route stage -70.5 ps at SS, TNS -5,303.7 ps, hold +8.8 ps at FF and no overflow (top-groute-18, the figures of top-groute-17 to the last digit). Its worst paths are the clock gate enables of the order unit's park queue and candidate gates and the decodes behind channel 1's answer tag. Its TNS is beyond the route stage's bar, and `TOP_ROUTE_PAST_BAR=1` routes it for an ECO on extracted wires. No detailed route of it has ended: the machines that held top-route-16 and top-route-17 were replaced before their ends were read, and no database of either is left. So the repaired top has no detailed route, ECO, final layout, GDS, sign-off, flat timing, own measurement or final-netlist scan shift, and `make signoff` has not run at one commit on layouts of the repaired RTL. Its placement and global route are in `runs/gateway_frq_place15.png` and `runs/gateway_frq_groute18.png`.
 
-Build time. From an empty build folder on 15 cores, `make -j2 port-all` took 3 h 2 min on 8 threads (port-eco-6). The top then takes about 2 h to the end of its global route stage (top-groute-18: 1 h 10 min for that stage on 8 threads), and its detailed route and the ECO's full reroute take more than 2 h each (top-eco-15: 2 h 21 min on 12 threads), before the sign-off runs.
+Build time. From an empty build folder on 15 cores, `make -j2 port-all` took 3 h 2 min on 8 threads (port-eco-6). The top then takes about 2 h to the end of its global route stage (top-groute-18: 1 h 10 min for that stage on 8 threads), and its detailed route and the ECO's full reroute take more than 2 h each (top-eco-15: 2 h 21 min on 12 threads), before the sign-off runs. On the machine of the next rebuild the router ran at less than half that speed: the partition's route stage alone took 2 h 54 min, and that rebuild (port-eco-7, at commit aea6179) was stopped in its ECO stage with the figures of port-eco-5 up to there, before the partition's views, so the top was not rebuilt on it.
 
 CI is green: a dry run of `.ci/run` on a clean clone of commit aea6179 with an empty HOME passed in 58 minutes beside the partition's rebuild (ci-dry-8).
 
-Where the figures come from: each figure names its run; `runs/runs.rst` gives each run's stage and record, and its section 'Commits of the runs' the commit of each run's RTL and flow scripts. Runs that it does not name there are of the frozen RTL (8a9fcb5). The later commits that hold this README change only documents, run records, pictures and the pending list.
+Where the figures come from: each figure names its run; `runs/runs.rst` gives each run's stage and record, and its section 'Commits of the runs' the commit of each run's RTL and flow scripts. Runs that it does not name there are of the frozen RTL (8a9fcb5). Commits after c841ba3 change only documents, run records, pictures and the pending list.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
